@@ -169,7 +169,8 @@ the request covers the whole 64-bit space.
    * - bits
      - field
    * - [15:0], [255:37]
-     - as in the host request, reserved fields zero
+     - as in the host request (PASID, execute and privileged copied even
+       when the prefix bit is 0), reserved fields zero
    * - [31:16]
      - requester ID, the contents of ``FUNCTION_ID``, so that the port's
        answers come back to this block
@@ -289,7 +290,7 @@ in which the last acknowledgement is taken on ``cpl_in``, when that
 acknowledgement has drained, ``cpl_out_ready`` is high and no other completion
 waits. Completions leave in the order in which they are formed. That order is
 free with respect to request order. While ``cpl_out_ready`` is low,
-completions queue in the staging memory (128 entries). When it is full, the
+completions queue in the staging memory (256 entries). When it is full, the
 block stops taking acknowledgements and requests.
 
 Timeouts
@@ -299,13 +300,18 @@ Timeouts
 registers. A request's age starts when its last target has been sent on
 ``inv_out``. A request with unsent targets is never timed out.
 
-A target that has not answered (no acknowledgement, answered or parked) is
+A target that has had no acknowledgement at all is
 reissued once the request's age reaches T, with its original ITAG, and the
 age restarts. This repeats up to three reissues. When the age reaches T after
 the third reissue, the target is dropped: it counts as answered, the
 completion's timed-out bit is set, a log entry of kind 0 is written and
 ``TIMEOUTS`` counts. Each step happens between T and T + T/4 + 4 ticks after
 the previous send.
+
+A target that has had some but not all of its CC completions is never
+reissued. It is dropped and logged like a silent target (kind 0) when the
+drop would have come, four intervals after its first send, and its ITAG is
+quarantined.
 
 A parked target whose drain has not come four intervals after the first send
 is logged once, as kind 1, and ``LATE_DRAINS`` counts. It stays pending
@@ -315,7 +321,11 @@ the posted writes.
 An ITAG whose target was reissued or dropped is quarantined when its target
 is answered or dropped, and returns to the free map between Q and 2Q + 4
 ticks later. Any acknowledgement to it in that time is dropped and counted.
-Q must exceed the slowest answer that a port can give. An ITAG that was sent
+Q must exceed the slowest answer that a port can give, and so must T. The
+block cannot tell apart the answers to two sends of one ITAG. With T above
+the slowest answer, a target is reissued only when its send or every
+completion of its answer was lost, so no answer to an earlier send can arrive
+after the reissue and be counted towards it. An ITAG that was sent
 once returns to the free map as soon as its target is answered.
 
 ITAGs of a port are drawn round-robin: after ITAG i, the next free one above
@@ -356,6 +366,10 @@ Where requests meet
      - the second is dropped and counted if the ITAG is still free. Because
        ITAGs are drawn round-robin, the ITAG is drawn again only after the
        port's other free ITAGs
+   * - an acknowledgement to an ITAG whose answering acknowledgement is
+       parked
+     - dropped and counted. The parked one answers the target when its
+       drain comes
    * - a request while ``WINDOWS_READY`` is 0
      - it waits in the request FIFO. ``req_in_ready`` falls when the FIFO is
        full
@@ -413,20 +427,26 @@ least one cycle with frame low.
 
 A node takes a request whose hop count is 0 and forwards any other request
 with the hop count less one. Responses, and frames with a command that the
-node does not know, pass unchanged. Forwarded frames leave two cycles after
-they arrive. A request frame of the wrong length is dropped.
+node does not know, pass unchanged. A byte sampled on ``ring_in`` at a
+ring_clk edge is launched on ``ring_out`` by the second edge after it. A
+request frame of the wrong length is dropped.
 
 The node answers its own request with a response frame, sent at the first gap
 of at least one cycle in the forwarded traffic once the register access is
 done. It holds one access at a time. It refuses (``8'h8f``) a request that
 arrives while an access is held, and any request while core_clk's logic is in
-reset.
+reset. A held access that a core reset cuts off is answered with its normal
+response if the core finished it, and with ``8'h8f`` otherwise. Frames that
+arrive while the node sends a response are delayed behind it (the node
+buffers up to 16 bytes). The ring master keeps one request outstanding at a
+time.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Reads of an address not listed
-return 0 and writes to it do nothing. Every register resets with core_rst_n.
+Registers are 32 bits wide at word addresses. Reads of an address not listed,
+of a write-only register and of bits not listed return 0. Writes to them do
+nothing. Every register resets with core_rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +602,8 @@ asynchronous and enters a synchronizer of its own domain.
        tags, ITAG free maps, parked sets, counters, log, registers. The
        memories keep their contents but are never read before they are
        written. After the reset the issue unit waits Q ticks (the reset
-       value, 256 ticks) before its first issue, so that answers still in
+       value, 256 ticks, whatever is written to ``QUIET_INTERVAL`` meanwhile)
+before its first issue, so that answers still in
        flight meet no reused ITAG. The ring node refuses requests while
        core_clk's logic is in reset
    * - ``ring_rst_n``
@@ -596,6 +617,6 @@ asynchronous and enters a synchronizer of its own domain.
        the time spent in reset
 
 While the logic behind a port is in reset, the block drives that port's
-ready and valid outputs low and ``ring_out_frame`` low. A port can take a
-transfer from the third core_clk edge after ``core_rst_n`` rises, once its
-synchronizer has released the domain.
+ready and valid outputs low and ``ring_out_frame`` low. ``req_in_ready``
+and ``cpl_in_ready`` rise at the third core_clk edge after ``core_rst_n``
+rises, so the first transfer can be taken at the fourth.

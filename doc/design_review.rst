@@ -1,0 +1,221 @@
+Hollandite-INV design review
+============================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+and then fixed (DR-1 to DR-16). The changed plan was reviewed again in the
+same way (R2-1 to R2-5). The rules that settle each case are part of
+*Hollandite-INV design* and *Hollandite-INV interface*.
+
+Testbench runs are named by their plusarg, and ``make model`` runs the two
+Murphi models. A row stays open until the run that covers it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 17 8
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - A request that overlaps no enabled window took a tag but had nothing
+       to send, so nothing emptied its mask. The host got no
+       completion, and after 256 such requests ``req_in_ready`` stayed low.
+     - high
+     - A request with an empty mask takes no tag and goes straight to
+       cpl_tx. Every way of emptying a mask, timeout drops included, passes
+       through the merge.
+     - ``test=targets``
+     - open
+   * - DR-2
+     - A device sent posted writes peer to peer before answering. The stamp
+       counted them and ``pd_count`` never would, so the acknowledgement
+       stayed parked, and the gap grew until the wrapping compare took every
+       stamp as drained.
+     - high
+     - The stamp and ``pd_count`` both count only the port's posted
+       requests bound upstream.
+     - ``test=drain``
+     - open
+   * - DR-3
+     - A port answered one ITAG with CC = 2. The first completion cleared
+       the target, the host's completion left early, and the second could
+       clear the target of a later request that had drawn the same ITAG.
+     - high
+     - The ITAG map entry keeps expected and received counts. Only the last
+       completion answers the target and frees the ITAG.
+     - ``test=cc``
+     - open
+   * - DR-4
+     - The FIFO slot stored the range end and had no room for the
+       PASID-present and global bits, so a request with PASID 0 and one
+       without a PASID went out alike.
+     - medium
+     - The range end is computed after the FIFO read, and the freed bits
+       carry the flags.
+     - ``test=targets``
+     - open
+   * - DR-5
+     - With a quarter of the acknowledgements arriving before their drain,
+       each parked one read the ITAG map twice and wrote its stamp into the
+       bank that the issue unit writes in each cycle. Retirement fell to about
+       800 per 1,000 cycles.
+     - high
+     - The drain compare is made at the ``cpl_in`` register. Undrained
+       acknowledgements wait in flops, in an open and a closed set for each
+       port with its newest stamp, and replays go ahead of new
+       acknowledgements.
+     - ``test=workload``, ``make model`` (inv_merge)
+     - open
+   * - DR-6
+     - The timeout unit found a silent target but had no record of the ITAG
+       it was sent with, and a (tag, port) table of 40,960 bits fits no
+       macro.
+     - high
+     - The timeout unit searches the port's 16 ITAG map words in idle read
+       cycles. The log records port, tag and ITAG.
+     - ``test=timeout``
+     - open
+   * - DR-7
+     - A late answer to the first send of a reissued target arrived after
+       the target had been answered and the ITAG drawn again for a new
+       request, and it cleared the new request's target.
+     - high
+     - ITAGs are drawn round-robin, reissued and dropped ITAGs are
+       quarantined, and answers to free or quarantined ITAGs are dropped
+       and counted.
+     - ``test=timeout``, ``make model`` (inv_messages)
+     - open
+   * - DR-8
+     - After a core reset alone the ITAG map still showed entries as
+       outstanding (and gate simulation fills memories with ones), so an
+       answer from before the reset cleared a target of a new request.
+     - high
+     - Whether an ITAG is outstanding is kept in flops that reset. The issue
+       unit waits one quiet interval after a core reset.
+     - ``test=core_reset``, also in gate simulation from all-ones memories
+     - open
+   * - DR-9
+     - A timeout drop read a mask word before a merge and wrote it back
+       after it. The merge's answer was undone, and the port that had
+       answered was later reported as silent.
+     - high
+     - Drops enter the merge pipeline as synthetic acknowledgements.
+     - ``test=timeout``, ``make model`` (inv_merge)
+     - open
+   * - DR-10
+     - A timebase reset alone stepped the Gray count back to zero, so every
+       outstanding tag looked thousands of ticks old and was reissued at
+       once. A torn sample could also stamp a tag with any time.
+     - high
+     - The core-side count advances only on a single Gray step and holds
+       while the timebase is in reset.
+     - ``test=side_resets``
+     - open
+   * - DR-11
+     - A port that never answers kept each reported ITAG until software
+       released it. After 32 requests it had no ITAG left, and because issue
+       runs in request order, issue stopped for all ports.
+     - medium
+     - Reported ITAGs return to the free map after the quarantine.
+     - ``test=exhaust``
+     - open
+   * - DR-12
+     - The standard-cell area was understated. About 14,000 scan flops take
+       5,100 um2 alone, the planned 225 x 113 um outline started at 61%, and
+       a shadow copy of the windows doubled their flops.
+     - high
+     - The outline, about 247 x 123 um, is set from the trial synthesis,
+       and windows are written through one staging register.
+     - trial synthesis
+     - open
+   * - DR-13
+     - Four ITAG map macros stand 134 um and four mask banks 112 um in a core
+       about 123 um tall. The retry banks had no place, and the staging
+       macros sat far from the ``cpl_out`` pins.
+     - high
+     - Each merge memory stands as a facing pair of columns of two, around
+       its own merge datapath. The retry banks are placed, and ``cpl_out``
+       sits at the east end beside the staging macros.
+     - trial floorplan and its floorplan check
+     - open
+   * - DR-14
+     - Allocation and the merge both write the mask and retry banks, which
+       have one write port each. With single-target requests at one a cycle
+       they meet in one bank whenever their tags share tag[1:0].
+     - high
+     - Initial words go through a small write buffer that writes into idle
+       banks and is bypassed into the reads.
+     - ``test=workload``
+     - open
+   * - DR-15
+     - At one allocation a cycle both single-port descriptor memories were
+       written in each cycle, so the timeout unit could not read a silent
+       port's tag. Bank 0 also could not hold address, size and PASID (73 bits).
+     - high
+     - A coarse age for each tag in flops picks the due tags, and the
+       memories are read only for them and for reissues. The PASID moves to
+       bank 1.
+     - ``test=timeout``
+     - open
+   * - DR-16
+     - A cell limit of 100,000 let the netlist reach 150,000 logic cells,
+       three times the plan, and still pass the size check.
+     - medium
+     - The limit is 50,000 cells, so the size check allows 75,000 logic
+       cells. No goal is set on the clock latency figure, because it does
+       not separate scheduled from unscheduled clock pins. A script of the
+       project measures insertion delay and skew.
+     - trial synthesis
+     - open
+   * - R2-1
+     - A parked target, answered but with its posted writes not yet
+       drained, was dropped after the full timeout time like a silent one.
+       The host's completion could then leave ahead of the device's writes.
+     - high
+     - A parked target is never reissued or dropped. It is logged once as a
+       late drain four intervals after its first send, and its ITAG stays
+       outstanding until the replay.
+     - ``test=drain``, ``make model`` (inv_messages)
+     - open
+   * - R2-2
+     - A core reset alone clears the windows. Requests taken after it matched
+       no window and completed at once, though no port had invalidated
+       anything.
+     - high
+     - ``CTRL.WINDOWS_READY``, cleared by a core reset, gates the request
+       FIFO's read until software has rewritten the windows.
+     - ``test=core_reset``
+     - open
+   * - R2-3
+     - A quarantine of one interval, counted on a common boundary, released
+       an ITAG that entered just before the boundary a few ticks later. An
+       answer to its last send could still arrive and clear the target of
+       the next request that drew it.
+     - high
+     - The quarantine starts when the target is answered or dropped and
+       lasts between Q and 2Q plus a few ticks, and Q must exceed the
+       slowest answer.
+     - ``test=timeout``, ``make model`` (inv_messages)
+     - open
+   * - R2-4
+     - With CC = 2 and the drain not yet come, both completions parked as
+       the same ITAG bit without a map read. One was lost, the received
+       count stayed below 2, and the request did not complete.
+     - high
+     - Each completion is counted in the ITAG map on arrival. Only the last
+       one waits for the drain, and it is parked after its map read.
+     - ``test=cc``, ``make model`` (inv_merge)
+     - open
+   * - R2-5
+     - The age ran from allocation. A target waiting at the head of issue
+       for an ITAG of a busy port reached the interval before it was sent,
+       and the timeout unit reissued or dropped a target that had no ITAG.
+     - high
+     - The age starts when the last target has been sent, tags with unsent
+       targets are left out of the scan, and only targets with no
+       acknowledgement at all are reissued.
+     - ``test=timeout``
+     - open

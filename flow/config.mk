@@ -1,0 +1,74 @@
+# Hollandite-INV flow settings
+
+export DESIGN_NAME    := hollandite_inv
+export PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+export THREADS        ?= 4
+
+# Libraries
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export VT_FLAVOURS := R L SL
+export MACROS := fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_64x256
+export SS_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SETRC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Synthesis
+export SYNTH_PARAMETERS := WINDOWS_PER_PORT=2
+export SYNTH_PERIOD_PS := 1111
+export SYNTH_FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+export SYNTH_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+export SYNTH_EXTRA_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+export SYNTH_DRIVER := BUFx4_ASAP7_75t_R
+export SYNTH_LOAD_FF := 3.9
+export TIE_HI := TIEHIx1_ASAP7_75t_R H
+export TIE_LO := TIELOx1_ASAP7_75t_R L
+export SYNTH_BUFFER := BUFx2_ASAP7_75t_R A Y
+
+# Floorplan
+export FP_UTILIZATION := 0.52
+export FP_ASPECT := 0.5
+export FP_CORE_MARGIN := 2.16
+export FP_HEIGHT_STEP := 2.16
+export FP_SRAM_PIN_PITCH := 0.048
+export FP_HALO := 2.16
+export FP_EDGE_GAP := 16.2
+export FP_CHANNEL := 18.36
+export FP_PIN_LAYERS := M5 M7
+export FP_PIN_DEPTH := 0.4
+export FP_SIGNAL_LAYERS := M2 M7
+export FP_CLOCK_LAYERS := M4 M7
+
+# Power grid
+export PDN_TAP_CELL := TAPCELL_ASAP7_75t_R
+export PDN_TAP_DISTANCE := 25
+export PDN_RAIL_PITCH := 0.54
+export PDN_M5_WIDTH := 0.12
+export PDN_M5_SPACING := 0.072
+export PDN_M5_PITCH := 5.4
+export PDN_TOP_WIDTH := 1.6
+export PDN_TOP_SPACING := 1.6
+export PDN_TOP_PITCH := 21.6
+export PDN_STACK_CUT_PITCH := 0.078
+export PDN_TOP_CUT_PITCH := 0.114
+
+# Placement
+export PLACE_DENSITY := 0.60
+export PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+export PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_R
+export SCAN_ENABLE := scan_en
+export SCAN_RESETS := core_rst_n ring_rst_n tb_rst_n
+export SCAN_CORE_CHAINS := 16
+export SCAN_COLUMNS := 4
+
+# Picture
+export PICTURE_WIDTH := 900

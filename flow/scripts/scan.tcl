@@ -1,0 +1,207 @@
+# Scan replacement and stitching
+
+# Swap every flop for its scan twin; SE joins the scan enable and SI stays open until stitching
+proc replace_scan_flops {scan_enable} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr count
+  }
+  utl::report "Scan: replaced $count flops"
+}
+
+# Follow a clock pin back through buffers, inverters and clock gates to its port
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Find the flop or port that drives a pin, through buffers and inverters
+proc data_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match SDF* $master]} {
+      return [list flop $inst]
+    } else {
+      break
+    }
+  }
+  return {}
+}
+
+# Order flops in a serpentine over a number of columns, starting and ending at the north
+proc serpentine {flops columns} {
+  set by_x [lsort -real -index 1 [lmap inst $flops {
+    list $inst [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]
+  }]]
+  set size [expr {int(ceil(double([llength $by_x]) / $columns))}]
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set slice [lrange $by_x [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]
+    if {$column % 2 == 0} {
+      set slice [lsort -real -decreasing -index 2 $slice]
+    } else {
+      set slice [lsort -real -increasing -index 2 $slice]
+    }
+    lappend order {*}[lmap entry $slice {lindex $entry 0}]
+  }
+  return $order
+}
+
+# Connect a chain from its scan-in port through the flops to its scan-out port
+proc connect_chain {index flops} {
+  set block [ord::get_db_block]
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  set net [$in_port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $in_port connect $net
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $net
+    }
+  }
+
+  # The RTL ties scan_out low: remove the tie or its buffer
+  set old [$out_port getNet]
+  $out_port disconnect
+  if {$old ne "NULL"} {
+    while {[$old getITermCount] == 1 && [$old getBTermCount] == 0} {
+      set driver [lindex [$old getITerms] 0]
+      set inst [$driver getInst]
+      if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} break
+      set input [lindex [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+      }] 0]
+      set next [expr {$input eq "" ? "NULL" : [$input getNet]}]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      if {$next eq "NULL"} break
+      set old $next
+    }
+  }
+  $out_port connect $net
+}
+
+# Stitch chains by placement: core_clk in equal strips from west to east, then ring_clk and tb_clk
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set resets $::env(SCAN_RESETS)
+  set domains {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master]} continue
+    if {[string match SDFL* $master]} {
+      utl::error FLW 20 "[$inst getName] is clocked on the falling edge"
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq ""} {
+      utl::error FLW 21 "[$inst getName] has a clock that reaches no port"
+    }
+    dict lappend domains $root $inst
+    dict set domain_of $inst $root
+  }
+
+  # Synchronizer first stages take a reset pin or a flop of another domain
+  set first_stages {}
+  dict for {inst root} $domain_of {
+    lassign [data_source [$inst findITerm D]] kind source
+    if {($kind eq "port" && $source in $resets) ||
+        ($kind eq "flop" && [dict get $domain_of $source] ne $root)} {
+      dict set first_stages $inst 1
+    }
+  }
+
+  set chains {}
+  set core [dict get $domains core_clk]
+  set count $::env(SCAN_CORE_CHAINS)
+  set strips [lsort -real -index 1 [lmap inst $core {list $inst [lindex [$inst getLocation] 0]}]]
+  set size [expr {int(ceil(double([llength $strips]) / $count))}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set flops [lmap entry [lrange $strips [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]] {lindex $entry 0}]
+    lappend chains core_clk [serpentine $flops $::env(SCAN_COLUMNS)]
+  }
+  foreach clock {ring_clk tb_clk} {
+    if {![dict exists $domains $clock]} {
+      utl::error FLW 22 "no flops on $clock"
+    }
+    lappend chains $clock [serpentine [dict get $domains $clock] 2]
+  }
+  if {[dict size $domains] != 3} {
+    utl::error FLW 23 "flops on clocks [dict keys $domains], expected core_clk, ring_clk and tb_clk"
+  }
+
+  # Never end a chain on a synchronizer's first stage
+  set report [open $::env(STAGE_DIR)/scan_chains.txt w]
+  set index 0
+  foreach {clock flops} $chains {
+    set last [expr {[llength $flops] - 1}]
+    while {$last >= 0 && [dict exists $first_stages [lindex $flops $last]]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      utl::error FLW 24 "chain $index has only synchronizer first stages"
+    }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+    connect_chain $index $flops
+    utl::report "Scan: chain $index on $clock, [llength $flops] flops"
+    puts $report "chain $index $clock [llength $flops]"
+    foreach inst $flops {
+      puts $report "  [$inst getName]"
+    }
+    incr index
+  }
+  close $report
+}

@@ -1,0 +1,951 @@
+// Acknowledgement collector and mask merge
+module collector (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+
+  // Completions in and drain counts
+  input  logic          cpl_in_valid,
+  output logic          cpl_in_ready,
+  input  logic [255:0]  cpl_in_data,
+  input  logic [383:0]  pd_count,
+
+  // Initial words of new tags
+  input  logic          init_valid,
+  input  logic [7:0]    init_tag,
+  input  logic [31:0]   init_mask,
+  input  logic [15:0]   init_requester_id,
+  input  logic [4:0]    init_host_itag,
+  output logic          init_ready,
+
+  // ITAG state and map writes of the issue unit
+  input  logic [1023:0] itag_outstanding,
+  input  logic          map_write_valid,
+  input  logic [4:0]    map_write_port,
+  input  logic [4:0]    map_write_itag,
+  input  logic [7:0]    map_write_tag,
+
+  // ITAG releases
+  output logic          release0_valid,
+  output logic [4:0]    release0_port,
+  output logic [4:0]    release0_itag,
+  output logic          release0_quarantine,
+  output logic          release1_valid,
+  output logic [4:0]    release1_port,
+  output logic [4:0]    release1_itag,
+  output logic          release1_quarantine,
+
+  // Reissues
+  output logic          reissue_valid,
+  output logic [7:0]    reissue_tag,
+  output logic [4:0]    reissue_port,
+  output logic [4:0]    reissue_itag,
+  input  logic          reissue_ready,
+
+  // Finished tags, primary lane and replay lane
+  output logic          done0_valid,
+  output logic [7:0]    done0_tag,
+  output logic [15:0]   done0_requester_id,
+  output logic [4:0]    done0_host_itag,
+  output logic          done0_timed_out,
+  output logic          done1_valid,
+  output logic [7:0]    done1_tag,
+  output logic [15:0]   done1_requester_id,
+  output logic [4:0]    done1_host_itag,
+  output logic          done1_timed_out,
+  input  logic          cpl_stop,
+
+  // Timeout unit access
+  input  logic          timeout_mask_read_valid,
+  input  logic [7:0]    timeout_mask_read_tag,
+  output logic          timeout_mask_read_grant,
+  output logic [31:0]   timeout_mask_read_pending,
+  output logic [2:0]    timeout_mask_read_interval,
+  input  logic          timeout_mask_write_valid,
+  input  logic [7:0]    timeout_mask_write_tag,
+  input  logic [2:0]    timeout_mask_write_interval,
+  output logic          timeout_mask_write_grant,
+  input  logic          timeout_map_read_valid,
+  input  logic [4:0]    timeout_map_read_port,
+  input  logic [3:0]    timeout_map_read_word,
+  output logic          timeout_map_read_grant,
+  output logic [15:0]   timeout_map_read_tags,
+  input  logic          timeout_op_valid,
+  input  logic          timeout_op_drop,
+  input  logic [7:0]    timeout_op_tag,
+  input  logic [4:0]    timeout_op_port,
+  input  logic [4:0]    timeout_op_itag,
+  input  logic [1:0]    timeout_op_count,
+  output logic          timeout_op_accept,
+  output logic          timeout_result_valid,
+  output logic          timeout_result_effect,
+  output logic          timeout_result_parked,
+
+  // Counter events
+  output logic          event_ack,
+  output logic          event_ack_dropped,
+  output logic          event_cpl_malformed
+);
+
+  localparam logic [1:0] KIND_ACK     = 2'd0;
+  localparam logic [1:0] KIND_REISSUE = 2'd1;
+  localparam logic [1:0] KIND_DROP    = 2'd2;
+
+  // Memory ports
+  logic [3:0] map_rd_en;
+  logic [3:0][6:0] map_rd_addr;
+  logic [3:0][63:0] map_rd_data;
+  logic [3:0] map_wr_en;
+  logic [3:0][6:0] map_wr_addr;
+  logic [3:0][63:0] map_wr_data;
+  logic [3:0][63:0] map_wr_mask;
+  logic [3:0] mask_rd_en;
+  logic [3:0][5:0] mask_rd_addr;
+  logic [3:0][63:0] mask_rd_data;
+  logic [3:0] mask_wr_en;
+  logic [3:0][5:0] mask_wr_addr;
+  logic [3:0][63:0] mask_wr_data;
+  logic [3:0][63:0] mask_wr_mask;
+  logic [3:0][63:0] retry_rd_data;
+  logic [3:0] retry_wr_en;
+  logic [3:0][5:0] retry_wr_addr;
+  logic [3:0][63:0] retry_wr_data;
+  logic [3:0][63:0] retry_wr_mask;
+
+  // Drain counts, registered at the port
+  logic [383:0] drain_count;
+
+  always_ff @(posedge clk)
+    drain_count <= pd_count;
+
+  // Intake and unroll
+  logic        ack_valid;
+  logic [4:0]  ack_port;
+  logic [4:0]  ack_itag;
+  logic [2:0]  ack_cc;
+  logic [11:0] ack_stamp;
+  logic        ack_take;
+
+  collector_intake u_intake (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .cpl_in_valid    (cpl_in_valid),
+    .cpl_in_ready    (cpl_in_ready),
+    .cpl_in_data     (cpl_in_data),
+    .take            (ack_take),
+    .ack_valid       (ack_valid),
+    .ack_port        (ack_port),
+    .ack_itag        (ack_itag),
+    .ack_cc          (ack_cc),
+    .ack_stamp       (ack_stamp),
+    .event_malformed (event_cpl_malformed)
+  );
+
+  // ---------------------------------------------------------------
+  // Stage 1: choose an operation and read the ITAG map
+  // ---------------------------------------------------------------
+  logic        s1_valid;
+  logic [1:0]  s1_kind;
+  logic [4:0]  s1_port;
+  logic [4:0]  s1_itag;
+  logic [9:0]  s1_key;
+  logic        s1_outstanding;
+  logic        s1_port_parked;
+  logic        s1_drained;
+  logic        s1_kill;
+  logic        count_hit;
+  logic [14:0] count_entry;
+  logic        count_almost_full;
+
+  // Registered operations further down, used for forwarding
+  logic        s2_valid;
+  logic [1:0]  s2_kind;
+  logic [4:0]  s2_port;
+  logic [4:0]  s2_itag;
+  logic [2:0]  s2_cc;
+  logic [11:0] s2_stamp;
+  logic        s2_drained;
+  logic [7:0]  s2_op_tag;
+  logic [1:0]  s2_op_count;
+  logic        s2_outstanding;
+  logic        s2_port_parked;
+  logic        s2_kill;
+  logic        s2_count_hit;
+  logic [14:0] s2_count_entry;
+  logic        s3_valid;
+  logic        s3_merge;
+  logic [1:0]  s3_kind;
+  logic [4:0]  s3_port;
+  logic [4:0]  s3_itag;
+  logic [7:0]  s3_tag;
+  logic [1:0]  s3_count;
+  logic        s3_ack_dropped;
+  logic        s3_parked;
+  logic        s3_forward0;
+  logic        s3_forward1;
+  logic        s3_init_hit;
+  logic [53:0] s3_init_word;
+  logic        s3_init_retry;
+  logic        replay_merge_valid;
+  logic [4:0]  replay_merge_port;
+  logic [4:0]  replay_merge_itag;
+  logic [7:0]  replay_merge_tag;
+  logic        replay_merge_forward0;
+  logic        replay_merge_forward1;
+  logic        replay_merge_init_hit;
+  logic [53:0] replay_merge_init_word;
+  logic        replay_merge_init_retry;
+
+  // Timeout operations go ahead of new acknowledgements
+  assign timeout_op_accept = timeout_op_valid && !cpl_stop && (timeout_op_drop || reissue_ready);
+  assign ack_take          = ack_valid && !timeout_op_accept && !cpl_stop && !count_almost_full;
+  assign s1_valid          = timeout_op_accept || ack_take;
+  assign s1_kind           = timeout_op_accept ? (timeout_op_drop ? KIND_DROP : KIND_REISSUE) : KIND_ACK;
+  assign s1_port           = timeout_op_accept ? timeout_op_port : ack_port;
+  assign s1_itag           = timeout_op_accept ? timeout_op_itag : ack_itag;
+  assign s1_key            = {s1_port, s1_itag};
+  assign s1_outstanding    = itag_outstanding[s1_key];
+
+  // Compare the stamp with the registered drain count
+  assign s1_drained = ((drain_count[12 * s1_port +: 12] - ack_stamp) < 12'd2048);
+
+  // An ITAG released in this cycle or the last is not yet seen in the state
+  assign s1_kill = (map_write_valid && ({map_write_port, map_write_itag} == s1_key)) ||
+                   (release0_valid && ({release0_port, release0_itag} == s1_key)) ||
+                   (release1_valid && ({release1_port, release1_itag} == s1_key)) ||
+                   (s3_merge && (s3_kind != KIND_REISSUE) && ({s3_port, s3_itag} == s1_key)) ||
+                   (replay_merge_valid && ({replay_merge_port, replay_merge_itag} == s1_key));
+
+  // Parked sets and replay selection
+  logic       replay_valid;
+  logic [4:0] replay_port;
+  logic [4:0] replay_slot;
+  logic       replay_enable;
+  logic [3:0] replay_bank_free;
+  logic       park_valid;
+  logic [4:0] park_slot;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++)
+      replay_bank_free[q] = !(s1_valid && (s1_port[4:3] == 2'(q)));
+  end
+
+  collector_park u_park (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .drain_count        (drain_count),
+    .park_valid         (park_valid),
+    .park_port          (s2_port),
+    .park_stamp         (s2_stamp),
+    .park_slot          (park_slot),
+    .lookup_port        (s1_port),
+    .lookup_port_parked (s1_port_parked),
+    .replay_bank_free   (replay_bank_free),
+    .replay_enable      (replay_enable),
+    .replay_valid       (replay_valid),
+    .replay_port        (replay_port),
+    .replay_slot        (replay_slot)
+  );
+
+  // Count, park and slot updates waiting for a map write port
+  logic             count_write;
+  logic             entry_write;
+  logic [14:0]      entry_write_data;
+  logic [1:0]       map_drain_valid;
+  logic [1:0]       map_drain_slot;
+  logic [1:0][9:0]  map_drain_address;
+  logic [1:0][14:0] map_drain_data;
+  logic             slot_hit;
+  logic [12:0]      slot_entry;
+  logic [12:0]      slot_record;
+
+  collector_map_buffer u_map_buffer (
+    .clk               (clk),
+    .rst               (rst),
+    .entry_valid       (entry_write),
+    .entry_port        (s2_port),
+    .entry_itag        (s2_itag),
+    .entry_data        (entry_write_data),
+    .slot_valid        (park_valid),
+    .slot_port         (s2_port),
+    .slot_index        (park_slot),
+    .slot_data         (slot_record),
+    .entry_lookup_port (s1_port),
+    .entry_lookup_itag (s1_itag),
+    .entry_lookup_hit  (count_hit),
+    .entry_lookup_data (count_entry),
+    .slot_lookup_port  (replay_port),
+    .slot_lookup_index (replay_slot),
+    .slot_lookup_hit   (slot_hit),
+    .slot_lookup_data  (slot_entry),
+    .issue_valid       (map_write_valid),
+    .issue_port        (map_write_port),
+    .issue_itag        (map_write_itag),
+    .drain_valid       (map_drain_valid),
+    .drain_slot        (map_drain_slot),
+    .drain_address     (map_drain_address),
+    .drain_data        (map_drain_data),
+    .almost_full       (count_almost_full)
+  );
+
+  // Map read ports: primary lane, then replay lookup, then the timeout search
+  always_comb begin
+    timeout_map_read_grant = timeout_map_read_valid &&
+                             !(s1_valid && (s1_port[4:3] == timeout_map_read_port[4:3])) &&
+                             !(replay_valid && (replay_port[4:3] == timeout_map_read_port[4:3]));
+    for (int q = 0; q < 4; q++) begin
+      map_rd_en[q]   = 1'b0;
+      map_rd_addr[q] = {timeout_map_read_port[2:0], timeout_map_read_word};
+      if (s1_valid && (s1_port[4:3] == 2'(q))) begin
+        map_rd_en[q]   = 1'b1;
+        map_rd_addr[q] = {s1_port[2:0], s1_itag[4:1]};
+      end else if (replay_valid && (replay_port[4:3] == 2'(q))) begin
+        map_rd_en[q]   = 1'b1;
+        map_rd_addr[q] = {replay_port[2:0], replay_slot[4:1]};
+      end else if (timeout_map_read_grant && (timeout_map_read_port[4:3] == 2'(q))) begin
+        map_rd_en[q]   = 1'b1;
+      end
+    end
+  end
+
+  // Map write ports: the issue unit first, then buffered updates; an entry
+  // takes bits 14:0 of its half word and a park slot bits 27:15
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      map_wr_en[q]   = 1'b0;
+      map_wr_addr[q] = {map_drain_address[0][7:5], map_drain_address[0][4:1]};
+      map_wr_data[q] = {2{4'd0, map_drain_data[0][12:0], map_drain_data[0]}};
+      map_wr_mask[q] = 64'(map_drain_slot[0] ? 32'h0fff_8000 : 32'h0000_7fff) << (map_drain_address[0][0] ? 32 : 0);
+      if (map_write_valid && (map_write_port[4:3] == 2'(q))) begin
+        map_wr_en[q]   = 1'b1;
+        map_wr_addr[q] = {map_write_port[2:0], map_write_itag[4:1]};
+        map_wr_data[q] = {2{24'd0, map_write_tag}};
+        map_wr_mask[q] = 64'(32'h0000_7fff) << (map_write_itag[0] ? 32 : 0);
+      end else if (map_drain_valid[0] && (map_drain_address[0][9:8] == 2'(q))) begin
+        map_wr_en[q]   = 1'b1;
+      end else if (map_drain_valid[1] && (map_drain_address[1][9:8] == 2'(q))) begin
+        map_wr_en[q]   = 1'b1;
+        map_wr_addr[q] = {map_drain_address[1][7:5], map_drain_address[1][4:1]};
+        map_wr_data[q] = {2{4'd0, map_drain_data[1][12:0], map_drain_data[1]}};
+        map_wr_mask[q] = 64'(map_drain_slot[1] ? 32'h0fff_8000 : 32'h0000_7fff) << (map_drain_address[1][0] ? 32 : 0);
+      end
+    end
+  end
+
+  // Timeout search data, from the bank granted in the last cycle
+  logic [1:0] timeout_map_bank;
+
+  always_ff @(posedge clk)
+    timeout_map_bank <= timeout_map_read_port[4:3];
+
+  assign timeout_map_read_tags = {map_rd_data[timeout_map_bank][39:32], map_rd_data[timeout_map_bank][7:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_kind        <= s1_kind;
+    s2_port        <= s1_port;
+    s2_itag        <= s1_itag;
+    s2_cc          <= ack_cc;
+    s2_stamp       <= ack_stamp;
+    s2_drained     <= s1_drained;
+    s2_op_tag      <= timeout_op_tag;
+    s2_op_count    <= timeout_op_count;
+    s2_outstanding <= s1_outstanding;
+    s2_port_parked <= s1_port_parked;
+    s2_kill        <= s1_kill;
+    s2_count_hit   <= count_hit;
+    s2_count_entry <= count_entry;
+  end
+
+  // ---------------------------------------------------------------
+  // Stage 2: check the ITAG entry, count, park or read the mask bank
+  // ---------------------------------------------------------------
+  logic        count_last_valid;
+  logic [9:0]  count_last_key;
+  logic [14:0] count_last_entry;
+  logic        park_last_valid;
+  logic [4:0]  park_last_port;
+
+  logic        replay_lookup_valid;
+  logic [4:0]  replay_lookup_port;
+  logic [4:0]  replay_lookup_itag;
+  logic [2:0] hold_valid;
+  logic [2:0][4:0] hold_port;
+  logic [2:0][4:0] hold_itag;
+  logic [2:0][7:0] hold_tag;
+  logic [1:0]  hold_count;
+
+  logic [9:0]  s2_key;
+  logic [14:0] s2_map_half;
+  logic [14:0] s2_entry;
+  logic        s2_entry_parked;
+  logic [7:0]  s2_entry_tag;
+  logic [2:0]  s2_entry_expected;
+  logic [2:0]  s2_entry_received;
+  logic [2:0]  s2_expected;
+  logic [3:0]  s2_expected_count;
+  logic [3:0]  s2_received_next;
+  logic        s2_last;
+  logic        s2_kill_now;
+  logic        s2_parked_itag;
+  logic        s2_parked_port;
+  logic        s2_live;
+  logic        s2_itag_ok;
+  logic        s2_tag_match;
+  logic        s2_ack;
+  logic        s2_ack_merge;
+  logic        s2_ack_park;
+  logic        s2_op_merge;
+  logic        s2_op_parked;
+  logic        s2_merge;
+  logic [7:0]  s2_tag;
+  logic [1:0]  s2_bank;
+  logic        replay_read;
+  logic [1:0]  replay_bank;
+  logic [1:0]  timeout_mask_bank;
+
+  assign s2_key      = {s2_port, s2_itag};
+  assign s2_map_half = s2_itag[0] ? map_rd_data[s2_port[4:3]][46:32] : map_rd_data[s2_port[4:3]][14:0];
+
+  // Newest entry: last cycle's count, then the buffer, then the map
+  always_comb begin
+    if (count_last_valid && (count_last_key == s2_key))
+      s2_entry = count_last_entry;
+    else if (s2_count_hit)
+      s2_entry = s2_count_entry;
+    else
+      s2_entry = s2_map_half;
+  end
+
+  assign s2_entry_tag      = s2_entry[7:0];
+  assign s2_entry_expected = s2_entry[10:8];
+  assign s2_entry_received = s2_entry[13:11];
+  assign s2_entry_parked   = s2_entry[14];
+
+  // Replays still on their way keep the port in stamp order
+  logic replay_inflight_port;
+
+  always_comb begin
+    replay_inflight_port = replay_lookup_valid && (replay_lookup_port == s2_port);
+    for (int h = 0; h < 3; h++) begin
+      if (hold_valid[h] && (hold_port[h] == s2_port))
+        replay_inflight_port = 1'b1;
+    end
+  end
+
+  assign s2_kill_now    = s2_kill ||
+                          (s3_merge && (s3_kind != KIND_REISSUE) && ({s3_port, s3_itag} == s2_key)) ||
+                          (replay_merge_valid && ({replay_merge_port, replay_merge_itag} == s2_key));
+  assign s2_parked_itag = s2_entry_parked;
+  assign s2_parked_port = s2_port_parked || replay_inflight_port ||
+                          (park_last_valid && (park_last_port == s2_port));
+  assign s2_live        = s2_valid && s2_outstanding && !s2_kill_now;
+  assign s2_itag_ok     = s2_live && !s2_parked_itag;
+  assign s2_tag_match   = (s2_entry_tag == s2_op_tag);
+
+  // The first acknowledgement sets the expected count, 0 meaning 8
+  assign s2_expected       = (s2_entry_received == 3'd0) ? s2_cc : s2_entry_expected;
+  assign s2_expected_count = (s2_expected == 3'd0) ? 4'd8 : {1'b0, s2_expected};
+  assign s2_received_next  = {1'b0, s2_entry_received} + 4'd1;
+  assign s2_last           = (s2_received_next == s2_expected_count);
+
+  // Acknowledgements: count, merge, or park behind older ones of the port
+  assign s2_ack            = s2_valid && (s2_kind == KIND_ACK);
+  assign count_write       = s2_ack && s2_itag_ok && !s2_last;
+  assign s2_ack_merge      = s2_ack && s2_itag_ok && s2_last && s2_drained && !s2_parked_port;
+  assign s2_ack_park       = s2_ack && s2_itag_ok && s2_last && !(s2_drained && !s2_parked_port);
+  assign park_valid        = s2_ack_park;
+
+  // Counts and parks are written back to the map entry, and a park also
+  // records the ITAG and tag in the next slot of the port's queue
+  assign slot_record      = {s2_entry_tag, s2_itag};
+  assign entry_write      = count_write || park_valid;
+  assign entry_write_data = park_valid ? {1'b1, s2_entry_received, s2_entry_expected, s2_entry_tag} :
+                                         {1'b0, s2_received_next[2:0], s2_expected, s2_entry_tag};
+
+  // Timeout operations: only a silent target is reissued, a parked one never dropped
+  assign s2_op_merge  = s2_valid && s2_itag_ok && s2_tag_match &&
+                        ((s2_kind == KIND_DROP) || ((s2_kind == KIND_REISSUE) && (s2_entry_received == 3'd0)));
+  assign s2_op_parked = s2_valid && (s2_kind != KIND_ACK) && s2_live && s2_parked_itag && s2_tag_match;
+
+  // Mask bank reads: primary lane, then the replay lane, then the timeout unit
+  assign s2_merge    = s2_ack_merge || s2_op_merge;
+  assign s2_tag      = (s2_kind == KIND_ACK) ? s2_entry_tag : s2_op_tag;
+  assign s2_bank     = s2_tag[1:0];
+  assign replay_bank = hold_tag[0][1:0];
+  assign replay_read = hold_valid[0] && !(s2_merge && (s2_bank == replay_bank));
+  assign timeout_mask_bank       = timeout_mask_read_tag[1:0];
+  assign timeout_mask_read_grant = timeout_mask_read_valid &&
+                                   !(s2_merge && (s2_bank == timeout_mask_bank)) &&
+                                   !(replay_read && (replay_bank == timeout_mask_bank));
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      mask_rd_en[b]   = 1'b0;
+      mask_rd_addr[b] = timeout_mask_read_tag[7:2];
+      if (s2_merge && (s2_bank == 2'(b))) begin
+        mask_rd_en[b]   = 1'b1;
+        mask_rd_addr[b] = s2_tag[7:2];
+      end else if (replay_read && (replay_bank == 2'(b))) begin
+        mask_rd_en[b]   = 1'b1;
+        mask_rd_addr[b] = hold_tag[0][7:2];
+      end else if (timeout_mask_read_grant && (timeout_mask_bank == 2'(b))) begin
+        mask_rd_en[b]   = 1'b1;
+      end
+    end
+  end
+
+  // Timeout mask data, from the bank granted in the last cycle
+  logic [1:0] timeout_mask_data_bank;
+
+  always_ff @(posedge clk)
+    timeout_mask_data_bank <= timeout_mask_bank;
+
+  assign timeout_mask_read_pending  = mask_rd_data[timeout_mask_data_bank][31:0];
+  assign timeout_mask_read_interval = mask_rd_data[timeout_mask_data_bank][56:54];
+
+  // Initial words not yet in their bank
+  logic [1:0] init_lookup_hit;
+  logic [1:0][53:0] init_lookup_word;
+  logic [1:0] init_lookup_retry;
+  logic [1:0][7:0] init_lookup_tag;
+  logic [1:0] init_update_valid;
+  logic [1:0][7:0] init_update_tag;
+  logic [1:0][4:0] init_update_port;
+  logic [1:0] init_update_clear;
+  logic [1:0] init_update_timed_out;
+  logic [1:0] init_update_retry;
+  logic [3:0]  init_bank_busy;
+  logic [1:0]  init_drain_valid;
+  logic [1:0][7:0] init_drain_tag;
+  logic [1:0][53:0] init_drain_word;
+  logic [1:0]  init_drain_retry;
+  logic [3:0]  init_drain_bank;
+  logic [3:0]  init_drain_pick;
+
+  assign init_lookup_tag[0] = s2_tag;
+  assign init_lookup_tag[1] = hold_tag[0];
+
+  collector_init_buffer u_init_buffer (
+    .clk              (clk),
+    .rst              (rst),
+    .init_valid       (init_valid),
+    .init_tag         (init_tag),
+    .init_word        ({1'b0, init_host_itag, init_requester_id, init_mask}),
+    .init_ready       (init_ready),
+    .lookup_tag       (init_lookup_tag),
+    .lookup_hit       (init_lookup_hit),
+    .lookup_word      (init_lookup_word),
+    .lookup_retry     (init_lookup_retry),
+    .update_valid     (init_update_valid),
+    .update_tag       (init_update_tag),
+    .update_port      (init_update_port),
+    .update_clear     (init_update_clear),
+    .update_timed_out (init_update_timed_out),
+    .update_retry     (init_update_retry),
+    .bank_busy        (init_bank_busy),
+    .drain_valid      (init_drain_valid),
+    .drain_tag        (init_drain_tag),
+    .drain_word       (init_drain_word),
+    .drain_retry      (init_drain_retry)
+  );
+
+  // Remember this cycle's count and park for the next operation
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_last_valid <= 1'b0;
+      park_last_valid  <= 1'b0;
+    end else begin
+      count_last_valid <= entry_write;
+      park_last_valid  <= park_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_last_key   <= s2_key;
+    count_last_entry <= entry_write_data;
+    park_last_port   <= s2_port;
+  end
+
+  // Replay lookup: the slot at the head of the port's queue holds the ITAG and tag
+  logic [7:0]  replay_lookup_tag;
+  logic        replay_lookup_half;
+  logic        replay_lookup_hit;
+  logic [12:0] replay_lookup_entry;
+  logic [12:0] replay_slot_data;
+  logic        hold_push;
+  logic        hold_pop;
+
+  assign replay_enable      = !cpl_stop && ((2'(replay_lookup_valid) + hold_count) <= 2'd2);
+  assign replay_slot_data   = replay_lookup_hit ? replay_lookup_entry :
+                              (replay_lookup_half ? map_rd_data[replay_lookup_port[4:3]][59:47] :
+                                                       map_rd_data[replay_lookup_port[4:3]][27:15]);
+  assign replay_lookup_itag = replay_slot_data[4:0];
+  assign replay_lookup_tag  = replay_slot_data[12:5];
+  assign hold_push          = replay_lookup_valid;
+  assign hold_pop           = replay_read;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      replay_lookup_valid <= 1'b0;
+    else
+      replay_lookup_valid <= replay_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    replay_lookup_port  <= replay_port;
+    replay_lookup_half  <= replay_slot[0];
+    replay_lookup_hit   <= slot_hit;
+    replay_lookup_entry <= slot_entry;
+  end
+
+  // Hold queue of looked-up replays, waiting for a free mask bank
+  logic [1:0] hold_kept;
+
+  assign hold_kept = hold_count - 2'(hold_pop);
+
+  always_comb begin
+    for (int h = 0; h < 3; h++)
+      hold_valid[h] = (2'(h) < hold_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      hold_count <= 2'd0;
+    else
+      hold_count <= hold_kept + 2'(hold_push);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 3; h++) begin
+      if (hold_push && (2'(h) == hold_kept)) begin
+        hold_port[h] <= replay_lookup_port;
+        hold_itag[h] <= replay_lookup_itag;
+        hold_tag[h]  <= replay_lookup_tag;
+      end else if (hold_pop && (h < 2)) begin
+        hold_port[h] <= hold_port[(h < 2) ? h + 1 : 2];
+        hold_itag[h] <= hold_itag[(h < 2) ? h + 1 : 2];
+        hold_tag[h]  <= hold_tag[(h < 2) ? h + 1 : 2];
+      end
+    end
+  end
+
+  // Stage 3 registers of both lanes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid           <= 1'b0;
+      s3_merge           <= 1'b0;
+      replay_merge_valid <= 1'b0;
+    end else begin
+      s3_valid           <= s2_valid;
+      s3_merge           <= s2_merge;
+      replay_merge_valid <= replay_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_kind                 <= s2_kind;
+    s3_port                 <= s2_port;
+    s3_itag                 <= s2_itag;
+    s3_tag                  <= s2_tag;
+    s3_count                <= s2_op_count;
+    s3_ack_dropped          <= s2_ack && !s2_itag_ok;
+    s3_parked               <= s2_op_parked;
+    s3_forward0             <= s3_merge && (s3_tag == s2_tag);
+    s3_forward1             <= replay_merge_valid && (replay_merge_tag == s2_tag);
+    s3_init_hit             <= init_lookup_hit[0];
+    s3_init_word            <= init_lookup_word[0];
+    s3_init_retry           <= init_lookup_retry[0];
+    replay_merge_port       <= hold_port[0];
+    replay_merge_itag       <= hold_itag[0];
+    replay_merge_tag        <= hold_tag[0];
+    replay_merge_forward0   <= s3_merge && (s3_tag == hold_tag[0]);
+    replay_merge_forward1   <= replay_merge_valid && (replay_merge_tag == hold_tag[0]);
+    replay_merge_init_hit   <= init_lookup_hit[1];
+    replay_merge_init_word  <= init_lookup_word[1];
+    replay_merge_init_retry <= init_lookup_retry[1];
+  end
+
+  // ---------------------------------------------------------------
+  // Stage 3: merge into the mask word and detect the finished tag
+  // ---------------------------------------------------------------
+
+  // Effects of last cycle's merges, for words read before they were written
+  logic        effect0_clear;
+  logic [4:0]  effect0_port;
+  logic        effect0_timed_out;
+  logic        effect0_reissue;
+  logic        effect1_clear;
+  logic [4:0]  effect1_port;
+
+  // Primary lane
+  logic [53:0] s3_word;
+  logic [63:0] s3_retry_word;
+  logic [31:0] s3_clear_forward;
+  logic [31:0] s3_pending;
+  logic [31:0] s3_remaining;
+  logic        s3_timed_out;
+  logic        s3_bit;
+  logic [1:0]  s3_retry_field;
+  logic        s3_reissued;
+  logic        s3_answer;
+  logic        s3_drop;
+  logic        s3_reissue;
+  logic        s3_done;
+
+  assign s3_word          = s3_init_hit ? s3_init_word : mask_rd_data[s3_tag[1:0]][53:0];
+  assign s3_retry_word    = retry_rd_data[s3_tag[1:0]];
+  assign s3_clear_forward = ((s3_forward0 && effect0_clear) ? (32'd1 << effect0_port) : 32'd0) |
+                            ((s3_forward1 && effect1_clear) ? (32'd1 << effect1_port) : 32'd0);
+  assign s3_pending       = s3_word[31:0] & ~s3_clear_forward;
+  assign s3_timed_out     = s3_word[53] || (s3_forward0 && effect0_timed_out);
+  assign s3_bit           = s3_pending[s3_port];
+  assign s3_remaining     = s3_pending & ~(32'd1 << s3_port);
+  assign s3_retry_field   = s3_retry_word[2 * s3_port +: 2];
+  assign s3_reissued      = (s3_init_hit ? s3_init_retry : (s3_retry_field != 2'd0)) ||
+                            (s3_forward0 && effect0_reissue && (effect0_port == s3_port));
+  assign s3_answer        = s3_merge && (s3_kind == KIND_ACK) && s3_bit;
+  assign s3_drop          = s3_merge && (s3_kind == KIND_DROP) && s3_bit;
+  assign s3_reissue       = s3_merge && (s3_kind == KIND_REISSUE) && s3_bit;
+  assign s3_done          = (s3_answer || s3_drop) && (s3_remaining == 32'd0);
+
+  // Replay lane
+  logic [53:0] replay_word;
+  logic [63:0] replay_retry_word;
+  logic [31:0] replay_clear_forward;
+  logic [31:0] replay_pending;
+  logic [31:0] replay_remaining;
+  logic        replay_timed_out;
+  logic        replay_bit;
+  logic [1:0]  replay_retry_field;
+  logic        replay_reissued;
+  logic        replay_answer;
+  logic        replay_done;
+
+  assign replay_word          = replay_merge_init_hit ? replay_merge_init_word : mask_rd_data[replay_merge_tag[1:0]][53:0];
+  assign replay_retry_word    = retry_rd_data[replay_merge_tag[1:0]];
+  assign replay_clear_forward = ((replay_merge_forward0 && effect0_clear) ? (32'd1 << effect0_port) : 32'd0) |
+                                ((replay_merge_forward1 && effect1_clear) ? (32'd1 << effect1_port) : 32'd0);
+  assign replay_pending       = replay_word[31:0] & ~replay_clear_forward;
+  assign replay_timed_out     = replay_word[53] || (replay_merge_forward0 && effect0_timed_out);
+  assign replay_bit           = replay_pending[replay_merge_port];
+  assign replay_remaining     = replay_pending & ~(32'd1 << replay_merge_port);
+  assign replay_retry_field   = replay_retry_word[2 * replay_merge_port +: 2];
+  assign replay_reissued      = (replay_merge_init_hit ? replay_merge_init_retry : (replay_retry_field != 2'd0)) ||
+                                (replay_merge_forward0 && effect0_reissue && (effect0_port == replay_merge_port));
+  assign replay_answer        = replay_merge_valid && replay_bit;
+  assign replay_done          = replay_answer && (replay_remaining == 32'd0);
+
+  always_ff @(posedge clk) begin
+    effect0_clear     <= s3_merge && (s3_kind != KIND_REISSUE);
+    effect0_port      <= s3_port;
+    effect0_timed_out <= s3_drop;
+    effect0_reissue   <= s3_merge && (s3_kind == KIND_REISSUE);
+    effect1_clear     <= replay_merge_valid;
+    effect1_port      <= replay_merge_port;
+  end
+
+  // Results into words still held in the initial buffer
+  assign init_update_valid[0]     = s3_merge;
+  assign init_update_tag[0]       = s3_tag;
+  assign init_update_port[0]      = s3_port;
+  assign init_update_clear[0]     = (s3_kind != KIND_REISSUE);
+  assign init_update_timed_out[0] = s3_drop;
+  assign init_update_retry[0]     = (s3_kind == KIND_REISSUE);
+  assign init_update_valid[1]     = replay_merge_valid;
+  assign init_update_tag[1]       = replay_merge_tag;
+  assign init_update_port[1]      = replay_merge_port;
+  assign init_update_clear[1]     = 1'b1;
+  assign init_update_timed_out[1] = 1'b0;
+  assign init_update_retry[1]     = 1'b0;
+
+  // Banks of the two initial-word drains
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      init_drain_pick[b] = init_drain_valid[1] && (init_drain_tag[1][1:0] == 2'(b));
+      init_drain_bank[b] = (init_drain_valid[0] && (init_drain_tag[0][1:0] == 2'(b))) || init_drain_pick[b];
+    end
+  end
+
+  // Mask and retry bank writes: merges, then initial words, then the timeout unit
+  always_comb begin
+    timeout_mask_write_grant = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      init_bank_busy[b] = (s3_merge && (s3_tag[1:0] == 2'(b))) ||
+                          (replay_merge_valid && (replay_merge_tag[1:0] == 2'(b)));
+      mask_wr_en[b]    = 1'b0;
+      mask_wr_addr[b]  = timeout_mask_write_tag[7:2];
+      mask_wr_data[b]  = {7'd0, timeout_mask_write_interval, 54'd0};
+      mask_wr_mask[b]  = {7'd0, 3'b111, 54'd0};
+      retry_wr_en[b]   = 1'b0;
+      retry_wr_addr[b] = init_drain_tag[init_drain_pick[b]][7:2];
+      retry_wr_data[b] = 64'd0;
+      retry_wr_mask[b] = {64{1'b1}};
+      if (s3_merge && (s3_tag[1:0] == 2'(b))) begin
+        if (s3_kind == KIND_REISSUE) begin
+          retry_wr_en[b]   = 1'b1;
+          retry_wr_addr[b] = s3_tag[7:2];
+          retry_wr_data[b] = {32{s3_count}};
+          retry_wr_mask[b] = 64'd3 << (2 * s3_port);
+        end else begin
+          mask_wr_en[b]   = 1'b1;
+          mask_wr_addr[b] = s3_tag[7:2];
+          mask_wr_data[b] = 64'd1 << 53;
+          mask_wr_mask[b] = (64'd1 << s3_port) | (64'(s3_drop) << 53);
+        end
+      end else if (replay_merge_valid && (replay_merge_tag[1:0] == 2'(b))) begin
+        mask_wr_en[b]   = 1'b1;
+        mask_wr_addr[b] = replay_merge_tag[7:2];
+        mask_wr_data[b] = 64'd0;
+        mask_wr_mask[b] = 64'd1 << replay_merge_port;
+      end else if (init_drain_bank[b]) begin
+        mask_wr_en[b]   = 1'b1;
+        mask_wr_addr[b] = init_drain_tag[init_drain_pick[b]][7:2];
+        mask_wr_data[b] = {10'd0, init_drain_word[init_drain_pick[b]]};
+        mask_wr_mask[b] = {64{1'b1}};
+        retry_wr_en[b]  = init_drain_retry[init_drain_pick[b]];
+      end else if (timeout_mask_write_valid && (timeout_mask_write_tag[1:0] == 2'(b))) begin
+        mask_wr_en[b]            = 1'b1;
+        timeout_mask_write_grant = 1'b1;
+      end
+    end
+  end
+
+  // Registered results
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release0_valid        <= 1'b0;
+      release1_valid        <= 1'b0;
+      reissue_valid         <= 1'b0;
+      done0_valid           <= 1'b0;
+      done1_valid           <= 1'b0;
+      timeout_result_valid  <= 1'b0;
+      event_ack             <= 1'b0;
+      event_ack_dropped     <= 1'b0;
+    end else begin
+      release0_valid        <= s3_answer || s3_drop;
+      release1_valid        <= replay_answer;
+      reissue_valid         <= s3_reissue;
+      done0_valid           <= s3_done;
+      done1_valid           <= replay_done;
+      timeout_result_valid  <= s3_valid && (s3_kind != KIND_ACK);
+      event_ack             <= ack_take;
+      event_ack_dropped     <= s3_valid && (s3_kind == KIND_ACK) && (s3_ack_dropped || (s3_merge && !s3_bit));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release0_port         <= s3_port;
+    release0_itag         <= s3_itag;
+    release0_quarantine   <= s3_drop || s3_reissued;
+    release1_port         <= replay_merge_port;
+    release1_itag         <= replay_merge_itag;
+    release1_quarantine   <= replay_reissued;
+    reissue_tag           <= s3_tag;
+    reissue_port          <= s3_port;
+    reissue_itag          <= s3_itag;
+    done0_tag             <= s3_tag;
+    done0_requester_id    <= s3_word[47:32];
+    done0_host_itag       <= s3_word[52:48];
+    done0_timed_out       <= s3_timed_out || s3_drop;
+    done1_tag             <= replay_merge_tag;
+    done1_requester_id    <= replay_word[47:32];
+    done1_host_itag       <= replay_word[52:48];
+    done1_timed_out       <= replay_timed_out;
+    timeout_result_effect <= s3_drop || s3_reissue;
+    timeout_result_parked <= s3_parked;
+  end
+
+  // ---------------------------------------------------------------
+  // Memories
+  // ---------------------------------------------------------------
+  inv_sram_rf128x64 u_itag_map0 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (map_rd_en[0]), .rd_addr (map_rd_addr[0]), .rd_data (map_rd_data[0]),
+    .wr_en (map_wr_en[0]), .wr_addr (map_wr_addr[0]), .wr_data (map_wr_data[0]), .wr_mask (map_wr_mask[0])
+  );
+
+  inv_sram_rf128x64 u_itag_map1 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (map_rd_en[1]), .rd_addr (map_rd_addr[1]), .rd_data (map_rd_data[1]),
+    .wr_en (map_wr_en[1]), .wr_addr (map_wr_addr[1]), .wr_data (map_wr_data[1]), .wr_mask (map_wr_mask[1])
+  );
+
+  inv_sram_rf128x64 u_itag_map2 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (map_rd_en[2]), .rd_addr (map_rd_addr[2]), .rd_data (map_rd_data[2]),
+    .wr_en (map_wr_en[2]), .wr_addr (map_wr_addr[2]), .wr_data (map_wr_data[2]), .wr_mask (map_wr_mask[2])
+  );
+
+  inv_sram_rf128x64 u_itag_map3 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (map_rd_en[3]), .rd_addr (map_rd_addr[3]), .rd_data (map_rd_data[3]),
+    .wr_en (map_wr_en[3]), .wr_addr (map_wr_addr[3]), .wr_data (map_wr_data[3]), .wr_mask (map_wr_mask[3])
+  );
+
+  inv_sram_rf64x64 u_mask_bank0 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (mask_rd_en[0]), .rd_addr (mask_rd_addr[0]), .rd_data (mask_rd_data[0]),
+    .wr_en (mask_wr_en[0]), .wr_addr (mask_wr_addr[0]), .wr_data (mask_wr_data[0]), .wr_mask (mask_wr_mask[0])
+  );
+
+  inv_sram_rf64x64 u_mask_bank1 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (mask_rd_en[1]), .rd_addr (mask_rd_addr[1]), .rd_data (mask_rd_data[1]),
+    .wr_en (mask_wr_en[1]), .wr_addr (mask_wr_addr[1]), .wr_data (mask_wr_data[1]), .wr_mask (mask_wr_mask[1])
+  );
+
+  inv_sram_rf64x64 u_mask_bank2 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (mask_rd_en[2]), .rd_addr (mask_rd_addr[2]), .rd_data (mask_rd_data[2]),
+    .wr_en (mask_wr_en[2]), .wr_addr (mask_wr_addr[2]), .wr_data (mask_wr_data[2]), .wr_mask (mask_wr_mask[2])
+  );
+
+  inv_sram_rf64x64 u_mask_bank3 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (mask_rd_en[3]), .rd_addr (mask_rd_addr[3]), .rd_data (mask_rd_data[3]),
+    .wr_en (mask_wr_en[3]), .wr_addr (mask_wr_addr[3]), .wr_data (mask_wr_data[3]), .wr_mask (mask_wr_mask[3])
+  );
+
+  // Retry banks are read beside the mask banks, at the same word
+  inv_sram_rf64x64 u_retry_bank0 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (mask_rd_en[0]), .rd_addr (mask_rd_addr[0]), .rd_data (retry_rd_data[0]),
+    .wr_en (retry_wr_en[0]), .wr_addr (retry_wr_addr[0]), .wr_data (retry_wr_data[0]), .wr_mask (retry_wr_mask[0])
+  );
+
+  inv_sram_rf64x64 u_retry_bank1 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (mask_rd_en[1]), .rd_addr (mask_rd_addr[1]), .rd_data (retry_rd_data[1]),
+    .wr_en (retry_wr_en[1]), .wr_addr (retry_wr_addr[1]), .wr_data (retry_wr_data[1]), .wr_mask (retry_wr_mask[1])
+  );
+
+  inv_sram_rf64x64 u_retry_bank2 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (mask_rd_en[2]), .rd_addr (mask_rd_addr[2]), .rd_data (retry_rd_data[2]),
+    .wr_en (retry_wr_en[2]), .wr_addr (retry_wr_addr[2]), .wr_data (retry_wr_data[2]), .wr_mask (retry_wr_mask[2])
+  );
+
+  inv_sram_rf64x64 u_retry_bank3 (
+    .clk (clk), .scan_en (scan_en),
+    .rd_en (mask_rd_en[3]), .rd_addr (mask_rd_addr[3]), .rd_data (retry_rd_data[3]),
+    .wr_en (retry_wr_en[3]), .wr_addr (retry_wr_addr[3]), .wr_data (retry_wr_data[3]), .wr_mask (retry_wr_mask[3])
+  );
+
+  // Loop invariants
+  // A parked ITAG is answered only by its replay
+  assert property (@(posedge clk) disable iff (rst) !(replay_merge_valid) || (replay_bit));
+
+  // The two lanes never share a mask bank
+  assert property (@(posedge clk) disable iff (rst) !(s2_merge && replay_read) || (s2_bank != replay_bank));
+
+endmodule

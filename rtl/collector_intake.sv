@@ -1,0 +1,121 @@
+// Completion intake and unroll
+module collector_intake (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // Completion port
+  input  logic         cpl_in_valid,
+  output logic         cpl_in_ready,
+  input  logic [255:0] cpl_in_data,
+
+  // Acknowledgement at the head
+  input  logic         take,
+  output logic         ack_valid,
+  output logic [4:0]   ack_port,
+  output logic [4:0]   ack_itag,
+  output logic [2:0]   ack_cc,
+  output logic [11:0]  ack_stamp,
+
+  output logic         event_malformed
+);
+
+  typedef struct packed {
+    logic [15:0] code;
+    logic [31:0] vector;
+    logic [2:0]  cc;
+    logic [4:0]  port;
+    logic [11:0] stamp;
+  } entry_t;
+
+  function automatic logic [4:0] lowest_index(input logic [31:0] bits);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int b = 31; b >= 0; b--) begin
+      if (bits[b])
+        index = 5'(b);
+    end
+    return index;
+  endfunction
+
+  entry_t      head;
+  entry_t      second;
+  entry_t      incoming;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic [31:0] taken;
+  logic [31:0] remaining;
+  logic [31:0] remaining_after;
+  logic        format_ok;
+  logic        push;
+  logic        pop;
+
+  // Capture the fields used downstream
+  assign incoming.code   = cpl_in_data[15:0];
+  assign incoming.vector = cpl_in_data[63:32];
+  assign incoming.cc     = cpl_in_data[66:64];
+  assign incoming.port   = cpl_in_data[132:128];
+  assign incoming.stamp  = cpl_in_data[155:144];
+
+  // Check the head and pick its lowest ITAG
+  assign format_ok       = (head.code == {inv_pkg::CPL_MSG_CODE, inv_pkg::CPL_FMT_TYPE}) && (head.vector != 32'd0);
+  assign remaining       = head.vector & ~taken;
+  assign ack_itag        = lowest_index(remaining);
+  assign remaining_after = remaining & ~(32'd1 << ack_itag);
+  assign ack_valid       = (count != 2'd0) && format_ok;
+  assign ack_port        = head.port;
+  assign ack_cc          = head.cc;
+  assign ack_stamp       = head.stamp;
+
+  // Pop after the last ITAG or a malformed completion
+  assign push       = cpl_in_valid && cpl_in_ready;
+  assign pop        = (count != 2'd0) && (!format_ok || (take && (remaining_after == 32'd0)));
+  assign count_next = count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count           <= 2'd0;
+      cpl_in_ready    <= 1'b0;
+      taken           <= 32'd0;
+      event_malformed <= 1'b0;
+    end else begin
+      count           <= count_next;
+      cpl_in_ready    <= (count_next <= 2'd1);
+      event_malformed <= (count != 2'd0) && !format_ok;
+      if (pop)
+        taken <= 32'd0;
+      else if (take)
+        taken <= taken | (32'd1 << ack_itag);
+    end
+  end
+
+  // Queue registers are clocked only when loaded
+  logic head_load;
+  logic second_load;
+  logic head_clock;
+  logic second_clock;
+
+  assign head_load   = pop || (push && (count == 2'd0));
+  assign second_load = push && (pop || (count == 2'd1));
+
+  inv_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  inv_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (second_load),
+    .scan_en   (scan_en),
+    .gated_clk (second_clock)
+  );
+
+  always_ff @(posedge head_clock)
+    head <= (count == 2'd2) ? second : incoming;
+
+  always_ff @(posedge second_clock)
+    second <= incoming;
+
+endmodule

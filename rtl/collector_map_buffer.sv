@@ -1,0 +1,164 @@
+// ITAG map write buffer for entry and park slot updates
+module collector_map_buffer (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Entry update (counts, parked flag) and park slot record from the merge
+  input  logic        entry_valid,
+  input  logic [4:0]  entry_port,
+  input  logic [4:0]  entry_itag,
+  input  logic [14:0] entry_data,
+  input  logic        slot_valid,
+  input  logic [4:0]  slot_port,
+  input  logic [4:0]  slot_index,
+  input  logic [12:0] slot_data,
+
+  // Lookups for an entry read and a slot read
+  input  logic [4:0]  entry_lookup_port,
+  input  logic [4:0]  entry_lookup_itag,
+  output logic        entry_lookup_hit,
+  output logic [14:0] entry_lookup_data,
+  input  logic [4:0]  slot_lookup_port,
+  input  logic [4:0]  slot_lookup_index,
+  output logic        slot_lookup_hit,
+  output logic [12:0] slot_lookup_data,
+
+  // Map write of a newly drawn ITAG
+  input  logic        issue_valid,
+  input  logic [4:0]  issue_port,
+  input  logic [4:0]  issue_itag,
+
+  // Two drains a cycle, into different banks that the issue unit leaves idle
+  output logic [1:0]       drain_valid,
+  output logic [1:0]       drain_slot,
+  output logic [1:0][9:0]  drain_address,
+  output logic [1:0][14:0] drain_data,
+
+  output logic        almost_full
+);
+
+  localparam int DEPTH = 8;
+
+  logic [DEPTH-1:0]        held;
+  logic [DEPTH-1:0]        held_slot;
+  logic [DEPTH-1:0][9:0]   held_key;
+  logic [DEPTH-1:0][14:0]  held_data;
+
+  logic [9:0]       entry_key;
+  logic [9:0]       slot_key;
+  logic [DEPTH-1:0] entry_match;
+  logic [DEPTH-1:0] slot_match;
+  logic [DEPTH-1:0] stale;
+  logic [DEPTH-1:0] candidate;
+  logic [DEPTH-1:0] first;
+  logic [DEPTH-1:0] other;
+  logic [DEPTH-1:0] second;
+  logic [DEPTH-1:0] drained;
+  logic [DEPTH-1:0] free_slot;
+  logic [DEPTH-1:0] entry_slot;
+  logic [DEPTH-1:0] slot_insert;
+  logic [3:0]       count_next;
+
+  assign entry_key = {entry_port, entry_itag};
+  assign slot_key  = {slot_port, slot_index};
+
+  // Matches and lookups
+  always_comb begin
+    entry_lookup_hit  = 1'b0;
+    entry_lookup_data = held_data[0];
+    slot_lookup_hit   = 1'b0;
+    slot_lookup_data  = held_data[0][12:0];
+    for (int e = 0; e < DEPTH; e++) begin
+      entry_match[e] = entry_valid && held[e] && !held_slot[e] && (held_key[e] == entry_key);
+      slot_match[e]  = slot_valid && held[e] && held_slot[e] && (held_key[e] == slot_key);
+      stale[e]       = issue_valid && !held_slot[e] && (held_key[e] == {issue_port, issue_itag});
+      if (held[e] && !held_slot[e] && (held_key[e] == {entry_lookup_port, entry_lookup_itag})) begin
+        entry_lookup_hit  = 1'b1;
+        entry_lookup_data = held_data[e];
+      end
+      if (held[e] && held_slot[e] && (held_key[e] == {slot_lookup_port, slot_lookup_index})) begin
+        slot_lookup_hit  = 1'b1;
+        slot_lookup_data = held_data[e][12:0];
+      end
+    end
+  end
+
+  // A redrawn ITAG makes an older entry update stale, so it is dropped
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++)
+      candidate[e] = held[e] && !entry_match[e] && !slot_match[e] && !stale[e] &&
+                     !(issue_valid && (held_key[e][9:8] == issue_port[4:3]));
+    first = candidate & ~(candidate - DEPTH'(1));
+    drain_slot[0]    = held_slot[0];
+    drain_address[0] = held_key[0];
+    drain_data[0]    = held_data[0];
+    for (int e = 0; e < DEPTH; e++) begin
+      if (first[e]) begin
+        drain_slot[0]    = held_slot[e];
+        drain_address[0] = held_key[e];
+        drain_data[0]    = held_data[e];
+      end
+    end
+    for (int e = 0; e < DEPTH; e++)
+      other[e] = candidate[e] && (held_key[e][9:8] != drain_address[0][9:8]);
+    second = other & ~(other - DEPTH'(1));
+    drain_slot[1]    = held_slot[0];
+    drain_address[1] = held_key[0];
+    drain_data[1]    = held_data[0];
+    for (int e = 0; e < DEPTH; e++) begin
+      if (second[e]) begin
+        drain_slot[1]    = held_slot[e];
+        drain_address[1] = held_key[e];
+        drain_data[1]    = held_data[e];
+      end
+    end
+    drain_valid = {second != '0, first != '0};
+    drained     = first | second;
+  end
+
+  // Insert into the lowest free slots unless an entry already holds the key
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++)
+      free_slot[e] = !held[e];
+    entry_slot = '0;
+    if (entry_valid && (entry_match == '0))
+      entry_slot = free_slot & ~(free_slot - DEPTH'(1));
+    slot_insert = '0;
+    if (slot_valid && (slot_match == '0))
+      slot_insert = (free_slot & ~entry_slot) & ~((free_slot & ~entry_slot) - DEPTH'(1));
+  end
+
+  always_comb begin
+    count_next = 4'd0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if ((held[e] && !drained[e] && !stale[e]) || entry_slot[e] || slot_insert[e])
+        count_next = count_next + 4'd1;
+    end
+  end
+
+  // Room for two inserts from each of the next two cycles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held        <= '0;
+      almost_full <= 1'b0;
+    end else begin
+      held        <= (held & ~drained & ~stale) | entry_slot | slot_insert;
+      almost_full <= (count_next >= 4'(DEPTH - 3));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (entry_slot[e] || entry_match[e]) begin
+        held_slot[e] <= 1'b0;
+        held_key[e]  <= entry_key;
+        held_data[e] <= entry_data;
+      end else if (slot_insert[e] || slot_match[e]) begin
+        held_slot[e] <= 1'b1;
+        held_key[e]  <= slot_key;
+        held_data[e] <= {2'd0, slot_data};
+      end
+    end
+  end
+
+endmodule

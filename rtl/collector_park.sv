@@ -1,0 +1,161 @@
+// Parked acknowledgements, one queue per port in the ITAG map's slot fields
+module collector_park (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // Registered drain counts
+  input  logic [383:0] drain_count,
+
+  // Park an undrained acknowledgement at the tail of its port's queue
+  input  logic         park_valid,
+  input  logic [4:0]   park_port,
+  input  logic [11:0]  park_stamp,
+  output logic [4:0]   park_slot,
+
+  // Port of the acknowledgement entering the merge
+  input  logic [4:0]   lookup_port,
+  output logic         lookup_port_parked,
+
+  // Replay from the head of a drained closed part
+  input  logic [3:0]   replay_bank_free,
+  input  logic         replay_enable,
+  output logic         replay_valid,
+  output logic [4:0]   replay_port,
+  output logic [4:0]   replay_slot
+);
+
+  function automatic logic [4:0] lowest_index(input logic [31:0] bits);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int b = 31; b >= 0; b--) begin
+      if (bits[b])
+        index = 5'(b);
+    end
+    return index;
+  endfunction
+
+  // Slots from head to closed end form the closed set, from closed end to tail the open set
+  logic [31:0][5:0]  head;
+  logic [31:0][5:0]  tail;
+  logic [31:0][5:0]  closed_end;
+  logic [31:0][11:0] closed_stamp;
+  logic [31:0]       open_any;
+  logic [31:0]       closed_any;
+  logic [31:0]       drained;
+  logic [31:0]       park_hit;
+  logic [31:0]       replay_hit;
+  logic [31:0]       close;
+  logic [4:0]        last_port;
+  logic [1:0]        phase;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      open_any[p]   = (tail[p] != closed_end[p]);
+      closed_any[p] = (head[p] != closed_end[p]);
+      park_hit[p]   = park_valid && (park_port == 5'(p));
+      replay_hit[p] = replay_valid && (replay_port == 5'(p));
+      close[p]      = !closed_any[p] && (open_any[p] || park_hit[p]);
+    end
+  end
+
+  assign park_slot          = tail[park_port][4:0];
+  assign lookup_port_parked = open_any[lookup_port] || closed_any[lookup_port];
+
+  // Pick a drained closed set round-robin, in a map bank free this cycle
+  logic [31:0] eligible;
+  logic [31:0] eligible_above;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      eligible[p]       = drained[p] && closed_any[p] && replay_bank_free[p / 8];
+      eligible_above[p] = eligible[p] && (5'(p) > last_port);
+    end
+  end
+
+  assign replay_valid = replay_enable && (eligible != 32'd0);
+  assign replay_port  = (eligible_above != 32'd0) ? lowest_index(eligible_above) : lowest_index(eligible);
+  assign replay_slot  = head[replay_port][4:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_port <= 5'd31;
+      phase     <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+      if (replay_valid)
+        last_port <= replay_port;
+    end
+  end
+
+  // Queue pointers; the open set closes when the closed set is empty
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head       <= '0;
+      tail       <= '0;
+      closed_end <= '0;
+    end else begin
+      for (int p = 0; p < 32; p++) begin
+        if (park_hit[p])
+          tail[p] <= tail[p] + 6'd1;
+        if (replay_hit[p])
+          head[p] <= head[p] + 6'd1;
+        if (close[p])
+          closed_end[p] <= tail[p] + 6'(park_hit[p]);
+      end
+    end
+  end
+
+  // Newest stamp of each set, the stamp registers clocked only when they change
+  for (genvar p = 0; p < 32; p++) begin : g_stamp
+    logic        open_clock;
+    logic        closed_clock;
+    logic [11:0] open_value;
+    logic [11:0] closed_value;
+
+    inv_clock_gate u_open_gate (
+      .clk       (clk),
+      .enable    (park_hit[p] && !close[p]),
+      .scan_en   (scan_en),
+      .gated_clk (open_clock)
+    );
+
+    inv_clock_gate u_closed_gate (
+      .clk       (clk),
+      .enable    (close[p]),
+      .scan_en   (scan_en),
+      .gated_clk (closed_clock)
+    );
+
+    always_ff @(posedge open_clock)
+      open_value <= park_stamp;
+
+    always_ff @(posedge closed_clock)
+      closed_value <= park_hit[p] ? park_stamp : open_value;
+
+    assign closed_stamp[p] = closed_value;
+  end
+
+  // Eight shared comparators check a group of eight ports each cycle; a
+  // set is drained once the count has passed its newest stamp, modulo 4096
+  logic [7:0] group_drained;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      group_drained[k] = ((drain_count[12 * {phase, 3'(k)} +: 12] - closed_stamp[{phase, 3'(k)}]) < 12'd2048);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drained <= 32'd0;
+    end else begin
+      for (int p = 0; p < 32; p++) begin
+        if (close[p])
+          drained[p] <= 1'b0;
+        else if (2'(p / 8) == phase)
+          drained[p] <= group_drained[p % 8];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+// fakeram7_64x256 wrapper
+module inv_sram_ram64x256 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         en,
+  input  logic         wr_en,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wr_data,
+  output logic [255:0] rd_data
+);
+
+  // Hold writes off during scan shift
+  logic write_enable;
+
+  assign write_enable = wr_en && !scan_en;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (en),
+    .we_in   (write_enable),
+    .addr_in (addr),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+endmodule

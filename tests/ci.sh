@@ -1,0 +1,45 @@
+#!/bin/bash
+# CI steps: sign-off function checks, flow through global placement, early sign-off, floorplan check
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+CONFIG=signoff/hollandite_inv.toml
+CHECKS=${CI_CHECKS:-lock,design,bench}
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+  local name=$1
+  shift
+  echo "ci: step $name: $*"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: step $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "ci: step $name FAILED in $(( $(date +%s) - start )) s"
+  fi
+}
+
+# Run the sign-off command's function checks on the sources
+step function signoff run $CONFIG --only $CHECKS -j $THREADS --out build/signoff/ci_function
+
+# Run the flow through global and detailed placement
+step flow make ci-flow THREADS=$THREADS
+
+# Hold the placed design's constraints and taps to the limits
+step early signoff run $CONFIG --early build/flow/place/hollandite_inv.odb -j $THREADS --out build/signoff/ci_early
+
+# Hold the placement to the floorplan and scan targets
+step floorplan make check-floorplan THREADS=$THREADS
+
+# Show that the floorplan check fails on a damaged database
+step floorplan_fault make check-floorplan-fault THREADS=$THREADS
+
+echo "ci: failed steps:${failed_steps:- none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
