@@ -3,10 +3,10 @@
   "files": [
     "rtl/inv_pkg.sv",
     "rtl/collector.sv",
-    "rtl/collector_init_buffer.sv",
     "rtl/collector_intake.sv",
     "rtl/collector_map_buffer.sv",
     "rtl/collector_park.sv",
+    "rtl/collector_pending.sv",
     "rtl/cpl_tx.sv",
     "rtl/inv_clock_gate.sv",
     "rtl/inv_reset_sync.sv",

@@ -6,8 +6,15 @@ and then fixed (DR-1 to DR-16). The changed plan was reviewed again in the
 same way (R2-1 to R2-5). The rules that settle each case are part of
 *Hollandite-INV design* and *Hollandite-INV interface*.
 
+A second table lists the changes of architecture made during design work
+(A), the faults that the protocol models found (M) and the size that the
+trial synthesis found (S). These changes are reviewed in the same way.
+
 Testbench runs are named by their plusarg, and ``make model`` runs the two
 Murphi models. A row stays open until the run that covers it passes.
+
+Review of the plan
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -218,4 +225,148 @@ Murphi models. A row stays open until the run that covers it passes.
        targets are left out of the scan, and only targets with no
        acknowledgement at all are reissued.
      - ``test=timeout``
+     - open
+
+Changes during design work
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 17 8
+
+   * - finding
+     - case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A-1
+     - The parked sets of the plan, two 32-bit sets a port in flops with
+       their stamps, came to about 14,000 cells, and a replay had to read
+       the ITAG map again to find its tag.
+     - medium
+     - Each port keeps a park queue whose slots (tag and ITAG) lie in spare
+       bits of the ITAG map. Only the pointers and two stamps a port are
+       flops. A parked flag in the map entry marks the ITAG.
+     - ``test=drain``, ``test=workload``, ``make model`` (inv_merge), trial
+       synthesis
+     - open
+   * - A-2
+     - With a quarter of the ports parking, replays took merge slots from
+       new acknowledgements, and one merge lane could not retire one
+       acknowledgement a cycle.
+     - high
+     - A primary lane and a replay lane merge in parallel and never use one
+       mask bank in the same cycle. Writes clear one bit through the write
+       mask, and the previous cycle's merges are forwarded into the reads.
+     - ``test=workload``, ``make model`` (inv_merge)
+     - open
+   * - A-3
+     - The initial words of a new tag and a merge write meet in one mask
+       bank, which has one write port.
+     - high
+     - The initial words are written first, in the cycle after allocation.
+       A merge write that meets them waits in a six-entry held-write buffer,
+       which both lanes check beside their reads.
+     - ``test=workload``, ``make model`` (inv_merge)
+     - open
+   * - A-4
+     - Two bits per ITAG for the free map and the two quarantine epochs,
+       with the draw, two release paths and the epoch flip, came to about
+       16,000 cells.
+     - medium
+     - One busy bit per ITAG and a quarantine queue of 64 entries in the
+       order of entry, released at the second flip after entry. A slot is
+       reserved at a target's first reissue or drop, and the timeout unit
+       waits while the queue is full.
+     - ``test=timeout``, ``test=exhaust``, ``make model`` (inv_messages)
+     - open
+   * - A-5
+     - An issue timestamp written when the last target is sent needs a
+       write into the single-port descriptor memories, which allocation
+       uses in each cycle.
+     - medium
+     - Each tag has a 3-bit age of a shared tick every ceil(T/4) ticks and
+       is due at the fifth tick. The timestamp is not stored.
+     - ``test=timeout``, ``test=side_resets``
+     - open
+   * - M-1
+     - A port answers with CC = 2, and its target is reissued with the same
+       ITAG. One completion of the first send and one of the reissue reach
+       the count, and the host's completion leaves before either send is
+       fully answered.
+     - high
+     - None in logic, because the answers to two sends of one ITAG cannot
+       be told apart. ``TIMEOUT_INTERVAL`` must exceed the slowest answer,
+       like ``QUIET_INTERVAL``, so that a target is reissued only when its
+       send or its whole answer was lost.
+     - ``make model`` (inv_messages), ``test=cc``
+     - open
+   * - M-2
+     - A port answers with CC = 2, and the second completion is lost. The
+       target is neither silent nor answered, so it is never reissued or
+       dropped, and its tag and ITAG stay in use.
+     - high
+     - A partly counted target is not reissued. It is dropped and logged at
+       the fourth step like a silent target, and its ITAG is quarantined.
+     - ``test=cc``, ``make model`` (inv_messages)
+     - open
+   * - M-3
+     - A doubled answer arrives while the ITAG's answering acknowledgement
+       is parked. Counted again, it could answer the target ahead of the
+       drain or leave a replay that meets the ITAG after its reuse.
+     - high
+     - An acknowledgement to a parked ITAG is dropped and counted.
+     - ``test=drain``, ``test=cc``, ``make model`` (inv_messages)
+     - open
+   * - S-1
+     - The trial synthesis at two windows a port gave 98,357 cells, 16,943
+       flops and 13,044 um2 of cells, against the planned 39,000 cells and
+       the 75,000 logic cells that the size check allows.
+     - high
+     - ``WINDOWS_PER_PORT`` is 1, and the tag engine is cut down (A-1,
+       A-4).
+     - trial synthesis
+     - open
+   * - R3-1
+     - Two ports go silent with 32 targets each. Their first reissues reserve
+       all 64 quarantine slots, and every later operation needed room, even
+       one whose target already held a slot. No reissue or drop could pass
+       again, the dead ports kept their ITAGs, and issue stopped at the next
+       request to them.
+     - high
+     - Only an operation that takes a new reservation needs room, and it is
+       turned back and retried without it. A full queue delays first
+       reissues, which the specification states.
+     - ``test=exhaust`` (two silent ports and a lost answer on a third)
+     - open
+   * - R3-2
+     - With traffic only on ports 0 to 7, all ITAG map traffic falls in one
+       bank. The issue unit writes it every cycle and each park adds two
+       map updates, so the map buffer fills, ``cpl_in_ready`` falls, and
+       issue and retirement drop to about 667 and 800 per 1,000 cycles.
+     - high
+     - The ITAG map is banked by ITAG bits, so the entries and park slots of
+       every port cover all four banks.
+     - ``test=workload`` (a second phase on ports 0 to 7 with parking)
+     - open
+   * - R3-3
+     - Under a steady stream of acknowledgements to one map bank, the
+       primary lane won every read. A drained replay in that bank, or the
+       timeout search of a silent port in it, waited as long as the stream
+       lasted.
+     - medium
+     - A replay or search read refused for four cycles holds the intake for
+       one cycle.
+     - ``test=drain``
+     - open
+   * - R3-4
+     - At one window a port the trial synthesis gives 76,708 cells (about
+       69,600 logic cells and 7,100 buffers), 12,896 flops and 9,994 um2 of
+       cells. That is inside the size check but about 1.5 times the planned
+       size, and the planned 247 x 123 um outline cannot hold it.
+     - low
+     - None yet. The outline is set from this synthesis, and the size
+       stands as a known miss unless further cuts are made.
+     - trial synthesis
      - open

@@ -242,7 +242,8 @@ completion with n bits set it takes no other completion for n - 1 cycles.
 Windows and targets
 -------------------
 
-Each downstream port has ``WINDOWS_PER_PORT`` windows (2 in this block).
+Each downstream port has ``WINDOWS_PER_PORT`` windows (1 in this block, set
+from the trial synthesis; the RTL takes 1 to 3).
 A window holds a base and a limit, each an address [63:20] (1 MB
 granularity, 44 bits), and an enable. Window w of port p matches a request
 when it is enabled and the request's range overlaps the inclusive range from
@@ -306,7 +307,15 @@ age restarts. This repeats up to three reissues. When the age reaches T after
 the third reissue, the target is dropped: it counts as answered, the
 completion's timed-out bit is set, a log entry of kind 0 is written and
 ``TIMEOUTS`` counts. Each step happens between T and T + T/4 + 4 ticks after
-the previous send.
+the previous send, plus 2 ticks for each other target that falls due in the
+same interval, because the block finds a target's ITAG by searching its
+port's ITAG map words. This bound holds while T is at least 2 ticks for each
+target that can fall due in one interval (at most 1,024, so any T of 2,048 or
+more). With a smaller T a backlog can build up, and the steps come later but
+in order. The quarantine holds 64 ITAGs. A target's first reissue or
+drop takes a place in it, and waits while none is free, so with more than 64
+targets silent at once the first steps of the others come later than the
+bound.
 
 A target that has had some but not all of its CC completions is never
 reissued. It is dropped and logged like a silent target (kind 0) when the

@@ -22,7 +22,7 @@ export SETRC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Synthesis
-export SYNTH_PARAMETERS := WINDOWS_PER_PORT=2
+export SYNTH_PARAMETERS := WINDOWS_PER_PORT=1
 export SYNTH_PERIOD_PS := 1111
 export SYNTH_FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*

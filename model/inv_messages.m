@@ -19,11 +19,12 @@ type
   Stamp: 0..STAMP_RANGE-1;
   Mask: 1..(1 << PORT_COUNT) - 1;
 
-  TargetState: enum {NONE, UNSENT, PENDING, REISSUE, ANSWERED, DROPPED};
+  TargetState: enum {NONE, UNSENT, PENDING, ANSWERED, DROPPED};
   Target: record
     state: TargetState;
     itag: Itag;
     steps: Steps;
+    reissued: boolean;
   end;
 
   TagState: enum {IDLE, SENDING, WAITING};
@@ -43,9 +44,9 @@ type
     complete: boolean;
   end;
 
-  -- Completions still to come for one ITAG, counted by send
+  -- Sends of one ITAG still being answered, counted by completions to come
   InFlight: record
-    owned: Count;
+    owned: array[Left] of Sends;
     orphaned: array[Left] of Sends;
   end;
 
@@ -70,9 +71,14 @@ begin
   return (STAMP_RANGE - stamp) % STAMP_RANGE < STAMP_RANGE / 2;
 end;
 
+function answering(p: Port; i: Itag): boolean;
+begin
+  return exists left: Left do answers[p][i].owned[left] > 0 end;
+end;
+
 function in_flight(p: Port; i: Itag): boolean;
 begin
-  return answers[p][i].owned > 0 |
+  return answering(p, i) |
          exists left: Left do answers[p][i].orphaned[left] > 0 end;
 end;
 
@@ -104,17 +110,18 @@ begin
   error "no unsent target";
 end;
 
-function reissue_waiting(): boolean;
-begin
-  return exists t: Tag do exists p: Port do
-    tags[t].state = WAITING & tags[t].target[p].state = REISSUE end end;
-end;
-
 -- Silent or partly counted targets are due at a timeout, parked ones never
 function due(t: Tag; p: Port): boolean;
 begin
   return tags[t].target[p].state = PENDING &
          !itags[p][tags[t].target[p].itag].parked;
+end;
+
+-- TIMEOUT_INTERVAL exceeds the slowest answer, so nothing is left in flight
+function settled(t: Tag): boolean;
+begin
+  return forall p: Port do
+    tags[t].target[p].state = PENDING -> !answering(p, tags[t].target[p].itag) end;
 end;
 
 function window_open(p: Port; stamp: Stamp): boolean;
@@ -132,6 +139,13 @@ begin
   return true;
 end;
 
+procedure start_answer(p: Port; i: Itag);
+var left: Left;
+begin
+  left := completion_count(p);
+  answers[p][i].owned[left] := answers[p][i].owned[left] + 1;
+end;
+
 -- Send on inv_out with a freshly drawn ITAG
 procedure send(t: Tag; p: Port);
 var i: Itag;
@@ -147,23 +161,22 @@ begin
   itags[p][i].complete := false;
   tags[t].target[p].state := PENDING;
   tags[t].target[p].itag := i;
-  assert answers[p][i].owned = 0 "send while an answer is owned";
-  answers[p][i].owned := completion_count(p);
+  tags[t].target[p].reissued := false;
+  start_answer(p, i);
 end;
 
 -- Hand the answers still in flight to no target
 procedure orphan(p: Port; i: Itag);
-var left: Count;
 begin
-  left := answers[p][i].owned;
-  if left > 0 then
-    answers[p][i].orphaned[left] := answers[p][i].orphaned[left] + 1;
-    answers[p][i].owned := 0;
-  endif;
+  for left: Left do
+    answers[p][i].orphaned[left] := answers[p][i].orphaned[left] + answers[p][i].owned[left];
+    answers[p][i].owned[left] := 0;
+  end;
 end;
 
 procedure release(p: Port; i: Itag);
 begin
+  orphan(p, i);
   undefine itags[p][i];
   itags[p][i].state := FREE;
 end;
@@ -180,7 +193,7 @@ procedure finish(t: Tag);
 begin
   for p: Port do
     switch tags[t].target[p].state
-    case UNSENT, PENDING, REISSUE:
+    case UNSENT, PENDING:
       return;
     case NONE, ANSWERED, DROPPED:
     else
@@ -201,7 +214,11 @@ begin
   assert itags[p][i].complete "target answered before its send was fully answered";
   assert drained(stamp) "target answered ahead of its posted writes";
   tags[t].target[p].state := ANSWERED;
-  release(p, i);
+  if tags[t].target[p].reissued then
+    quarantine(p, i);
+  else
+    release(p, i);
+  endif;
   finish(t);
 end;
 
@@ -246,8 +263,8 @@ begin
   for p: Port do
     for i: Itag do
       itags[p][i].state := FREE;
-      answers[p][i].owned := 0;
       for left: Left do
+        answers[p][i].owned[left] := 0;
         answers[p][i].orphaned[left] := 0;
       end;
     end;
@@ -280,8 +297,7 @@ end;
 -- Issue the lowest unsent target
 ruleset t: Tag do
   rule "send"
-    tags[t].state = SENDING & !quiet & !reissue_waiting() &
-    has_free(first_unsent(t))
+    tags[t].state = SENDING & !quiet & has_free(first_unsent(t))
   ==>
   begin
     send(t, first_unsent(t));
@@ -291,11 +307,10 @@ ruleset t: Tag do
   end;
 end;
 
--- Step every due target of a tag
+-- Reissue or drop every due target of a tag
 ruleset t: Tag do
   rule "timeout"
-    tags[t].state = WAITING & (exists p: Port do due(t, p) end) &
-    !exists p: Port do tags[t].target[p].state = REISSUE end
+    tags[t].state = WAITING & settled(t) & exists p: Port do due(t, p) end
   ==>
   var i: Itag;
   begin
@@ -303,29 +318,19 @@ ruleset t: Tag do
       if due(t, p) then
         i := tags[t].target[p].itag;
         if tags[t].target[p].steps = REISSUES then
+          assert !itags[p][i].parked "target dropped ahead of its posted writes";
           tags[t].target[p].state := DROPPED;
           quarantine(p, i);
         else
           tags[t].target[p].steps := tags[t].target[p].steps + 1;
           if itags[p][i].received = 0 then
-            tags[t].target[p].state := REISSUE;
-            undefine tags[t].target[p].itag;
-            quarantine(p, i);
+            tags[t].target[p].reissued := true;
+            start_answer(p, i);
           endif;
         endif;
       endif;
     end;
     finish(t);
-  end;
-end;
-
--- Reissue ahead of new sends, with a new ITAG
-ruleset t: Tag; p: Port do
-  rule "reissue"
-    tags[t].state = WAITING & tags[t].target[p].state = REISSUE & has_free(p)
-  ==>
-  begin
-    send(t, p);
   end;
 end;
 
@@ -349,30 +354,30 @@ ruleset p: Port; i: Itag do
   end;
 end;
 
--- Device sends one completion
-ruleset p: Port; i: Itag do
+-- Device sends one completion of an answer
+ruleset p: Port; i: Itag; left: Left do
   rule "completion"
-    answers[p][i].owned > 0
+    answers[p][i].owned[left] > 0
   ==>
   begin
-    answers[p][i].owned := answers[p][i].owned - 1;
-    if answers[p][i].owned = 0 then
-      assert itags[p][i].state = BUSY "owned answer without an outstanding ITAG";
+    assert itags[p][i].state = BUSY "answer owned without an outstanding ITAG";
+    answers[p][i].owned[left] := answers[p][i].owned[left] - 1;
+    if left > 1 then
+      answers[p][i].owned[left - 1] := answers[p][i].owned[left - 1] + 1;
+    else
       itags[p][i].complete := true;
     endif;
     take(p, i, false, posted[p]);
   end;
 
   rule "lose completion"
-    answers[p][i].owned > 0
+    answers[p][i].owned[left] > 0
   ==>
   begin
-    answers[p][i].owned := 0;
+    answers[p][i].owned[left] := answers[p][i].owned[left] - 1;
   end;
-end;
 
--- Device sends a completion that no target waits for
-ruleset p: Port; i: Itag; left: Left do
+  -- Answer to no pending target, from before a reset or a reissue
   rule "late completion"
     answers[p][i].orphaned[left] > 0
   ==>

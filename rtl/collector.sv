@@ -19,7 +19,12 @@ module collector (
   output logic          init_ready,
 
   // ITAG state and map writes of the issue unit
-  input  logic [1023:0] itag_outstanding,
+  input  logic [1023:0] itag_busy,
+  output logic [4:0]    check_port,
+  output logic [4:0]    check_itag,
+  input  logic          check_quarantined,
+  output logic          quarantine_reserve,
+  input  logic          quarantine_room,
   input  logic          map_write_valid,
   input  logic [4:0]    map_write_port,
   input  logic [4:0]    map_write_itag,
@@ -92,25 +97,25 @@ module collector (
   localparam logic [1:0] KIND_DROP    = 2'd2;
 
   // Memory ports
-  logic [3:0] map_rd_en;
-  logic [3:0][6:0] map_rd_addr;
-  logic [3:0][63:0] map_rd_data;
-  logic [3:0] map_wr_en;
-  logic [3:0][6:0] map_wr_addr;
-  logic [3:0][63:0] map_wr_data;
-  logic [3:0][63:0] map_wr_mask;
-  logic [3:0] mask_rd_en;
-  logic [3:0][5:0] mask_rd_addr;
-  logic [3:0][63:0] mask_rd_data;
-  logic [3:0] mask_wr_en;
-  logic [3:0][5:0] mask_wr_addr;
-  logic [3:0][63:0] mask_wr_data;
-  logic [3:0][63:0] mask_wr_mask;
-  logic [3:0][63:0] retry_rd_data;
-  logic [3:0] retry_wr_en;
-  logic [3:0][5:0] retry_wr_addr;
-  logic [3:0][63:0] retry_wr_data;
-  logic [3:0][63:0] retry_wr_mask;
+  logic [3:0]              map_rd_en;
+  logic [3:0][6:0]         map_rd_addr;
+  logic [3:0][63:0]        map_rd_data;
+  logic [3:0]              map_wr_en;
+  logic [3:0][6:0]         map_wr_addr;
+  logic [3:0][63:0]        map_wr_data;
+  logic [3:0][63:0]        map_wr_mask;
+  logic [3:0]              mask_rd_en;
+  logic [3:0][5:0]         mask_rd_addr;
+  logic [3:0][63:0]        mask_rd_data;
+  logic [3:0]              mask_wr_en;
+  logic [3:0][5:0]         mask_wr_addr;
+  logic [3:0][63:0]        mask_wr_data;
+  logic [3:0][63:0]        mask_wr_mask;
+  logic [3:0][63:0]        retry_rd_data;
+  logic [3:0]              retry_wr_en;
+  logic [3:0][5:0]         retry_wr_addr;
+  logic [3:0][63:0]        retry_wr_data;
+  logic [3:0][63:0]        retry_wr_mask;
 
   // Drain counts, registered at the port
   logic [383:0] drain_count;
@@ -142,21 +147,18 @@ module collector (
     .event_malformed (event_cpl_malformed)
   );
 
-  // ---------------------------------------------------------------
   // Stage 1: choose an operation and read the ITAG map
-  // ---------------------------------------------------------------
   logic        s1_valid;
   logic [1:0]  s1_kind;
   logic [4:0]  s1_port;
   logic [4:0]  s1_itag;
   logic [9:0]  s1_key;
   logic        s1_outstanding;
-  logic        s1_port_parked;
   logic        s1_drained;
   logic        s1_kill;
-  logic        count_hit;
-  logic [14:0] count_entry;
-  logic        count_almost_full;
+  logic        entry_buffered;
+  logic [14:0] entry_buffered_data;
+  logic        map_buffer_full;
 
   // Registered operations further down, used for forwarding
   logic        s2_valid;
@@ -169,10 +171,9 @@ module collector (
   logic [7:0]  s2_op_tag;
   logic [1:0]  s2_op_count;
   logic        s2_outstanding;
-  logic        s2_port_parked;
   logic        s2_kill;
-  logic        s2_count_hit;
-  logic [14:0] s2_count_entry;
+  logic        s2_buffered;
+  logic [14:0] s2_buffered_entry;
   logic        s3_valid;
   logic        s3_merge;
   logic [1:0]  s3_kind;
@@ -184,28 +185,30 @@ module collector (
   logic        s3_parked;
   logic        s3_forward0;
   logic        s3_forward1;
-  logic        s3_init_hit;
-  logic [53:0] s3_init_word;
-  logic        s3_init_retry;
+  logic [31:0] s3_held_clear;
+  logic        s3_held_timed_out;
+  logic        s3_held_retry;
   logic        replay_merge_valid;
   logic [4:0]  replay_merge_port;
   logic [4:0]  replay_merge_itag;
   logic [7:0]  replay_merge_tag;
   logic        replay_merge_forward0;
   logic        replay_merge_forward1;
-  logic        replay_merge_init_hit;
-  logic [53:0] replay_merge_init_word;
-  logic        replay_merge_init_retry;
+  logic [31:0] replay_merge_held_clear;
+  logic        replay_merge_held_timed_out;
+  logic        replay_merge_held_retry;
 
   // Timeout operations go ahead of new acknowledgements
-  assign timeout_op_accept = timeout_op_valid && !cpl_stop && (timeout_op_drop || reissue_ready);
-  assign ack_take          = ack_valid && !timeout_op_accept && !cpl_stop && !count_almost_full;
+  assign timeout_op_accept = timeout_op_valid && !cpl_stop && quarantine_room && init_ready && (timeout_op_drop || reissue_ready);
+  assign ack_take          = ack_valid && !timeout_op_accept && !cpl_stop && !map_buffer_full;
   assign s1_valid          = timeout_op_accept || ack_take;
   assign s1_kind           = timeout_op_accept ? (timeout_op_drop ? KIND_DROP : KIND_REISSUE) : KIND_ACK;
   assign s1_port           = timeout_op_accept ? timeout_op_port : ack_port;
   assign s1_itag           = timeout_op_accept ? timeout_op_itag : ack_itag;
   assign s1_key            = {s1_port, s1_itag};
-  assign s1_outstanding    = itag_outstanding[s1_key];
+  assign check_port        = s1_port;
+  assign check_itag        = s1_itag;
+  assign s1_outstanding    = itag_busy[s1_key] && !check_quarantined;
 
   // Compare the stamp with the registered drain count
   assign s1_drained = ((drain_count[12 * s1_port +: 12] - ack_stamp) < 12'd2048);
@@ -217,7 +220,7 @@ module collector (
                    (s3_merge && (s3_kind != KIND_REISSUE) && ({s3_port, s3_itag} == s1_key)) ||
                    (replay_merge_valid && ({replay_merge_port, replay_merge_itag} == s1_key));
 
-  // Parked sets and replay selection
+  // Parked queues and replay selection
   logic       replay_valid;
   logic [4:0] replay_port;
   logic [4:0] replay_slot;
@@ -240,8 +243,6 @@ module collector (
     .park_port          (s2_port),
     .park_stamp         (s2_stamp),
     .park_slot          (park_slot),
-    .lookup_port        (s1_port),
-    .lookup_port_parked (s1_port_parked),
     .replay_bank_free   (replay_bank_free),
     .replay_enable      (replay_enable),
     .replay_valid       (replay_valid),
@@ -264,6 +265,7 @@ module collector (
   collector_map_buffer u_map_buffer (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .entry_valid       (entry_write),
     .entry_port        (s2_port),
     .entry_itag        (s2_itag),
@@ -274,8 +276,8 @@ module collector (
     .slot_data         (slot_record),
     .entry_lookup_port (s1_port),
     .entry_lookup_itag (s1_itag),
-    .entry_lookup_hit  (count_hit),
-    .entry_lookup_data (count_entry),
+    .entry_lookup_hit  (entry_buffered),
+    .entry_lookup_data (entry_buffered_data),
     .slot_lookup_port  (replay_port),
     .slot_lookup_index (replay_slot),
     .slot_lookup_hit   (slot_hit),
@@ -287,7 +289,7 @@ module collector (
     .drain_slot        (map_drain_slot),
     .drain_address     (map_drain_address),
     .drain_data        (map_drain_data),
-    .almost_full       (count_almost_full)
+    .almost_full       (map_buffer_full)
   );
 
   // Map read ports: primary lane, then replay lookup, then the timeout search
@@ -343,46 +345,39 @@ module collector (
   assign timeout_map_read_tags = {map_rd_data[timeout_map_bank][39:32], map_rd_data[timeout_map_bank][7:0]};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       s2_valid <= 1'b0;
-    end else begin
+    else
       s2_valid <= s1_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
-    s2_kind        <= s1_kind;
-    s2_port        <= s1_port;
-    s2_itag        <= s1_itag;
-    s2_cc          <= ack_cc;
-    s2_stamp       <= ack_stamp;
-    s2_drained     <= s1_drained;
-    s2_op_tag      <= timeout_op_tag;
-    s2_op_count    <= timeout_op_count;
-    s2_outstanding <= s1_outstanding;
-    s2_port_parked <= s1_port_parked;
-    s2_kill        <= s1_kill;
-    s2_count_hit   <= count_hit;
-    s2_count_entry <= count_entry;
+    s2_kind           <= s1_kind;
+    s2_port           <= s1_port;
+    s2_itag           <= s1_itag;
+    s2_cc             <= ack_cc;
+    s2_stamp          <= ack_stamp;
+    s2_drained        <= s1_drained;
+    s2_op_tag         <= timeout_op_tag;
+    s2_op_count       <= timeout_op_count;
+    s2_outstanding    <= s1_outstanding;
+    s2_kill           <= s1_kill;
+    s2_buffered       <= entry_buffered;
+    s2_buffered_entry <= entry_buffered_data;
   end
 
-  // ---------------------------------------------------------------
   // Stage 2: check the ITAG entry, count, park or read the mask bank
-  // ---------------------------------------------------------------
-  logic        count_last_valid;
-  logic [9:0]  count_last_key;
-  logic [14:0] count_last_entry;
-  logic        park_last_valid;
-  logic [4:0]  park_last_port;
+  logic        entry_last_valid;
+  logic [9:0]  entry_last_key;
+  logic [14:0] entry_last_data;
 
   logic        replay_lookup_valid;
   logic [4:0]  replay_lookup_port;
   logic [4:0]  replay_lookup_itag;
-  logic [2:0] hold_valid;
   logic [2:0][4:0] hold_port;
   logic [2:0][4:0] hold_itag;
   logic [2:0][7:0] hold_tag;
-  logic [1:0]  hold_count;
+  logic [1:0]      hold_count;
 
   logic [9:0]  s2_key;
   logic [14:0] s2_map_half;
@@ -397,7 +392,6 @@ module collector (
   logic        s2_last;
   logic        s2_kill_now;
   logic        s2_parked_itag;
-  logic        s2_parked_port;
   logic        s2_live;
   logic        s2_itag_ok;
   logic        s2_tag_match;
@@ -418,10 +412,10 @@ module collector (
 
   // Newest entry: last cycle's count, then the buffer, then the map
   always_comb begin
-    if (count_last_valid && (count_last_key == s2_key))
-      s2_entry = count_last_entry;
-    else if (s2_count_hit)
-      s2_entry = s2_count_entry;
+    if (entry_last_valid && (entry_last_key == s2_key))
+      s2_entry = entry_last_data;
+    else if (s2_buffered)
+      s2_entry = s2_buffered_entry;
     else
       s2_entry = s2_map_half;
   end
@@ -431,23 +425,10 @@ module collector (
   assign s2_entry_received = s2_entry[13:11];
   assign s2_entry_parked   = s2_entry[14];
 
-  // Replays still on their way keep the port in stamp order
-  logic replay_inflight_port;
-
-  always_comb begin
-    replay_inflight_port = replay_lookup_valid && (replay_lookup_port == s2_port);
-    for (int h = 0; h < 3; h++) begin
-      if (hold_valid[h] && (hold_port[h] == s2_port))
-        replay_inflight_port = 1'b1;
-    end
-  end
-
   assign s2_kill_now    = s2_kill ||
                           (s3_merge && (s3_kind != KIND_REISSUE) && ({s3_port, s3_itag} == s2_key)) ||
                           (replay_merge_valid && ({replay_merge_port, replay_merge_itag} == s2_key));
   assign s2_parked_itag = s2_entry_parked;
-  assign s2_parked_port = s2_port_parked || replay_inflight_port ||
-                          (park_last_valid && (park_last_port == s2_port));
   assign s2_live        = s2_valid && s2_outstanding && !s2_kill_now;
   assign s2_itag_ok     = s2_live && !s2_parked_itag;
   assign s2_tag_match   = (s2_entry_tag == s2_op_tag);
@@ -458,11 +439,11 @@ module collector (
   assign s2_received_next  = {1'b0, s2_entry_received} + 4'd1;
   assign s2_last           = (s2_received_next == s2_expected_count);
 
-  // Acknowledgements: count, merge, or park behind older ones of the port
+  // Acknowledgements: count, merge when drained, park when not
   assign s2_ack            = s2_valid && (s2_kind == KIND_ACK);
   assign count_write       = s2_ack && s2_itag_ok && !s2_last;
-  assign s2_ack_merge      = s2_ack && s2_itag_ok && s2_last && s2_drained && !s2_parked_port;
-  assign s2_ack_park       = s2_ack && s2_itag_ok && s2_last && !(s2_drained && !s2_parked_port);
+  assign s2_ack_merge      = s2_ack && s2_itag_ok && s2_last && s2_drained;
+  assign s2_ack_park       = s2_ack && s2_itag_ok && s2_last && !s2_drained;
   assign park_valid        = s2_ack_park;
 
   // Counts and parks are written back to the map entry, and a park also
@@ -477,22 +458,24 @@ module collector (
                         ((s2_kind == KIND_DROP) || ((s2_kind == KIND_REISSUE) && (s2_entry_received == 3'd0)));
   assign s2_op_parked = s2_valid && (s2_kind != KIND_ACK) && s2_live && s2_parked_itag && s2_tag_match;
 
-  // Mask bank reads: primary lane, then the replay lane, then the timeout unit
+  // Mask bank reads: primary lane, then the replay lane, then the timeout unit.
+  // Every valid operation reads its tag's word, whether it merges or not, so
+  // that the merge decision never reaches a bank enable in the same cycle.
   assign s2_merge    = s2_ack_merge || s2_op_merge;
   assign s2_tag      = (s2_kind == KIND_ACK) ? s2_entry_tag : s2_op_tag;
   assign s2_bank     = s2_tag[1:0];
   assign replay_bank = hold_tag[0][1:0];
-  assign replay_read = hold_valid[0] && !(s2_merge && (s2_bank == replay_bank));
+  assign replay_read = (hold_count != 2'd0) && !(s2_valid && (s2_bank == replay_bank));
   assign timeout_mask_bank       = timeout_mask_read_tag[1:0];
   assign timeout_mask_read_grant = timeout_mask_read_valid &&
-                                   !(s2_merge && (s2_bank == timeout_mask_bank)) &&
+                                   !(s2_valid && (s2_bank == timeout_mask_bank)) &&
                                    !(replay_read && (replay_bank == timeout_mask_bank));
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       mask_rd_en[b]   = 1'b0;
       mask_rd_addr[b] = timeout_mask_read_tag[7:2];
-      if (s2_merge && (s2_bank == 2'(b))) begin
+      if (s2_valid && (s2_bank == 2'(b))) begin
         mask_rd_en[b]   = 1'b1;
         mask_rd_addr[b] = s2_tag[7:2];
       end else if (replay_read && (replay_bank == 2'(b))) begin
@@ -513,67 +496,88 @@ module collector (
   assign timeout_mask_read_pending  = mask_rd_data[timeout_mask_data_bank][31:0];
   assign timeout_mask_read_interval = mask_rd_data[timeout_mask_data_bank][56:54];
 
-  // Initial words not yet in their bank
-  logic [1:0] init_lookup_hit;
-  logic [1:0][53:0] init_lookup_word;
-  logic [1:0] init_lookup_retry;
-  logic [1:0][7:0] init_lookup_tag;
-  logic [1:0] init_update_valid;
-  logic [1:0][7:0] init_update_tag;
-  logic [1:0][4:0] init_update_port;
-  logic [1:0] init_update_clear;
-  logic [1:0] init_update_timed_out;
-  logic [1:0] init_update_retry;
-  logic [3:0]  init_bank_busy;
-  logic [1:0]  init_drain_valid;
-  logic [1:0][7:0] init_drain_tag;
-  logic [1:0][53:0] init_drain_word;
-  logic [1:0]  init_drain_retry;
-  logic [3:0]  init_drain_bank;
-  logic [3:0]  init_drain_pick;
+  // Initial word of a new tag, written in the next cycle ahead of every other writer
+  logic        init_write;
+  logic [7:0]  init_write_tag;
+  logic [53:0] init_write_word;
 
-  assign init_lookup_tag[0] = s2_tag;
-  assign init_lookup_tag[1] = hold_tag[0];
-
-  collector_init_buffer u_init_buffer (
-    .clk              (clk),
-    .rst              (rst),
-    .init_valid       (init_valid),
-    .init_tag         (init_tag),
-    .init_word        ({1'b0, init_host_itag, init_requester_id, init_mask}),
-    .init_ready       (init_ready),
-    .lookup_tag       (init_lookup_tag),
-    .lookup_hit       (init_lookup_hit),
-    .lookup_word      (init_lookup_word),
-    .lookup_retry     (init_lookup_retry),
-    .update_valid     (init_update_valid),
-    .update_tag       (init_update_tag),
-    .update_port      (init_update_port),
-    .update_clear     (init_update_clear),
-    .update_timed_out (init_update_timed_out),
-    .update_retry     (init_update_retry),
-    .bank_busy        (init_bank_busy),
-    .drain_valid      (init_drain_valid),
-    .drain_tag        (init_drain_tag),
-    .drain_word       (init_drain_word),
-    .drain_retry      (init_drain_retry)
-  );
-
-  // Remember this cycle's count and park for the next operation
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count_last_valid <= 1'b0;
-      park_last_valid  <= 1'b0;
-    end else begin
-      count_last_valid <= entry_write;
-      park_last_valid  <= park_valid;
-    end
+    if (rst)
+      init_write <= 1'b0;
+    else
+      init_write <= init_valid;
   end
 
   always_ff @(posedge clk) begin
-    count_last_key   <= s2_key;
-    count_last_entry <= entry_write_data;
-    park_last_port   <= s2_port;
+    init_write_tag  <= init_tag;
+    init_write_word <= {1'b0, init_host_itag, init_requester_id, init_mask};
+  end
+
+  // Merge writes that lose their bank to an initial word wait here
+  logic [1:0]       held_valid;
+  logic [1:0][7:0]  held_tag;
+  logic [1:0][4:0]  held_port;
+  logic [1:0]       held_retry;
+  logic [1:0]       held_timed_out;
+  logic [1:0][1:0]  held_count;
+  logic [1:0][7:0]  held_lookup_tag;
+  logic [1:0][4:0]  held_lookup_port;
+  logic [1:0][31:0] held_clear;
+  logic [1:0]       held_lookup_timed_out;
+  logic [1:0]       held_lookup_retry;
+  logic [3:0]       mask_busy;
+  logic [3:0]       retry_busy;
+  logic             held_drain_valid;
+  logic [7:0]       held_drain_tag;
+  logic [4:0]       held_drain_port;
+  logic             held_drain_retry;
+  logic             held_drain_timed_out;
+  logic [1:0]       held_drain_count;
+
+  assign held_lookup_tag[0]  = s2_tag;
+  assign held_lookup_port[0] = s2_port;
+  assign held_lookup_tag[1]  = hold_tag[0];
+  assign held_lookup_port[1] = hold_port[0];
+
+  collector_pending u_pending (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .hold_valid       (held_valid),
+    .hold_tag         (held_tag),
+    .hold_port        (held_port),
+    .hold_retry       (held_retry),
+    .hold_timed_out   (held_timed_out),
+    .hold_count       (held_count),
+    .init_valid       (init_write),
+    .init_tag         (init_write_tag),
+    .lookup_tag       (held_lookup_tag),
+    .lookup_port      (held_lookup_port),
+    .lookup_clear     (held_clear),
+    .lookup_timed_out (held_lookup_timed_out),
+    .lookup_retry     (held_lookup_retry),
+    .mask_busy        (mask_busy),
+    .retry_busy       (retry_busy),
+    .drain_valid      (held_drain_valid),
+    .drain_tag        (held_drain_tag),
+    .drain_port       (held_drain_port),
+    .drain_retry      (held_drain_retry),
+    .drain_timed_out  (held_drain_timed_out),
+    .drain_count      (held_drain_count),
+    .room             (init_ready)
+  );
+
+  // Remember this cycle's entry update for the next operation
+  always_ff @(posedge clk) begin
+    if (rst)
+      entry_last_valid <= 1'b0;
+    else
+      entry_last_valid <= entry_write;
+  end
+
+  always_ff @(posedge clk) begin
+    entry_last_key  <= s2_key;
+    entry_last_data <= entry_write_data;
   end
 
   // Replay lookup: the slot at the head of the port's queue holds the ITAG and tag
@@ -612,11 +616,6 @@ module collector (
   logic [1:0] hold_kept;
 
   assign hold_kept = hold_count - 2'(hold_pop);
-
-  always_comb begin
-    for (int h = 0; h < 3; h++)
-      hold_valid[h] = (2'(h) < hold_count);
-  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -662,22 +661,20 @@ module collector (
     s3_parked               <= s2_op_parked;
     s3_forward0             <= s3_merge && (s3_tag == s2_tag);
     s3_forward1             <= replay_merge_valid && (replay_merge_tag == s2_tag);
-    s3_init_hit             <= init_lookup_hit[0];
-    s3_init_word            <= init_lookup_word[0];
-    s3_init_retry           <= init_lookup_retry[0];
+    s3_held_clear           <= held_clear[0];
+    s3_held_timed_out       <= held_lookup_timed_out[0];
+    s3_held_retry           <= held_lookup_retry[0];
     replay_merge_port       <= hold_port[0];
     replay_merge_itag       <= hold_itag[0];
     replay_merge_tag        <= hold_tag[0];
     replay_merge_forward0   <= s3_merge && (s3_tag == hold_tag[0]);
     replay_merge_forward1   <= replay_merge_valid && (replay_merge_tag == hold_tag[0]);
-    replay_merge_init_hit   <= init_lookup_hit[1];
-    replay_merge_init_word  <= init_lookup_word[1];
-    replay_merge_init_retry <= init_lookup_retry[1];
+    replay_merge_held_clear       <= held_clear[1];
+    replay_merge_held_timed_out   <= held_lookup_timed_out[1];
+    replay_merge_held_retry       <= held_lookup_retry[1];
   end
 
-  // ---------------------------------------------------------------
   // Stage 3: merge into the mask word and detect the finished tag
-  // ---------------------------------------------------------------
 
   // Effects of last cycle's merges, for words read before they were written
   logic        effect0_clear;
@@ -702,16 +699,17 @@ module collector (
   logic        s3_reissue;
   logic        s3_done;
 
-  assign s3_word          = s3_init_hit ? s3_init_word : mask_rd_data[s3_tag[1:0]][53:0];
+  assign s3_word          = mask_rd_data[s3_tag[1:0]][53:0];
   assign s3_retry_word    = retry_rd_data[s3_tag[1:0]];
   assign s3_clear_forward = ((s3_forward0 && effect0_clear) ? (32'd1 << effect0_port) : 32'd0) |
-                            ((s3_forward1 && effect1_clear) ? (32'd1 << effect1_port) : 32'd0);
+                            ((s3_forward1 && effect1_clear) ? (32'd1 << effect1_port) : 32'd0) |
+                            s3_held_clear;
   assign s3_pending       = s3_word[31:0] & ~s3_clear_forward;
-  assign s3_timed_out     = s3_word[53] || (s3_forward0 && effect0_timed_out);
+  assign s3_timed_out     = s3_word[53] || (s3_forward0 && effect0_timed_out) || s3_held_timed_out;
   assign s3_bit           = s3_pending[s3_port];
   assign s3_remaining     = s3_pending & ~(32'd1 << s3_port);
   assign s3_retry_field   = s3_retry_word[2 * s3_port +: 2];
-  assign s3_reissued      = (s3_init_hit ? s3_init_retry : (s3_retry_field != 2'd0)) ||
+  assign s3_reissued      = (s3_retry_field != 2'd0) || s3_held_retry ||
                             (s3_forward0 && effect0_reissue && (effect0_port == s3_port));
   assign s3_answer        = s3_merge && (s3_kind == KIND_ACK) && s3_bit;
   assign s3_drop          = s3_merge && (s3_kind == KIND_DROP) && s3_bit;
@@ -731,16 +729,17 @@ module collector (
   logic        replay_answer;
   logic        replay_done;
 
-  assign replay_word          = replay_merge_init_hit ? replay_merge_init_word : mask_rd_data[replay_merge_tag[1:0]][53:0];
+  assign replay_word          = mask_rd_data[replay_merge_tag[1:0]][53:0];
   assign replay_retry_word    = retry_rd_data[replay_merge_tag[1:0]];
   assign replay_clear_forward = ((replay_merge_forward0 && effect0_clear) ? (32'd1 << effect0_port) : 32'd0) |
-                                ((replay_merge_forward1 && effect1_clear) ? (32'd1 << effect1_port) : 32'd0);
+                                ((replay_merge_forward1 && effect1_clear) ? (32'd1 << effect1_port) : 32'd0) |
+                                replay_merge_held_clear;
   assign replay_pending       = replay_word[31:0] & ~replay_clear_forward;
-  assign replay_timed_out     = replay_word[53] || (replay_merge_forward0 && effect0_timed_out);
+  assign replay_timed_out     = replay_word[53] || (replay_merge_forward0 && effect0_timed_out) || replay_merge_held_timed_out;
   assign replay_bit           = replay_pending[replay_merge_port];
   assign replay_remaining     = replay_pending & ~(32'd1 << replay_merge_port);
   assign replay_retry_field   = replay_retry_word[2 * replay_merge_port +: 2];
-  assign replay_reissued      = (replay_merge_init_hit ? replay_merge_init_retry : (replay_retry_field != 2'd0)) ||
+  assign replay_reissued      = (replay_retry_field != 2'd0) || replay_merge_held_retry ||
                                 (replay_merge_forward0 && effect0_reissue && (effect0_port == replay_merge_port));
   assign replay_answer        = replay_merge_valid && replay_bit;
   assign replay_done          = replay_answer && (replay_remaining == 32'd0);
@@ -754,68 +753,94 @@ module collector (
     effect1_port      <= replay_merge_port;
   end
 
-  // Results into words still held in the initial buffer
-  assign init_update_valid[0]     = s3_merge;
-  assign init_update_tag[0]       = s3_tag;
-  assign init_update_port[0]      = s3_port;
-  assign init_update_clear[0]     = (s3_kind != KIND_REISSUE);
-  assign init_update_timed_out[0] = s3_drop;
-  assign init_update_retry[0]     = (s3_kind == KIND_REISSUE);
-  assign init_update_valid[1]     = replay_merge_valid;
-  assign init_update_tag[1]       = replay_merge_tag;
-  assign init_update_port[1]      = replay_merge_port;
-  assign init_update_clear[1]     = 1'b1;
-  assign init_update_timed_out[1] = 1'b0;
-  assign init_update_retry[1]     = 1'b0;
+  // Mask and retry bank writes: the initial word, then the merges, then held
+  // merge writes, then the timeout unit; a merge that meets the initial word
+  // in its bank is held
+  logic       lane0_mask;
+  logic       lane0_retry;
+  logic [1:0] lane0_bank;
+  logic [1:0] lane1_bank;
+  logic [1:0] init_bank;
 
-  // Banks of the two initial-word drains
+  assign lane0_mask  = s3_merge && (s3_kind != KIND_REISSUE);
+  assign lane0_retry = s3_merge && (s3_kind == KIND_REISSUE);
+  assign lane0_bank  = s3_tag[1:0];
+  assign lane1_bank  = replay_merge_tag[1:0];
+  assign init_bank   = init_write_tag[1:0];
+
+  // A drop sets the timed-out flag one cycle late through the held writes,
+  // because the flag depends on the word read in this cycle
+  assign held_valid[0]     = (s3_merge && init_write && (init_bank == lane0_bank)) || s3_drop;
+  assign held_tag[0]       = s3_tag;
+  assign held_port[0]      = s3_port;
+  assign held_retry[0]     = lane0_retry;
+  assign held_timed_out[0] = s3_drop;
+  assign held_count[0]     = s3_count;
+  assign held_valid[1]     = replay_merge_valid && init_write && (init_bank == lane1_bank);
+  assign held_tag[1]       = replay_merge_tag;
+  assign held_port[1]      = replay_merge_port;
+  assign held_retry[1]     = 1'b0;
+  assign held_timed_out[1] = 1'b0;
+  assign held_count[1]     = 2'd0;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      init_drain_pick[b] = init_drain_valid[1] && (init_drain_tag[1][1:0] == 2'(b));
-      init_drain_bank[b] = (init_drain_valid[0] && (init_drain_tag[0][1:0] == 2'(b))) || init_drain_pick[b];
+      mask_busy[b]  = (init_write && (init_bank == 2'(b))) ||
+                      (lane0_mask && (lane0_bank == 2'(b))) ||
+                      (replay_merge_valid && (lane1_bank == 2'(b)));
+      retry_busy[b] = (init_write && (init_bank == 2'(b))) ||
+                      (lane0_retry && (lane0_bank == 2'(b)));
     end
   end
 
-  // Mask and retry bank writes: merges, then initial words, then the timeout unit
   always_comb begin
     timeout_mask_write_grant = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      init_bank_busy[b] = (s3_merge && (s3_tag[1:0] == 2'(b))) ||
-                          (replay_merge_valid && (replay_merge_tag[1:0] == 2'(b)));
       mask_wr_en[b]    = 1'b0;
       mask_wr_addr[b]  = timeout_mask_write_tag[7:2];
       mask_wr_data[b]  = {7'd0, timeout_mask_write_interval, 54'd0};
       mask_wr_mask[b]  = {7'd0, 3'b111, 54'd0};
       retry_wr_en[b]   = 1'b0;
-      retry_wr_addr[b] = init_drain_tag[init_drain_pick[b]][7:2];
-      retry_wr_data[b] = 64'd0;
-      retry_wr_mask[b] = {64{1'b1}};
-      if (s3_merge && (s3_tag[1:0] == 2'(b))) begin
-        if (s3_kind == KIND_REISSUE) begin
+      retry_wr_addr[b] = held_drain_tag[7:2];
+      retry_wr_data[b] = {32{held_drain_count}};
+      retry_wr_mask[b] = 64'd3 << (2 * held_drain_port);
+      if (init_write && (init_bank == 2'(b))) begin
+        mask_wr_en[b]    = 1'b1;
+        mask_wr_addr[b]  = init_write_tag[7:2];
+        mask_wr_data[b]  = {10'd0, init_write_word};
+        mask_wr_mask[b]  = {64{1'b1}};
+        retry_wr_en[b]   = 1'b1;
+        retry_wr_addr[b] = init_write_tag[7:2];
+        retry_wr_data[b] = 64'd0;
+        retry_wr_mask[b] = {64{1'b1}};
+      end else begin
+        if (lane0_retry && (lane0_bank == 2'(b))) begin
           retry_wr_en[b]   = 1'b1;
           retry_wr_addr[b] = s3_tag[7:2];
           retry_wr_data[b] = {32{s3_count}};
           retry_wr_mask[b] = 64'd3 << (2 * s3_port);
-        end else begin
+        end else if (held_drain_valid && held_drain_retry && (held_drain_tag[1:0] == 2'(b))) begin
+          retry_wr_en[b] = 1'b1;
+        end
+        if (lane0_mask && (lane0_bank == 2'(b))) begin
           mask_wr_en[b]   = 1'b1;
           mask_wr_addr[b] = s3_tag[7:2];
+          mask_wr_data[b] = 64'd0;
+          mask_wr_mask[b] = 64'd1 << s3_port;
+        end else if (replay_merge_valid && (lane1_bank == 2'(b))) begin
+          mask_wr_en[b]   = 1'b1;
+          mask_wr_addr[b] = replay_merge_tag[7:2];
+          mask_wr_data[b] = 64'd0;
+          mask_wr_mask[b] = 64'd1 << replay_merge_port;
+        end else if (held_drain_valid && !held_drain_retry && (held_drain_tag[1:0] == 2'(b))) begin
+          mask_wr_en[b]   = 1'b1;
+          mask_wr_addr[b] = held_drain_tag[7:2];
           mask_wr_data[b] = 64'd1 << 53;
-          mask_wr_mask[b] = (64'd1 << s3_port) | (64'(s3_drop) << 53);
+          mask_wr_mask[b] = (64'd1 << held_drain_port) | (64'(held_drain_timed_out) << 53);
+        end else if (timeout_mask_write_valid && (timeout_mask_write_tag[1:0] == 2'(b))) begin
+          mask_wr_en[b]            = 1'b1;
+          timeout_mask_write_grant = 1'b1;
         end
-      end else if (replay_merge_valid && (replay_merge_tag[1:0] == 2'(b))) begin
-        mask_wr_en[b]   = 1'b1;
-        mask_wr_addr[b] = replay_merge_tag[7:2];
-        mask_wr_data[b] = 64'd0;
-        mask_wr_mask[b] = 64'd1 << replay_merge_port;
-      end else if (init_drain_bank[b]) begin
-        mask_wr_en[b]   = 1'b1;
-        mask_wr_addr[b] = init_drain_tag[init_drain_pick[b]][7:2];
-        mask_wr_data[b] = {10'd0, init_drain_word[init_drain_pick[b]]};
-        mask_wr_mask[b] = {64{1'b1}};
-        retry_wr_en[b]  = init_drain_retry[init_drain_pick[b]];
-      end else if (timeout_mask_write_valid && (timeout_mask_write_tag[1:0] == 2'(b))) begin
-        mask_wr_en[b]            = 1'b1;
-        timeout_mask_write_grant = 1'b1;
       end
     end
   end
@@ -829,6 +854,7 @@ module collector (
       done0_valid           <= 1'b0;
       done1_valid           <= 1'b0;
       timeout_result_valid  <= 1'b0;
+      quarantine_reserve    <= 1'b0;
       event_ack             <= 1'b0;
       event_ack_dropped     <= 1'b0;
     end else begin
@@ -838,6 +864,7 @@ module collector (
       done0_valid           <= s3_done;
       done1_valid           <= replay_done;
       timeout_result_valid  <= s3_valid && (s3_kind != KIND_ACK);
+      quarantine_reserve    <= (s3_reissue || s3_drop) && !s3_reissued;
       event_ack             <= ack_take;
       event_ack_dropped     <= s3_valid && (s3_kind == KIND_ACK) && (s3_ack_dropped || (s3_merge && !s3_bit));
     end
@@ -865,9 +892,7 @@ module collector (
     timeout_result_parked <= s3_parked;
   end
 
-  // ---------------------------------------------------------------
   // Memories
-  // ---------------------------------------------------------------
   inv_sram_rf128x64 u_itag_map0 (
     .clk (clk), .scan_en (scan_en),
     .rd_en (map_rd_en[0]), .rd_addr (map_rd_addr[0]), .rd_data (map_rd_data[0]),

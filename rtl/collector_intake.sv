@@ -38,6 +38,21 @@ module collector_intake (
     return index;
   endfunction
 
+  // More than one bit set, as a tree of pairs
+  function automatic logic several(input logic [31:0] bits);
+    logic [31:0] any;
+    logic [31:0] many;
+    any  = bits;
+    many = 32'd0;
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int b = 0; b < 32; b = b + 2 * width) begin
+        many[b] = many[b] || many[b + width] || (any[b] && any[b + width]);
+        any[b]  = any[b] || any[b + width];
+      end
+    end
+    return many[0];
+  endfunction
+
   entry_t      head;
   entry_t      second;
   entry_t      incoming;
@@ -72,6 +87,26 @@ module collector_intake (
   assign pop        = (count != 2'd0) && (!format_ok || (take && (remaining_after == 32'd0)));
   assign count_next = count + 2'(push) - 2'(pop);
 
+  // A completion with n ITAG bits keeps the port closed for n - 1 cycles, so
+  // that each acknowledgement is merged in the cycles right after its
+  // transfer: the port is ready only while at most one acknowledgement will
+  // wait. The bit count of the incoming vector is the only logic between
+  // cpl_in and a flop.
+  logic one_waiting;
+
+  always_comb begin
+    if (count_next == 2'd0)
+      one_waiting = 1'b1;
+    else if (count_next == 2'd2)
+      one_waiting = 1'b0;
+    else if (count == 2'd2)
+      one_waiting = !several(second.vector);
+    else if ((count == 2'd1) && !pop)
+      one_waiting = !several(take ? remaining_after : remaining);
+    else
+      one_waiting = !several(incoming.vector);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count           <= 2'd0;
@@ -80,7 +115,7 @@ module collector_intake (
       event_malformed <= 1'b0;
     end else begin
       count           <= count_next;
-      cpl_in_ready    <= (count_next <= 2'd1);
+      cpl_in_ready    <= one_waiting;
       event_malformed <= (count != 2'd0) && !format_ok;
       if (pop)
         taken <= 32'd0;

@@ -2,6 +2,7 @@
 module collector_map_buffer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Entry update (counts, parked flag) and park slot record from the merge
   input  logic        entry_valid,
@@ -69,8 +70,8 @@ module collector_map_buffer (
     slot_lookup_hit   = 1'b0;
     slot_lookup_data  = held_data[0][12:0];
     for (int e = 0; e < DEPTH; e++) begin
-      entry_match[e] = entry_valid && held[e] && !held_slot[e] && (held_key[e] == entry_key);
-      slot_match[e]  = slot_valid && held[e] && held_slot[e] && (held_key[e] == slot_key);
+      entry_match[e] = entry_valid && held[e] && !held_slot[e] && (held_key[e] == entry_key) && !drained[e];
+      slot_match[e]  = slot_valid && held[e] && held_slot[e] && (held_key[e] == slot_key) && !drained[e];
       stale[e]       = issue_valid && !held_slot[e] && (held_key[e] == {issue_port, issue_itag});
       if (held[e] && !held_slot[e] && (held_key[e] == {entry_lookup_port, entry_lookup_itag})) begin
         entry_lookup_hit  = 1'b1;
@@ -83,11 +84,11 @@ module collector_map_buffer (
     end
   end
 
-  // A redrawn ITAG makes an older entry update stale, so it is dropped
+  // Drains are chosen from held state alone, so that a map read never steers
+  // a map write in the same cycle; a redrawn ITAG makes an older entry stale
   always_comb begin
     for (int e = 0; e < DEPTH; e++)
-      candidate[e] = held[e] && !entry_match[e] && !slot_match[e] && !stale[e] &&
-                     !(issue_valid && (held_key[e][9:8] == issue_port[4:3]));
+      candidate[e] = held[e] && !stale[e] && !(issue_valid && (held_key[e][9:8] == issue_port[4:3]));
     first = candidate & ~(candidate - DEPTH'(1));
     drain_slot[0]    = held_slot[0];
     drain_address[0] = held_key[0];
@@ -147,18 +148,35 @@ module collector_map_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
+  // Each entry is clocked only when written
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_clock;
+    logic        stored_slot;
+    logic [9:0]  stored_key;
+    logic [14:0] stored_data;
+
+    inv_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_slot[e] || entry_match[e] || slot_insert[e] || slot_match[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
       if (entry_slot[e] || entry_match[e]) begin
-        held_slot[e] <= 1'b0;
-        held_key[e]  <= entry_key;
-        held_data[e] <= entry_data;
-      end else if (slot_insert[e] || slot_match[e]) begin
-        held_slot[e] <= 1'b1;
-        held_key[e]  <= slot_key;
-        held_data[e] <= {2'd0, slot_data};
+        stored_slot <= 1'b0;
+        stored_key  <= entry_key;
+        stored_data <= entry_data;
+      end else begin
+        stored_slot <= 1'b1;
+        stored_key  <= slot_key;
+        stored_data <= {2'd0, slot_data};
       end
     end
+
+    assign held_slot[e] = stored_slot;
+    assign held_key[e]  = stored_key;
+    assign held_data[e] = stored_data;
   end
 
 endmodule

@@ -13,10 +13,6 @@ module collector_park (
   input  logic [11:0]  park_stamp,
   output logic [4:0]   park_slot,
 
-  // Port of the acknowledgement entering the merge
-  input  logic [4:0]   lookup_port,
-  output logic         lookup_port_parked,
-
   // Replay from the head of a drained closed part
   input  logic [3:0]   replay_bank_free,
   input  logic         replay_enable,
@@ -60,7 +56,6 @@ module collector_park (
   end
 
   assign park_slot          = tail[park_port][4:0];
-  assign lookup_port_parked = open_any[lookup_port] || closed_any[lookup_port];
 
   // Pick a drained closed set round-robin, in a map bank free this cycle
   logic [31:0] eligible;
@@ -88,51 +83,59 @@ module collector_park (
     end
   end
 
-  // Queue pointers; the open set closes when the closed set is empty
+  // Queue pointers and stamps. The tail and the open stamp change together on
+  // a park, the closed end and the closed stamp together on a close, so each
+  // pair sits behind one clock gate and needs no hold multiplexers. The open
+  // stamp is also loaded when a park closes at once: the open set is then empty.
   always_ff @(posedge clk) begin
     if (rst) begin
-      head       <= '0;
-      tail       <= '0;
-      closed_end <= '0;
+      head <= '0;
     end else begin
-      for (int p = 0; p < 32; p++) begin
-        if (park_hit[p])
-          tail[p] <= tail[p] + 6'd1;
-        if (replay_hit[p])
-          head[p] <= head[p] + 6'd1;
-        if (close[p])
-          closed_end[p] <= tail[p] + 6'(park_hit[p]);
-      end
+      for (int p = 0; p < 32; p++)
+        head[p] <= head[p] + 6'(replay_hit[p]);
     end
   end
 
-  // Newest stamp of each set, the stamp registers clocked only when they change
-  for (genvar p = 0; p < 32; p++) begin : g_stamp
-    logic        open_clock;
-    logic        closed_clock;
+  for (genvar p = 0; p < 32; p++) begin : g_port
+    logic        park_clock;
+    logic        close_clock;
+    logic [5:0]  tail_value;
     logic [11:0] open_value;
+    logic [5:0]  closed_end_value;
     logic [11:0] closed_value;
 
-    inv_clock_gate u_open_gate (
+    inv_clock_gate u_park_gate (
       .clk       (clk),
-      .enable    (park_hit[p] && !close[p]),
+      .enable    (park_hit[p] || rst),
       .scan_en   (scan_en),
-      .gated_clk (open_clock)
+      .gated_clk (park_clock)
     );
 
-    inv_clock_gate u_closed_gate (
+    inv_clock_gate u_close_gate (
       .clk       (clk),
-      .enable    (close[p]),
+      .enable    (close[p] || rst),
       .scan_en   (scan_en),
-      .gated_clk (closed_clock)
+      .gated_clk (close_clock)
     );
 
-    always_ff @(posedge open_clock)
+    always_ff @(posedge park_clock) begin
+      if (rst)
+        tail_value <= 6'd0;
+      else
+        tail_value <= tail_value + 6'd1;
       open_value <= park_stamp;
+    end
 
-    always_ff @(posedge closed_clock)
+    always_ff @(posedge close_clock) begin
+      if (rst)
+        closed_end_value <= 6'd0;
+      else
+        closed_end_value <= tail_value + 6'(park_hit[p]);
       closed_value <= park_hit[p] ? park_stamp : open_value;
+    end
 
+    assign tail[p]         = tail_value;
+    assign closed_end[p]   = closed_end_value;
     assign closed_stamp[p] = closed_value;
   end
 

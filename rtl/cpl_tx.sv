@@ -367,13 +367,19 @@ module cpl_tx (
   assign cpl_out_data = {31'd0, out_head.timed_out, out_head.requester_id, 13'd0, 3'd1, out_head.itag_vector,
                          out_head.function_id, inv_pkg::CPL_MSG_CODE, inv_pkg::CPL_FMT_TYPE};
 
-  // Stop intake with room left for the completions already on their way
+  // Stop intake once 256 completions wait; the 14 places left take the
+  // completions already formed or in the merge pipeline, at most 12
+  logic [8:0] held_total;
+
+  assign held_total = {stage_words, 1'b0} + 9'(queue_count) + 9'(buffer_count) + 9'(out_count) +
+                      (read_inflight ? 9'd2 : 9'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cpl_stop       <= 1'b1;
       event_cpl_sent <= 1'b0;
     end else begin
-      cpl_stop       <= (stage_words >= 8'(STAGE_WORDS - 8)) || (queue_count >= 4'd5);
+      cpl_stop       <= (held_total >= 9'd256) || (queue_count >= 4'd6);
       event_cpl_sent <= out_pop;
     end
   end

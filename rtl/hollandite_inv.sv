@@ -2,7 +2,7 @@
 module hollandite_inv
   import inv_pkg::*;
 #(
-  parameter int WINDOWS_PER_PORT = 2
+  parameter int WINDOWS_PER_PORT = 1
 ) (
   // Core clock and reset
   input  logic         core_clk,
@@ -277,7 +277,12 @@ module hollandite_inv
   logic [4:0]    map_write_port;
   logic [4:0]    map_write_itag;
   logic [7:0]    map_write_tag;
-  logic [1023:0] itag_outstanding;
+  logic [1023:0] itag_busy;
+  logic [4:0]    check_port;
+  logic [4:0]    check_itag;
+  logic          check_quarantined;
+  logic          quarantine_reserve;
+  logic          quarantine_room;
   logic          sent_valid;
   logic [7:0]    sent_tag;
   logic          sent_reissue;
@@ -370,11 +375,16 @@ module hollandite_inv
     .release1_port       (release1_port),
     .release1_itag       (release1_itag),
     .release1_quarantine (release1_quarantine),
+    .quarantine_reserve  (quarantine_reserve),
+    .quarantine_room     (quarantine_room),
+    .check_port          (check_port),
+    .check_itag          (check_itag),
+    .check_quarantined   (check_quarantined),
     .map_write_valid     (map_write_valid),
     .map_write_port      (map_write_port),
     .map_write_itag      (map_write_itag),
     .map_write_tag       (map_write_tag),
-    .itag_outstanding    (itag_outstanding),
+    .itag_busy           (itag_busy),
     .sent_valid          (sent_valid),
     .sent_tag            (sent_tag),
     .sent_reissue        (sent_reissue),
@@ -402,7 +412,12 @@ module hollandite_inv
     .init_requester_id           (init_requester_id),
     .init_host_itag              (init_host_itag),
     .init_ready                  (init_ready),
-    .itag_outstanding            (itag_outstanding),
+    .itag_busy                   (itag_busy),
+    .check_port                  (check_port),
+    .check_itag                  (check_itag),
+    .check_quarantined           (check_quarantined),
+    .quarantine_reserve          (quarantine_reserve),
+    .quarantine_room             (quarantine_room),
     .map_write_valid             (map_write_valid),
     .map_write_port              (map_write_port),
     .map_write_itag              (map_write_itag),
@@ -488,9 +503,7 @@ module hollandite_inv
   timeout u_timeout (
     .clk                  (core_clk),
     .rst                  (core_rst),
-    .scan_en              (scan_en),
     .cfg_timeout_interval (cfg_timeout_interval),
-    .tb_count             (tb_count),
     .tb_tick              (tb_tick),
     .sent_valid           (sent_valid),
     .sent_tag             (sent_tag),
@@ -499,7 +512,7 @@ module hollandite_inv
     .done0_tag            (done0_tag),
     .done1_valid          (done1_valid),
     .done1_tag            (done1_tag),
-    .itag_outstanding     (itag_outstanding),
+    .itag_busy            (itag_busy),
     .mask_read_valid      (timeout_mask_read_valid),
     .mask_read_tag        (timeout_mask_read_tag),
     .mask_read_grant      (timeout_mask_read_grant),

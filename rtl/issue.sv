@@ -39,12 +39,19 @@ module issue
   input  logic [4:0]    release1_itag,
   input  logic          release1_quarantine,
 
-  // ITAG map entry of a new draw, and the outstanding ITAGs
+  // Quarantine: slot reservations and the check of a merging ITAG
+  input  logic          quarantine_reserve,
+  output logic          quarantine_room,
+  input  logic [4:0]    check_port,
+  input  logic [4:0]    check_itag,
+  output logic          check_quarantined,
+
+  // ITAG map entry of a new draw, and the ITAGs in use
   output logic          map_write_valid,
   output logic [4:0]    map_write_port,
   output logic [4:0]    map_write_itag,
   output logic [7:0]    map_write_tag,
-  output logic [1023:0] itag_outstanding,
+  output logic [1023:0] itag_busy,
 
   // Sends that start or restart a tag's age
   output logic          sent_valid,
@@ -62,7 +69,7 @@ module issue
   output logic          event_reissue
 );
 
-  localparam logic [1:0] STATE_FREE = 2'b00;
+  localparam int QUARANTINE_DEPTH = 64;
 
   typedef struct packed {
     logic [7:0]  tag;
@@ -90,15 +97,12 @@ module issue
     return index;
   endfunction
 
-  // ITAG state: free, outstanding, or quarantined in epoch 0 or 1
-  logic [31:0][31:0][1:0] itag_state;
-  logic [31:0][4:0] last_itag;
-  logic       epoch;
-  logic       flip;
+  // ITAGs in use (drawn and not yet returned), and the round-robin pointers
+  logic [31:0][31:0] busy;
+  logic [31:0][4:0]  last_itag;
+  logic              flip;
 
-  // ---------------------------------------------------------------
   // Request queue, head first
-  // ---------------------------------------------------------------
   logic [7:0]  head_tag;
   inv_req_t    head_req;
   request_t    second;
@@ -117,9 +121,7 @@ module issue
   assign incoming.req  = req_data;
   assign push          = req_valid && req_ready;
 
-  // ---------------------------------------------------------------
   // Round-robin ITAG draw for the head's lowest remaining port
-  // ---------------------------------------------------------------
   logic [31:0] port_free;
   logic [31:0] port_above;
   logic [31:0] port_free_above;
@@ -130,7 +132,7 @@ module issue
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      port_free[i]  = (itag_state[target_port][i] == STATE_FREE);
+      port_free[i]  = !busy[target_port][i];
       port_above[i] = (5'(i) > last_itag[target_port]);
     end
   end
@@ -211,9 +213,7 @@ module issue
     map_write_tag  <= head_tag;
   end
 
-  // ---------------------------------------------------------------
   // Reissues: read the descriptor, then send with the original ITAG
-  // ---------------------------------------------------------------
   logic [3:0][17:0] reissue_queue;
   logic [2:0]  reissue_count;
   logic [2:0]  reissue_count_next;
@@ -288,9 +288,7 @@ module issue
     resend.reissue     <= 1'b1;
   end
 
-  // ---------------------------------------------------------------
   // Output queue of two, the port driven from the head register
-  // ---------------------------------------------------------------
   send_t      out_head;
   send_t      out_second;
   send_t      out_new;
@@ -374,9 +372,7 @@ module issue
     sent_reissue <= out_head.reissue;
   end
 
-  // ---------------------------------------------------------------
-  // Quiet wait after reset and the quarantine epochs
-  // ---------------------------------------------------------------
+  // Quiet wait after reset, then a flip every QUIET_INTERVAL for the quarantine
   logic [15:0] quiet_count;
 
   // The wait after reset is always the reset value of QUIET_INTERVAL
@@ -386,68 +382,129 @@ module issue
     if (rst) begin
       quiet_count  <= 16'd0;
       quiet_active <= 1'b1;
-      epoch        <= 1'b0;
     end else begin
       if (flip) begin
         quiet_count  <= 16'd0;
         quiet_active <= 1'b0;
-        epoch        <= !epoch;
       end else if (tb_tick) begin
         quiet_count <= quiet_count + 16'd1;
       end
     end
   end
 
-  // ---------------------------------------------------------------
-  // ITAG state updates
-  // ---------------------------------------------------------------
-  logic [31:0][31:0] state_high;
-  logic [31:0][31:0] state_low;
+  // Quarantine queue, in release order
+  logic [QUARANTINE_DEPTH-1:0][4:0] quarantine_port;
+  logic [QUARANTINE_DEPTH-1:0][4:0] quarantine_itag;
+  logic [6:0]  quarantine_head;
+  logic [6:0]  quarantine_tail;
+  logic [6:0]  quarantine_recent;
+  logic [6:0]  quarantine_old;
+  logic [6:0]  quarantine_count;
+  logic [6:0]  quarantine_reserved;
+  logic [6:0]  quarantine_count_next;
+  logic [6:0]  quarantine_reserved_next;
+  logic        quarantine_push0;
+  logic        quarantine_push1;
+  logic        quarantine_expire;
+  logic [4:0]  expire_port;
+  logic [4:0]  expire_itag;
+
+  assign quarantine_push0  = release0_valid && release0_quarantine;
+  assign quarantine_push1  = release1_valid && release1_quarantine;
+  assign expire_port       = quarantine_port[quarantine_head[5:0]];
+  assign expire_itag       = quarantine_itag[quarantine_head[5:0]];
+
+  // Each flip marks the queue's tail; entries older than the mark of the flip
+  // before return, between Q and 2Q after their release. They return through
+  // the second release path when it is idle.
+  assign quarantine_expire = (quarantine_head != quarantine_old) && !release1_valid;
+
+  // A slot is reserved when a target is first reissued or dropped; the release that quarantines it uses the slot
+  assign quarantine_count_next    = quarantine_count + 7'(quarantine_push0) + 7'(quarantine_push1) - 7'(quarantine_expire);
+  assign quarantine_reserved_next = quarantine_reserved + 7'(quarantine_reserve) - 7'(quarantine_push0) - 7'(quarantine_push1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quarantine_head     <= 7'd0;
+      quarantine_tail     <= 7'd0;
+      quarantine_recent   <= 7'd0;
+      quarantine_old      <= 7'd0;
+      quarantine_count    <= 7'd0;
+      quarantine_reserved <= 7'd0;
+      quarantine_room     <= 1'b0;
+    end else begin
+      quarantine_head     <= quarantine_head + 7'(quarantine_expire);
+      quarantine_tail     <= quarantine_tail + 7'(quarantine_push0) + 7'(quarantine_push1);
+      if (flip) begin
+        quarantine_recent <= quarantine_tail;
+        quarantine_old    <= quarantine_recent;
+      end
+      quarantine_count    <= quarantine_count_next;
+      quarantine_reserved <= quarantine_reserved_next;
+      quarantine_room     <= (quarantine_count_next + quarantine_reserved_next) < 7'(QUARANTINE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUARANTINE_DEPTH; e++) begin
+      if (quarantine_push0 && (6'(e) == quarantine_tail[5:0])) begin
+        quarantine_port[e] <= release0_port;
+        quarantine_itag[e] <= release0_itag;
+      end else if (quarantine_push1 && (6'(e) == (quarantine_tail[5:0] + 6'(quarantine_push0)))) begin
+        quarantine_port[e] <= release1_port;
+        quarantine_itag[e] <= release1_itag;
+      end
+    end
+  end
+
+  // An ITAG in the queue is still in use but takes no acknowledgement
+  logic [QUARANTINE_DEPTH-1:0][5:0] quarantine_offset;
+
+  always_comb begin
+    check_quarantined = 1'b0;
+    for (int e = 0; e < QUARANTINE_DEPTH; e++) begin
+      quarantine_offset[e] = 6'(e) - quarantine_head[5:0];
+      if (({1'b0, quarantine_offset[e]} < quarantine_count) &&
+          (quarantine_port[e] == check_port) && (quarantine_itag[e] == check_itag))
+        check_quarantined = 1'b1;
+    end
+  end
+
+  // ITAG busy map: a draw sets, a release or an expired quarantine clears
   logic [31:0]       draw_bit;
   logic [31:0]       release0_bit;
   logic [31:0]       release1_bit;
+  logic              free1_valid;
+  logic [4:0]        free1_port;
   logic [31:0][31:0] draw_hit;
-  logic [31:0][31:0] release_hit;
-  logic [31:0][31:0] quarantine_hit;
+  logic [31:0][31:0] free_hit;
 
-  // Per-port vectors of this cycle's draw and releases
   always_comb begin
     for (int k = 0; k < 32; k++) begin
       draw_bit[k]     = (draw_itag == 5'(k));
       release0_bit[k] = (release0_itag == 5'(k));
-      release1_bit[k] = (release1_itag == 5'(k));
+      release1_bit[k] = ((release1_valid ? release1_itag : expire_itag) == 5'(k));
     end
     for (int p = 0; p < 32; p++) begin
-      draw_hit[p]       = (send_new && (target_port == 5'(p))) ? draw_bit : 32'd0;
-      release_hit[p]    = ((release0_valid && (release0_port == 5'(p))) ? release0_bit : 32'd0) |
-                          ((release1_valid && (release1_port == 5'(p))) ? release1_bit : 32'd0);
-      quarantine_hit[p] = ((release0_valid && release0_quarantine && (release0_port == 5'(p))) ? release0_bit : 32'd0) |
-                          ((release1_valid && release1_quarantine && (release1_port == 5'(p))) ? release1_bit : 32'd0);
+      draw_hit[p] = (send_new && (target_port == 5'(p))) ? draw_bit : 32'd0;
+      free_hit[p] = ((release0_valid && !release0_quarantine && (release0_port == 5'(p))) ? release0_bit : 32'd0) |
+                    ((free1_valid && (free1_port == 5'(p))) ? release1_bit : 32'd0);
     end
   end
 
-  // Draws only take free ITAGs and releases only outstanding ones; a
-  // quarantined ITAG is freed at the second epoch flip after its release
+  assign free1_valid = release1_valid ? !release1_quarantine : quarantine_expire;
+  assign free1_port  = release1_valid ? release1_port : expire_port;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      busy <= '0;
+    else
+      busy <= draw_hit | (busy & ~free_hit);
+  end
+
+  assign itag_busy = busy;
+
   for (genvar p = 0; p < 32; p++) begin : g_port
-    for (genvar i = 0; i < 32; i++) begin : g_itag
-      logic keep;
-
-      assign keep = !release_hit[p][i] && !(flip && state_high[p][i] && (state_low[p][i] != epoch));
-
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          state_high[p][i] <= 1'b0;
-          state_low[p][i]  <= 1'b0;
-        end else begin
-          state_high[p][i] <= quarantine_hit[p][i] || (state_high[p][i] && keep);
-          state_low[p][i]  <= draw_hit[p][i] || (quarantine_hit[p][i] && epoch) || (state_low[p][i] && keep);
-        end
-      end
-
-      assign itag_state[p][i]             = {state_high[p][i], state_low[p][i]};
-      assign itag_outstanding[32 * p + i] = !state_high[p][i] && state_low[p][i];
-    end
-
     always_ff @(posedge clk) begin
       if (rst)
         last_itag[p] <= 5'd31;
@@ -456,11 +513,12 @@ module issue
     end
   end
 
-  // An ITAG is never drawn while outstanding or quarantined
+  // An ITAG is never drawn while in use
   assert property (@(posedge clk) disable iff (rst) !(send_new) || (port_free[draw_itag]));
 
-  // Releases only return outstanding ITAGs
-  assert property (@(posedge clk) disable iff (rst) !(release0_valid) || (itag_outstanding[{release0_port, release0_itag}]));
-  assert property (@(posedge clk) disable iff (rst) !(release1_valid) || (itag_outstanding[{release1_port, release1_itag}]));
+  // Releases only return ITAGs in use, and the quarantine queue never overflows
+  assert property (@(posedge clk) disable iff (rst) !(release0_valid) || (busy[release0_port][release0_itag]));
+  assert property (@(posedge clk) disable iff (rst) !(release1_valid) || (busy[release1_port][release1_itag]));
+  assert property (@(posedge clk) disable iff (rst) (quarantine_count + quarantine_reserved) <= 7'(QUARANTINE_DEPTH));
 
 endmodule

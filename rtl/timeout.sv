@@ -4,10 +4,8 @@ module timeout
 (
   input  logic          clk,
   input  logic          rst,
-  input  logic          scan_en,
 
   input  logic [15:0]   cfg_timeout_interval,
-  input  logic [15:0]   tb_count,
   input  logic          tb_tick,
 
   // Sends that start or restart an age, and finished tags
@@ -19,7 +17,8 @@ module timeout
   input  logic          done1_valid,
   input  logic [7:0]    done1_tag,
 
-  input  logic [1023:0] itag_outstanding,
+  input  logic [1023:0] itag_busy,
+
 
   // Mask word access through the collector
   output logic          mask_read_valid,
@@ -78,60 +77,36 @@ module timeout
     return index;
   endfunction
 
-  // ---------------------------------------------------------------
-  // Age slots: a slot is 2^k ticks with 2^k <= T/8, and a tag is due
-  // n = T / 2^k + 2 slots after its send, between T and T + T/4
-  // ---------------------------------------------------------------
-  logic [3:0]  highest_bit;
-  logic [3:0]  slot_shift;
-  logic [15:0] slot_mask;
-  logic [4:0]  slot_due;
-  logic [3:0]  slot_shift_last;
-  logic [4:0]  slot_due_last;
-  logic        slot_pulse;
-  logic [4:0]  slot;
-  logic        interval_changed;
+  // Age tick every ceil(T/4) ticks; a tag is due at its fifth age tick,
+  // between T and T + T/4 after its send when T is a multiple of 4
+  logic [14:0] age_divider;
+  logic [14:0] age_period;
+  logic        age_tick;
 
-  always_comb begin
-    highest_bit = 4'd0;
-    for (int b = 0; b < 16; b++) begin
-      if (cfg_timeout_interval[b])
-        highest_bit = 4'(b);
-    end
-  end
-
-  assign slot_shift = (highest_bit > 4'd3) ? (highest_bit - 4'd3) : 4'd0;
-  assign slot_mask  = ~(16'hffff << slot_shift);
-  assign slot_due   = 5'(cfg_timeout_interval >> slot_shift) + 5'd2;
-  assign slot_pulse = tb_tick && ((tb_count & slot_mask) == 16'd0);
-
-  // A new interval restarts every age
-  assign interval_changed = (slot_shift != slot_shift_last) || (slot_due != slot_due_last);
+  assign age_period = 15'(({1'b0, cfg_timeout_interval} + 17'd3) >> 2);
+  assign age_tick   = tb_tick && ((age_divider + 15'd1) >= age_period);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      slot            <= 5'd0;
-      slot_shift_last <= 4'd0;
-      slot_due_last   <= 5'd0;
-    end else begin
-      slot            <= slot + 5'(slot_pulse);
-      slot_shift_last <= slot_shift;
-      slot_due_last   <= slot_due;
-    end
+    if (rst)
+      age_divider <= 15'd0;
+    else if (age_tick)
+      age_divider <= 15'd0;
+    else if (tb_tick)
+      age_divider <= age_divider + 15'd1;
   end
 
-  // ---------------------------------------------------------------
-  // Per-tag age: running flag and the slot of the last send
-  // ---------------------------------------------------------------
-  logic [255:0]     running;
-  logic [255:0][4:0] start_slot;
-  logic             finish;
-  logic             finish_final;
-  logic [7:0]       current_tag;
-  logic [255:0]     start_hit;
-  logic [255:0]     reissue_hit;
-  logic [255:0]     stop_hit;
-  logic [255:0]     finish_hit;
+  // Per-tag age: running flag and a count of age ticks up to five
+  logic [255:0]      running;
+  logic [255:0][2:0] age;
+  logic [255:0]      due;
+  logic              finish;
+  logic              finish_final;
+  logic [7:0]        current_tag;
+  logic [255:0]      start_hit;
+  logic [255:0]      reissue_hit;
+  logic [255:0]      stop_hit;
+  logic [255:0]      finish_hit;
+  logic [255:0]      restart;
 
   function automatic logic [255:0] decoded(input logic valid, input logic [7:0] tag);
     logic [15:0]  high;
@@ -151,6 +126,7 @@ module timeout
   assign finish_hit  = decoded(finish, current_tag);
   assign stop_hit    = decoded(done0_valid, done0_tag) | decoded(done1_valid, done1_tag) |
                        (finish_final ? finish_hit : 256'd0);
+  assign restart     = start_hit | reissue_hit | finish_hit;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -159,69 +135,40 @@ module timeout
       running <= (running | start_hit) & ~stop_hit;
   end
 
-  // Each tag's slot register is clocked only when its age starts or restarts
-  for (genvar t = 0; t < 256; t++) begin : g_tag
-    logic slot_clock;
-
-    inv_clock_gate u_slot_gate (
-      .clk       (clk),
-      .enable    (start_hit[t] || (running[t] && (reissue_hit[t] || finish_hit[t] || interval_changed))),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clock)
-    );
-
-    logic [4:0] slot_value;
-
-    always_ff @(posedge slot_clock)
-      slot_value <= slot;
-
-    assign start_slot[t] = slot_value;
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 256; t++) begin
+      if (restart[t])
+        age[t] <= 3'd0;
+      else if (age_tick && !due[t])
+        age[t] <= age[t] + 3'd1;
+    end
   end
-
-  // ---------------------------------------------------------------
-  // Sweep eight tags a cycle for the next due tag
-  // ---------------------------------------------------------------
-  logic [4:0] sweep_group;
-  logic [7:0] sweep_due;
-  logic       found_valid;
-  logic [7:0] found_tag;
-  logic       found_stale;
-  logic [2:0] sweep_first;
 
   always_comb begin
-    for (int k = 0; k < 8; k++)
-      sweep_due[k] = running[8 * sweep_group + k] && ((slot - start_slot[8 * sweep_group + k]) >= slot_due);
-    sweep_first = 3'd0;
-    for (int k = 7; k >= 0; k--) begin
-      if (sweep_due[k])
-        sweep_first = 3'(k);
-    end
+    for (int t = 0; t < 256; t++)
+      due[t] = (age[t] == 3'd5);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sweep_group <= 5'd0;
-      found_valid <= 1'b0;
-    end else begin
-      sweep_group <= sweep_group + 5'd1;
-      found_valid <= (sweep_due != 8'd0);
-    end
+  // Lowest running tag that is due
+  logic [255:0] pick_candidate;
+  logic [15:0]  pick_group;
+  logic [3:0]   pick_group_index;
+  logic [15:0]  pick_group_bits;
+  logic [7:0]   pick_tag;
+
+  assign pick_candidate = running & due;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++)
+      pick_group[g] = (pick_candidate[16 * g +: 16] != 16'd0);
   end
 
-  always_ff @(posedge clk)
-    found_tag <= {sweep_group, sweep_first};
+  assign pick_group_index = lowest_index16(pick_group);
+  assign pick_group_bits  = pick_candidate[16 * pick_group_index +: 16];
+  assign pick_tag         = {pick_group_index, lowest_index16(pick_group_bits)};
 
-  // A tag started or finished since the sweep looked at it is skipped
-  assign found_stale = (sent_valid && (sent_tag == found_tag)) ||
-                       (done0_valid && (done0_tag == found_tag)) ||
-                       (done1_valid && (done1_tag == found_tag)) ||
-                       (finish && (current_tag == found_tag)) ||
-                       !running[found_tag];
-
-  // ---------------------------------------------------------------
   // Processing of one due tag at a time
-  // ---------------------------------------------------------------
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_MASK_READ,
     STATE_MASK_DATA,
@@ -229,49 +176,68 @@ module timeout
     STATE_SEARCH,
     STATE_OP,
     STATE_OP_WAIT,
-    STATE_WRITE,
-    STATE_FINISH
+    STATE_WRITE
   } state_t;
 
   state_t      state;
   logic        pick;
   logic [31:0] pending;
+  logic [31:0] pending_source;
+  logic [4:0]  next_port;
   logic [2:0]  interval_next;
   logic        tag_gone;
   logic [4:0]  current_port;
   logic [4:0]  current_itag;
-  logic [31:0] port_outstanding;
-  logic [4:0]  search_word;
+  logic [4:0]  hint_port;
+  logic [3:0]  hint_word;
+  logic [3:0]  search_start;
+  logic [4:0]  search_count;
   logic        check_valid;
   logic [3:0]  check_word;
+  logic [3:0]  check_count;
+  logic [3:0]  match_count;
+  logic        skip_valid;
+  logic [4:0]  skip_itag;
+  logic        retry_search;
   logic        match_low;
   logic        match_high;
+  logic        search_begin;
+  logic [31:0] port_busy;
 
-  assign pick         = (state == STATE_IDLE) && found_valid && !found_stale;
-  assign finish       = (state == STATE_FINISH);
+  assign pick         = (state == STATE_IDLE) && (pick_group != 16'd0);
+  assign finish       = (state == STATE_WRITE) && !tag_gone && mask_write_grant;
   assign finish_final = (interval_next == 3'd4);
 
-  // Look for the outstanding ITAG of this tag in the port's map words
-  assign match_low  = check_valid && (map_read_tags[7:0] == current_tag) && port_outstanding[{check_word, 1'b0}];
-  assign match_high = check_valid && (map_read_tags[15:8] == current_tag) && port_outstanding[{check_word, 1'b1}];
+  // Targets in port order; the first comes straight from the mask word
+  assign pending_source = (state == STATE_MASK_DATA) ? mask_read_pending : pending;
+  assign next_port      = lowest_index(pending_source);
+  assign search_begin   = ((state == STATE_MASK_DATA) || (state == STATE_SELECT)) && (pending_source != 32'd0);
+
+  // Search the port's map words for this tag, from the word of the last match:
+  // ITAGs are drawn round-robin, so the next due target of a port is often the
+  // next ITAG. An entry left by an earlier use of the tag is rejected by the
+  // merge, which checks the ITAG state; the search then goes on past it.
+  // Free ITAGs, whose entries are stale, are not looked at.
+  assign match_low  = (state == STATE_SEARCH) && check_valid && (map_read_tags[7:0] == current_tag) &&
+                      port_busy[{check_word, 1'b0}] && !(skip_valid && (skip_itag == {check_word, 1'b0}));
+  assign match_high = (state == STATE_SEARCH) && check_valid && (map_read_tags[15:8] == current_tag) &&
+                      port_busy[{check_word, 1'b1}] && !(skip_valid && (skip_itag == {check_word, 1'b1}));
+  assign retry_search = (state == STATE_OP_WAIT) && result_valid && !result_effect && !result_parked;
 
   assign mask_read_valid     = (state == STATE_MASK_READ);
   assign mask_read_tag       = current_tag;
   assign mask_write_valid    = (state == STATE_WRITE) && !tag_gone;
   assign mask_write_tag      = current_tag;
   assign mask_write_interval = interval_next;
-  assign map_read_valid      = (state == STATE_SEARCH) && !search_word[4];
+  assign map_read_valid      = (state == STATE_SEARCH) && !search_count[4];
   assign map_read_port       = current_port;
-  assign map_read_word       = search_word[3:0];
+  assign map_read_word       = search_start + search_count[3:0];
   assign op_valid            = (state == STATE_OP) && !tag_gone;
   assign op_drop             = finish_final;
   assign op_tag              = current_tag;
   assign op_port             = current_port;
   assign op_itag             = current_itag;
   assign op_count            = interval_next[1:0];
-
-  always_ff @(posedge clk)
-    port_outstanding <= itag_outstanding[32 * current_port +: 32];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -288,23 +254,20 @@ module timeout
           else if (mask_read_grant)
             state <= STATE_MASK_DATA;
         end
-        STATE_MASK_DATA: begin
-          state <= STATE_SELECT;
-        end
-        STATE_SELECT: begin
+        STATE_MASK_DATA, STATE_SELECT: begin
           if (tag_gone)
             state <= STATE_IDLE;
-          else if (pending == 32'd0)
-            state <= STATE_WRITE;
-          else
+          else if (search_begin)
             state <= STATE_SEARCH;
+          else
+            state <= STATE_WRITE;
         end
         STATE_SEARCH: begin
           if (tag_gone)
             state <= STATE_IDLE;
           else if (match_low || match_high)
             state <= STATE_OP;
-          else if (check_valid && (check_word == 4'd15))
+          else if (check_valid && (check_count == 4'd15))
             state <= STATE_SELECT;
         end
         STATE_OP: begin
@@ -314,17 +277,14 @@ module timeout
             state <= STATE_IDLE;
         end
         STATE_OP_WAIT: begin
-          if (result_valid)
+          if (retry_search)
+            state <= STATE_SEARCH;
+          else if (result_valid)
             state <= STATE_SELECT;
         end
-        STATE_WRITE: begin
-          if (tag_gone)
-            state <= STATE_IDLE;
-          else if (mask_write_grant)
-            state <= STATE_FINISH;
-        end
         default: begin
-          state <= STATE_IDLE;
+          if (tag_gone || mask_write_grant)
+            state <= STATE_IDLE;
         end
       endcase
     end
@@ -337,30 +297,48 @@ module timeout
       tag_gone <= 1'b1;
 
     if (pick)
-      current_tag <= found_tag;
+      current_tag <= pick_tag;
 
-    if (state == STATE_MASK_DATA) begin
-      pending       <= mask_read_pending;
+    if (state == STATE_MASK_DATA)
       interval_next <= (mask_read_interval >= 3'd3) ? 3'd4 : (mask_read_interval + 3'd1);
-    end else if ((state == STATE_SELECT) && (pending != 32'd0)) begin
-      pending      <= pending & ~(32'd1 << lowest_index(pending));
-      current_port <= lowest_index(pending);
-    end
 
-    if (state == STATE_SELECT) begin
-      search_word <= 5'd0;
-      check_valid <= 1'b0;
+    if (search_begin) begin
+      pending      <= pending_source & ~(32'd1 << next_port);
+      current_port <= next_port;
+      search_start <= (next_port == hint_port) ? hint_word : 4'd0;
+      search_count <= 5'd0;
+      check_valid  <= 1'b0;
+      skip_valid   <= 1'b0;
+    end else if (retry_search) begin
+      search_count <= {1'b0, match_count};
+      check_valid  <= 1'b0;
+      skip_valid   <= 1'b1;
+      skip_itag    <= current_itag;
     end else if (state == STATE_SEARCH) begin
       if (map_read_valid && map_read_grant)
-        search_word <= search_word + 5'd1;
+        search_count <= search_count + 5'd1;
       check_valid <= map_read_valid && map_read_grant;
-      check_word  <= search_word[3:0];
+      check_word  <= map_read_word;
+      check_count <= search_count[3:0];
     end
 
-    if (match_low)
-      current_itag <= {check_word, 1'b0};
-    else if (match_high)
-      current_itag <= {check_word, 1'b1};
+    if (match_low || match_high) begin
+      current_itag <= {check_word, match_high && !match_low};
+      match_count  <= check_count;
+    end
+  end
+
+  always_ff @(posedge clk)
+    port_busy <= itag_busy[32 * current_port +: 32];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hint_port <= 5'd0;
+      hint_word <= 4'd0;
+    end else if (match_low || match_high) begin
+      hint_port <= current_port;
+      hint_word <= check_word;
+    end
   end
 
   // Log a dropped target, or a parked one still undrained at the fourth interval
