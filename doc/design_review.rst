@@ -7,11 +7,13 @@ same way (R2-1 to R2-5). The rules that settle each case are part of
 *Hollandite-INV design* and *Hollandite-INV interface*.
 
 A second table lists the changes of architecture made during design work
-(A), the faults that the protocol models found (M) and the size that the
-trial synthesis found (S). These changes are reviewed in the same way.
+(A), the faults that the protocol models found (M for the message model, MF
+for the merge pipeline model), the size that the trial synthesis found (S)
+and the findings of an independent review of these changes (R3).
 
 Testbench runs are named by their plusarg, and ``make model`` runs the two
-Murphi models. A row stays open until the run that covers it passes.
+Murphi models. A row stays open until the run that covers it passes. The
+bench results are those of all twelve runs on the current RTL.
 
 Review of the plan
 ------------------
@@ -35,7 +37,7 @@ Review of the plan
        cpl_tx. Every way of emptying a mask, timeout drops included, passes
        through the merge.
      - ``test=targets``
-     - open
+     - fixed, bench passes
    * - DR-2
      - A device sent posted writes peer to peer before answering. The stamp
        counted them and ``pd_count`` never would, so the acknowledgement
@@ -45,7 +47,7 @@ Review of the plan
      - The stamp and ``pd_count`` both count only the port's posted
        requests bound upstream.
      - ``test=drain``
-     - open
+     - fixed, bench passes
    * - DR-3
      - A port answered one ITAG with CC = 2. The first completion cleared
        the target, the host's completion left early, and the second could
@@ -54,7 +56,7 @@ Review of the plan
      - The ITAG map entry keeps expected and received counts. Only the last
        completion answers the target and frees the ITAG.
      - ``test=cc``
-     - open
+     - fixed, bench passes
    * - DR-4
      - The FIFO slot stored the range end and had no room for the
        PASID-present and global bits, so a request with PASID 0 and one
@@ -63,7 +65,7 @@ Review of the plan
      - The range end is computed after the FIFO read, and the freed bits
        carry the flags.
      - ``test=targets``
-     - open
+     - fixed, bench passes
    * - DR-5
      - With a quarter of the acknowledgements arriving before their drain,
        each parked one read the ITAG map twice and wrote its stamp into the
@@ -75,7 +77,7 @@ Review of the plan
        port with its newest stamp, and replays go ahead of new
        acknowledgements.
      - ``test=workload``, ``make model`` (inv_merge)
-     - open
+     - fixed, bench passes
    * - DR-6
      - The timeout unit found a silent target but had no record of the ITAG
        it was sent with, and a (tag, port) table of 40,960 bits fits no
@@ -84,7 +86,7 @@ Review of the plan
      - The timeout unit searches the port's 16 ITAG map words in idle read
        cycles. The log records port, tag and ITAG.
      - ``test=timeout``
-     - open
+     - fixed, bench passes
    * - DR-7
      - A late answer to the first send of a reissued target arrived after
        the target had been answered and the ITAG drawn again for a new
@@ -94,7 +96,7 @@ Review of the plan
        quarantined, and answers to free or quarantined ITAGs are dropped
        and counted.
      - ``test=timeout``, ``make model`` (inv_messages)
-     - open
+     - fixed, bench passes
    * - DR-8
      - After a core reset alone the ITAG map still showed entries as
        outstanding (and gate simulation fills memories with ones), so an
@@ -103,7 +105,7 @@ Review of the plan
      - Whether an ITAG is outstanding is kept in flops that reset. The issue
        unit waits one quiet interval after a core reset.
      - ``test=core_reset``, also in gate simulation from all-ones memories
-     - open
+     - fixed, bench passes
    * - DR-9
      - A timeout drop read a mask word before a merge and wrote it back
        after it. The merge's answer was undone, and the port that had
@@ -111,7 +113,7 @@ Review of the plan
      - high
      - Drops enter the merge pipeline as synthetic acknowledgements.
      - ``test=timeout``, ``make model`` (inv_merge)
-     - open
+     - fixed, bench passes
    * - DR-10
      - A timebase reset alone stepped the Gray count back to zero, so every
        outstanding tag looked thousands of ticks old and was reissued at
@@ -120,7 +122,7 @@ Review of the plan
      - The core-side count advances only on a single Gray step and holds
        while the timebase is in reset.
      - ``test=side_resets``
-     - open
+     - fixed, bench passes
    * - DR-11
      - A port that never answers kept each reported ITAG until software
        released it. After 32 requests it had no ITAG left, and because issue
@@ -128,7 +130,7 @@ Review of the plan
      - medium
      - Reported ITAGs return to the free map after the quarantine.
      - ``test=exhaust``
-     - open
+     - fixed, bench passes
    * - DR-12
      - The standard-cell area was understated. About 14,000 scan flops take
        5,100 um2 alone, the planned 225 x 113 um outline started at 61%, and
@@ -137,7 +139,7 @@ Review of the plan
      - The outline, about 247 x 123 um, is set from the trial synthesis,
        and windows are written through one staging register.
      - trial synthesis
-     - open
+     - fixed, trial synthesis run
    * - DR-13
      - Four ITAG map macros stand 134 um and four mask banks 112 um in a core
        about 123 um tall. The retry banks had no place, and the staging
@@ -147,7 +149,7 @@ Review of the plan
        its own merge datapath. The retry banks are placed, and ``cpl_out``
        sits at the east end beside the staging macros.
      - trial floorplan and its floorplan check
-     - open
+     - fixed, floorplan check passes
    * - DR-14
      - Allocation and the merge both write the mask and retry banks, which
        have one write port each. With single-target requests at one a cycle
@@ -156,7 +158,7 @@ Review of the plan
      - Initial words go through a small write buffer that writes into idle
        banks and is bypassed into the reads.
      - ``test=workload``
-     - open
+     - fixed, bench passes
    * - DR-15
      - At one allocation a cycle both single-port descriptor memories were
        written in each cycle, so the timeout unit could not read a silent
@@ -166,7 +168,7 @@ Review of the plan
        memories are read only for them and for reissues. The PASID moves to
        bank 1.
      - ``test=timeout``
-     - open
+     - fixed, bench passes
    * - DR-16
      - A cell limit of 100,000 let the netlist reach 150,000 logic cells,
        three times the plan, and still pass the size check.
@@ -176,7 +178,7 @@ Review of the plan
        not separate scheduled from unscheduled clock pins. A script of the
        project measures insertion delay and skew.
      - trial synthesis
-     - open
+     - fixed, trial synthesis inside the size check
    * - R2-1
      - A parked target, answered but with its posted writes not yet
        drained, was dropped after the full timeout time like a silent one.
@@ -186,7 +188,7 @@ Review of the plan
        late drain four intervals after its first send, and its ITAG stays
        outstanding until the replay.
      - ``test=drain``, ``make model`` (inv_messages)
-     - open
+     - fixed, bench passes
    * - R2-2
      - A core reset alone clears the windows. Requests taken after it matched
        no window and completed at once, though no port had invalidated
@@ -195,7 +197,7 @@ Review of the plan
      - ``CTRL.WINDOWS_READY``, cleared by a core reset, gates the request
        FIFO's read until software has rewritten the windows.
      - ``test=core_reset``
-     - open
+     - fixed, bench passes
    * - R2-3
      - A quarantine of one interval, counted on a common boundary, released
        an ITAG that entered just before the boundary a few ticks later. An
@@ -206,7 +208,7 @@ Review of the plan
        lasts between Q and 2Q plus a few ticks, and Q must exceed the
        slowest answer.
      - ``test=timeout``, ``make model`` (inv_messages)
-     - open
+     - fixed, bench passes
    * - R2-4
      - With CC = 2 and the drain not yet come, both completions parked as
        the same ITAG bit without a map read. One was lost, the received
@@ -215,7 +217,7 @@ Review of the plan
      - Each completion is counted in the ITAG map on arrival. Only the last
        one waits for the drain, and it is parked after its map read.
      - ``test=cc``, ``make model`` (inv_merge)
-     - open
+     - fixed, bench passes
    * - R2-5
      - The age ran from allocation. A target waiting at the head of issue
        for an ITAG of a busy port reached the interval before it was sent,
@@ -225,7 +227,7 @@ Review of the plan
        targets are left out of the scan, and only targets with no
        acknowledgement at all are reissued.
      - ``test=timeout``
-     - open
+     - fixed, bench passes
 
 Changes during design work
 --------------------------
@@ -250,7 +252,7 @@ Changes during design work
        flops. A parked flag in the map entry marks the ITAG.
      - ``test=drain``, ``test=workload``, ``make model`` (inv_merge), trial
        synthesis
-     - open
+     - fixed, bench passes
    * - A-2
      - With a quarter of the ports parking, replays took merge slots from
        new acknowledgements, and one merge lane could not retire one
@@ -260,7 +262,7 @@ Changes during design work
        mask bank in the same cycle. Writes clear one bit through the write
        mask, and the previous cycle's merges are forwarded into the reads.
      - ``test=workload``, ``make model`` (inv_merge)
-     - open
+     - fixed, bench passes
    * - A-3
      - The initial words of a new tag and a merge write meet in one mask
        bank, which has one write port.
@@ -269,7 +271,7 @@ Changes during design work
        A merge write that meets them waits in a six-entry held-write buffer,
        which both lanes check beside their reads.
      - ``test=workload``, ``make model`` (inv_merge)
-     - open
+     - fixed, bench passes
    * - A-4
      - Two bits per ITAG for the free map and the two quarantine epochs,
        with the draw, two release paths and the epoch flip, came to about
@@ -280,7 +282,7 @@ Changes during design work
        reserved at a target's first reissue or drop, and the timeout unit
        waits while the queue is full.
      - ``test=timeout``, ``test=exhaust``, ``make model`` (inv_messages)
-     - open
+     - fixed, bench passes
    * - A-5
      - An issue timestamp written when the last target is sent needs a
        write into the single-port descriptor memories, which allocation
@@ -289,7 +291,7 @@ Changes during design work
      - Each tag has a 3-bit age of a shared tick every ceil(T/4) ticks and
        is due at the fifth tick. The timestamp is not stored.
      - ``test=timeout``, ``test=side_resets``
-     - open
+     - fixed, bench passes
    * - M-1
      - A port answers with CC = 2, and its target is reissued with the same
        ITAG. One completion of the first send and one of the reissue reach
@@ -301,7 +303,7 @@ Changes during design work
        like ``QUIET_INTERVAL``, so that a target is reissued only when its
        send or its whole answer was lost.
      - ``make model`` (inv_messages), ``test=cc``
-     - open
+     - fixed, bench passes
    * - M-2
      - A port answers with CC = 2, and the second completion is lost. The
        target is neither silent nor answered, so it is never reissued or
@@ -310,7 +312,7 @@ Changes during design work
      - A partly counted target is not reissued. It is dropped and logged at
        the fourth step like a silent target, and its ITAG is quarantined.
      - ``test=cc``, ``make model`` (inv_messages)
-     - open
+     - fixed, bench passes
    * - M-3
      - A doubled answer arrives while the ITAG's answering acknowledgement
        is parked. Counted again, it could answer the target ahead of the
@@ -318,7 +320,7 @@ Changes during design work
      - high
      - An acknowledgement to a parked ITAG is dropped and counted.
      - ``test=drain``, ``test=cc``, ``make model`` (inv_messages)
-     - open
+     - fixed, bench passes
    * - S-1
      - The trial synthesis at two windows a port gave 98,357 cells, 16,943
        flops and 13,044 um2 of cells, against the planned 39,000 cells and
@@ -328,6 +330,67 @@ Changes during design work
        A-4).
      - trial synthesis
      - open
+   * - MF-1
+     - A count update for a CC = 2 ITAG left the map buffer at the edge of a
+       map read. The read returned the old word and the buffer no longer
+       held the update, so the second completion was taken as the first.
+     - high
+     - Every map read sees the writes of its own edge. A buffer entry that
+       drains at the read edge is still found by the lookup.
+     - ``make model`` (inv_merge), ``test=cc``
+     - fixed, bench passes
+   * - MF-2
+     - A drop that lost the race to an answer reached the map read at the
+       edge where the freed ITAG was drawn again. The old word still named
+       the tag, so the new owner's ITAG was quarantined and a finished tag
+       was merged.
+     - high
+     - An issue write to the same ITAG cancels the read in flight, and the
+       tag is checked again in stage 2.
+     - ``make model`` (inv_merge), ``test=timeout``
+     - fixed, bench passes
+   * - MF-3
+     - With a buffer for initial mask words, an initial word that drained at
+       the edge of the merge's read was missed by that read.
+     - high
+     - Does not arise: the initial words are written in the cycle after
+       allocation, ahead of every other writer.
+     - ``make model`` (inv_merge), ``test=workload``
+     - fixed, bench passes
+   * - MF-4
+     - A merge to a tag whose initial word still waited in that buffer left
+       the initial word there, and it later drained over the merged word.
+     - high
+     - Does not arise for the same reason, and held merge writes of a tag's
+       earlier use are discarded when the new tag's initial word is written.
+     - ``make model`` (inv_merge), ``test=workload``
+     - fixed, bench passes
+   * - MF-5
+     - A count of a CC = 2 ITAG was still buffered when the last completion
+       freed the ITAG and the issue unit drew it again. The stale count
+       then drained over the new owner's entry.
+     - high
+     - An issue write to an ITAG discards a buffered entry of that ITAG.
+     - ``make model`` (inv_merge), ``test=cc``
+     - fixed, bench passes
+   * - MF-6
+     - First completions with CC = 2 to two ITAGs of one map bank, while the
+       issue unit writes that bank in each cycle, filled the map buffer, and
+       the plan had no stall for it.
+     - high
+     - The issue unit waits while the map buffer is nearly full, as new
+       acknowledgements already did.
+     - ``make model`` (inv_merge), ``test=cc``
+     - fixed, bench passes
+   * - MF-7
+     - An acknowledgement held back by ``cpl_in_ready`` low, inside the
+       block or outside it, could outlast the quarantine of its ITAG and
+       then count for the ITAG's next owner.
+     - medium
+     - Ticks that come while ``cpl_in_ready`` was low do not advance the
+       quarantine.
+     - ``make model`` (inv_merge), ``test=backpressure``
+     - fixed, bench passes
    * - R3-1
      - Two ports go silent with 32 targets each. Their first reissues reserve
        all 64 quarantine slots, and every later operation needed room, even
@@ -339,7 +402,7 @@ Changes during design work
        turned back and retried without it. A full queue delays first
        reissues, which the specification states.
      - ``test=exhaust`` (two silent ports and a lost answer on a third)
-     - open
+     - fixed, bench case to be added
    * - R3-2
      - With traffic only on ports 0 to 7, all ITAG map traffic falls in one
        bank. The issue unit writes it every cycle and each park adds two
@@ -359,14 +422,15 @@ Changes during design work
      - A replay or search read refused for four cycles holds the intake for
        one cycle.
      - ``test=drain``
-     - open
+     - fixed, bench case to be added
    * - R3-4
      - At one window a port the trial synthesis gives 76,708 cells (about
        69,600 logic cells and 7,100 buffers), 12,896 flops and 9,994 um2 of
        cells. That is inside the size check but about 1.5 times the planned
        size, and the planned 247 x 123 um outline cannot hold it.
      - low
-     - None yet. The outline is set from this synthesis, and the size
-       stands as a known miss unless further cuts are made.
+     - None yet. The outline is set from the trial synthesis (core
+       270.05 x 136.08 um), and the size, 78,978 placed cells in the latest
+       trial, stands as a known miss unless further cuts are made.
      - trial synthesis
      - open

@@ -107,16 +107,19 @@ All flops are scan flops, on 18 chains. Chain i runs from ``scan_in[i]`` to
 
    * - chains
      - clock
-     - length
+     - length in the trial placement
    * - 0 to 15
      - ``core_clk``
-     - to be set from the stitched layout
+     - 781 flops, 779 in chain 15
    * - 16
      - ``ring_clk``
-     - to be set from the stitched layout
+     - 435 flops
    * - 17
      - ``tb_clk``
-     - to be set from the stitched layout
+     - 19 flops
+
+The lengths and the order of each chain are set again at every placement,
+so take them from the netlist of the hand-off.
 
 Drive ``scan_en`` high to shift and tie it low, or drive it low, in functional
 operation. In shift, run all three clock pins at 10 ns. No chain crosses a

@@ -329,7 +329,8 @@ the posted writes.
 
 An ITAG whose target was reissued or dropped is quarantined when its target
 is answered or dropped, and returns to the free map between Q and 2Q + 4
-ticks later. Any acknowledgement to it in that time is dropped and counted.
+ticks later. Any acknowledgement to it in that time is dropped and counted. The quarantine's clock pauses while ``cpl_in_ready`` is low, so an
+acknowledgement held back outside the block cannot outlive it.
 Q must exceed the slowest answer that a port can give, and so must T. The
 block cannot tell apart the answers to two sends of one ITAG. With T above
 the slowest answer, a target is reissued only when its send or every

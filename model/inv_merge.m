@@ -6,6 +6,7 @@ const
   TAG_COUNT: 2;
   MAX_COUNT: 2;
   STAMP_RANGE: 4;
+  RECOVERY_CYCLES: 40;
 
 type
   Port: 0..PORT_COUNT-1;
@@ -20,7 +21,7 @@ type
   Kind: enum {ACK, REPLAY, DROP};
   Outcome: enum {DROPPED, COUNTED, PARKED, ANSWERED, FINISHED, NO_EFFECT};
   Event: enum {NOTHING, ACKNOWLEDGE, LOSE, REQUEST, TIMEOUT_DROP,
-               QUARANTINE_END, POSTED_WRITE, DRAIN};
+               QUARANTINE_END, POSTED_WRITE, DRAIN, BANK_SEND, BANK_MERGE};
 
   MapWord: record
     tag: Tag;
@@ -127,7 +128,7 @@ var
   pending: array[Tag] of Mask;
   answers_left: array[Port] of array[Itag] of Count;
 
--- Port 0 answers with CC 1, port 1 with CC 2.
+-- Port 0 answers with CC 1 and has no posted writes, port 1 answers with CC 2.
 function completion_count(p: Port): Count;
 begin
   return p + 1;
@@ -175,10 +176,10 @@ begin
   error "empty mask";
 end;
 
--- Port 1 has one ITAG, so it redraws the same ITAG every time
+-- Port 0 has one ITAG, so it redraws the same ITAG every time
 function usable(p: Port; i: Itag): boolean;
 begin
-  return p = 0 | i = 0;
+  return p = 1 | i = 0;
 end;
 
 function has_free(p: Port): boolean;
@@ -302,7 +303,7 @@ begin
   if input.valid & input.port = p then
     input.stamp := (input.stamp + STAMP_RANGE - 1) % STAMP_RANGE;
   endif;
-  if lookup.valid & lookup.kind = ACK & lookup.port = p then
+  if lookup.valid & lookup.kind = ACK & lookup.port = p & lookup.outcome = PARKED then
     lookup.stamp := (lookup.stamp + STAMP_RANGE - 1) % STAMP_RANGE;
   endif;
   if exists i: Itag do open_set[p].members[i] end then
@@ -351,6 +352,7 @@ var
   replaying: boolean;
   taken: boolean;
   spare: boolean;
+  evict: boolean;
   new_tag: Tag;
   drop_tag: Tag;
 begin
@@ -363,12 +365,17 @@ begin
   undefine write;
   write.valid := false;
   if merge.valid then
-    result := merge.word;
-    if last_write.valid & last_write.tag = merge.tag then
-      result := last_write.word;
-    endif;
     if alloc_buffer[merge.tag].valid then
+      cover true "initial word bypassed from the allocation buffer";
       result := alloc_buffer[merge.tag].word;
+    elsif last_write.valid & last_write.tag = merge.tag then
+      cover true "back-to-back merges to one tag";
+      result := last_write.word;
+    elsif alloc_written.valid & alloc_written.tag = merge.tag then
+      cover true "initial word forwarded at its drain edge";
+      result := alloc_written.word;
+    else
+      result := merge.word;
     endif;
     assert has(result, merge.port) "merge of a target that is already clear";
     result := without(result, merge.port);
@@ -394,9 +401,11 @@ begin
         decision := DROPPED;
       else
         if count_written.valid & count_written.port = lookup.port & count_written.itag = lookup.itag then
+          cover true "count forwarded at its drain edge";
           word := count_written.word;
         endif;
         if count_buffer.valid & count_buffer.port = lookup.port & count_buffer.itag = lookup.itag then
+          cover true "count bypassed from the count buffer";
           word := count_buffer.word;
         endif;
         count.port := lookup.port;
@@ -407,6 +416,7 @@ begin
         endif;
         count.word.received := word.received + 1;
         if count.word.received < count.word.expected then
+          cover !lookup.drained "undrained completion counted";
           decision := COUNTED;
           count.valid := true;
         elsif lookup.drained then
@@ -423,21 +433,33 @@ begin
       if itag_state[lookup.port][lookup.itag] = BUSY & !parked[lookup.port][lookup.itag] &
          word.tag = lookup.tag then
         decision := ANSWERED;
+        cover lookup.outcome = FINISHED "request finished by a drop";
       else
         decision := NO_EFFECT;
+        cover parked[lookup.port][lookup.itag] "drop of a parked target ignored";
+        cover itag_state[lookup.port][lookup.itag] != BUSY "drop after the answer ignored";
       endif;
     end;
+    if lookup.kind = ACK & decision = DROPPED then
+      cover itag_state[lookup.port][lookup.itag] = QUARANTINED "acknowledgement to a quarantined ITAG dropped";
+    endif;
     if decision = ANSWERED then
       assert merging(lookup.outcome) "map read decision does not match the reference";
       step.valid := true;
       step.tag := word.tag;
       step.port := lookup.port;
       step.outcome := lookup.outcome;
-      step.word := mask_bank[word.tag];
+      if !isundefined(mask_bank[word.tag]) then
+        step.word := mask_bank[word.tag];
+      endif;
     else
       assert decision = lookup.outcome "map read decision does not match the reference";
     endif;
   endif;
+
+  -- Give the map bank to the count buffer when a second entry is due
+  evict := count.valid & count_buffer.valid &
+           !(count_buffer.port = count.port & count_buffer.itag = count.itag);
 
   -- Issue the lowest unsent target, which waits for a free ITAG
   issuing := false;
@@ -445,7 +467,7 @@ begin
     if tags[t].state = LIVE & tags[t].unsent != 0 then
       issue_tag := t;
       issue_port := lowest(tags[t].unsent);
-      if has_free(issue_port) then
+      if has_free(issue_port) & !(evict & issue_port = count_buffer.port) then
         issuing := true;
         issue_itag := draw(issue_port);
       endif;
@@ -466,6 +488,7 @@ begin
   taken := false;
   clear_lookup(entry);
   if replaying then
+    cover input.valid "replay ahead of a waiting acknowledgement";
     entry.valid := true;
     entry.kind := REPLAY;
     entry.port := replay_port;
@@ -484,24 +507,39 @@ begin
   if entry.valid then
     entry.word := itag_map[entry.port][entry.itag];
     refer(entry);
+    -- Forget what the decision below cannot use
+    if entry.outcome != PARKED then
+      undefine entry.stamp;
+    endif;
+    if entry.kind = ACK & entry.outcome = DROPPED then
+      undefine entry.word;
+    endif;
   endif;
   if stimulus.event = REQUEST then
     new_tag := first_free_tag();
   endif;
 
   -- Write the mask bank, or drain the allocation buffer into it
+  undefine alloc_written;
+  alloc_written.valid := false;
   if write.valid then
     mask_bank[write.tag] := write.word;
+    -- Drop an initial word still waiting for the bank, which is now stale
+    cover alloc_buffer[write.tag].valid "stale initial word dropped";
+    undefine alloc_buffer[write.tag];
+    alloc_buffer[write.tag].valid := false;
     if write.word = 0 then
       assert tags[write.tag].state = LIVE "done for a free tag";
       undefine tags[write.tag];
       tags[write.tag].state := IDLE;
+      undefine mask_bank[write.tag];
     endif;
-  else
+  elsif stimulus.event != BANK_MERGE then
     spare := true;
     for t: Tag do
       if spare & alloc_buffer[t].valid then
         mask_bank[t] := alloc_buffer[t].word;
+        alloc_written := alloc_buffer[t];
         undefine alloc_buffer[t];
         alloc_buffer[t].valid := false;
         spare := false;
@@ -520,9 +558,11 @@ begin
         else
           itag_state[p][i] := FREE;
           parked[p][i] := false;
+          undefine itag_map[p][i];
         endif;
       case PARKED:
         parked[p][i] := true;
+        cover exists j: Itag do closed_set[p].members[j] end "parked while the closed set waits";
         open_set[p].members[i] := true;
         open_set[p].stamp := lookup.stamp;
       else
@@ -553,6 +593,12 @@ begin
     issue_written.port := issue_port;
     issue_written.itag := issue_itag;
     issue_written.word := itag_map[issue_port][issue_itag];
+    -- Drop a count of the ITAG's previous owner still waiting for the bank
+    if count_buffer.valid & count_buffer.port = issue_port & count_buffer.itag = issue_itag then
+      cover true "count of the previous owner dropped at a send";
+      undefine count_buffer;
+      count_buffer.valid := false;
+    endif;
     tags[issue_tag].unsent := without(tags[issue_tag].unsent, issue_port);
     undefine reference[issue_port][issue_itag];
     reference[issue_port][issue_itag].state := BUSY;
@@ -566,7 +612,12 @@ begin
   -- Drain the count buffer into a map bank that the issue leaves idle
   undefine count_written;
   count_written.valid := false;
-  if count_buffer.valid & !(issuing & issue_port = count_buffer.port) then
+  cover evict & ((issuing & issue_port = count_buffer.port) |
+                 (stimulus.event = BANK_SEND & stimulus.port = count_buffer.port))
+    "count buffer drained ahead of a send";
+  if count_buffer.valid & (evict |
+     (!(issuing & issue_port = count_buffer.port) &
+      !(stimulus.event = BANK_SEND & stimulus.port = count_buffer.port))) then
     itag_map[count_buffer.port][count_buffer.itag] := count_buffer.word;
     count_written := count_buffer;
     undefine count_buffer;
@@ -623,6 +674,7 @@ begin
       drop_request.tag := drop_tag;
     case QUARANTINE_END:
       itag_state[p][i] := FREE;
+      undefine itag_map[p][i];
       undefine reference[p][i];
       reference[p][i].state := FREE;
     case POSTED_WRITE:
@@ -633,6 +685,29 @@ begin
     else
     end;
   end;
+end;
+
+-- TIMEOUT_INTERVAL outlasts every answer, so nothing is left to come
+function can_drop(p: Port; i: Itag): boolean;
+begin
+  return !drop_request.valid & reference[p][i].state = BUSY &
+         !reference[p][i].parked & answers_left[p][i] = 0;
+end;
+
+-- QUIET_INTERVAL outlasts every answer, including one held in cpl_in
+function can_end_quarantine(p: Port; i: Itag): boolean;
+begin
+  return itag_state[p][i] = QUARANTINED & reference[p][i].state = QUARANTINED &
+         answers_left[p][i] = 0 & !(input.valid & input.port = p & input.itag = i);
+end;
+
+function idle(): boolean;
+begin
+  return !input.valid & !lookup.valid & !merge.valid & !drop_request.valid &
+         !count_buffer.valid &
+         (forall t: Tag do tags[t].state = IDLE & !alloc_buffer[t].valid end) &
+         (forall p: Port do forall i: Itag do
+            itag_state[p][i] = FREE & answers_left[p][i] = 0 end end);
 end;
 
 procedure cycle(event: Event; p: Port; i: Itag; targets: Targets);
@@ -654,6 +729,42 @@ end;
 function effective(t: Tag): Mask;
 begin
   return alloc_buffer[t].valid ? alloc_buffer[t].word : mask_bank[t];
+end;
+
+-- One cycle of the recovery: drain, lose what is left, drop, end quarantines
+procedure recover();
+begin
+  for p: Port do
+    if posted[p] != 0 then
+      cycle(DRAIN, p, 0, 1);
+      return;
+    endif;
+  end;
+  for p: Port do
+    for i: Itag do
+      if answers_left[p][i] > 0 then
+        cycle(LOSE, p, i, 1);
+        return;
+      endif;
+    end;
+  end;
+  for p: Port do
+    for i: Itag do
+      if can_drop(p, i) then
+        cycle(TIMEOUT_DROP, p, i, 1);
+        return;
+      endif;
+    end;
+  end;
+  for p: Port do
+    for i: Itag do
+      if can_end_quarantine(p, i) then
+        cycle(QUARANTINE_END, p, i, 1);
+        return;
+      endif;
+    end;
+  end;
+  cycle(NOTHING, 0, 0, 1);
 end;
 
 startstate
@@ -729,16 +840,14 @@ ruleset p: Port; i: Itag do
   end;
 
   rule "cycle with a timeout drop"
-    !drop_request.valid & reference[p][i].state = BUSY & !reference[p][i].parked
+    can_drop(p, i)
   ==>
   begin
     cycle(TIMEOUT_DROP, p, i, 1);
   end;
 
-  -- QUIET_INTERVAL outlasts every answer, including one held in cpl_in
   rule "cycle ending a quarantine"
-    itag_state[p][i] = QUARANTINED & reference[p][i].state = QUARANTINED &
-    answers_left[p][i] = 0 & !(input.valid & input.port = p & input.itag = i)
+    can_end_quarantine(p, i)
   ==>
   begin
     cycle(QUARANTINE_END, p, i, 1);
@@ -747,7 +856,7 @@ end;
 
 ruleset p: Port do
   rule "cycle with a posted write"
-    window_open(p, (posted[p] + 1) % STAMP_RANGE)
+    p = 1 & window_open(p, (posted[p] + 1) % STAMP_RANGE)
   ==>
   begin
     cycle(POSTED_WRITE, p, 0, 1);
@@ -759,6 +868,22 @@ ruleset p: Port do
   begin
     cycle(DRAIN, p, 0, 1);
   end;
+
+  -- The issue unit writes the map bank for a port outside the model
+  rule "cycle with a send to another port of the bank"
+    count_buffer.valid & count_buffer.port = p
+  ==>
+  begin
+    cycle(BANK_SEND, p, 0, 1);
+  end;
+end;
+
+-- The merge writes the mask bank for a tag outside the model
+rule "cycle with a merge of another tag"
+  exists t: Tag do alloc_buffer[t].valid end
+==>
+begin
+  cycle(BANK_MERGE, 0, 0, 1);
 end;
 
 invariant "mask word equals the unanswered targets"
@@ -781,9 +906,85 @@ invariant "parked flops match the reference"
        (parked[p][i] | (lookup.valid & lookup.kind = ACK & lookup.port = p & lookup.itag = i)))
   end end;
 
-liveness "back to idle"
-  !input.valid & !lookup.valid & !merge.valid & !drop_request.valid &
-  !count_buffer.valid &
-  (forall t: Tag do tags[t].state = IDLE & !alloc_buffer[t].valid end) &
-  (forall p: Port do forall i: Itag do
-     itag_state[p][i] = FREE & answers_left[p][i] = 0 end end);
+-- Run a fixed recovery from this state, check that it reaches idle, then undo it
+rule "recovery"
+var
+  saved_input: Input;
+  saved_lookup: Lookup;
+  saved_merge: Merge;
+  saved_last_write: BankWrite;
+  saved_count_buffer: CountWrite;
+  saved_count_written: CountWrite;
+  saved_issue_written: CountWrite;
+  saved_alloc_buffer: array[Tag] of BankWrite;
+  saved_alloc_written: BankWrite;
+  saved_drop_request: Lookup;
+  saved_itag_map: array[Port] of array[Itag] of MapWord;
+  saved_itag_state: array[Port] of array[Itag] of ItagState;
+  saved_parked: array[Port] of array[Itag] of boolean;
+  saved_open_set: array[Port] of ParkSet;
+  saved_closed_set: array[Port] of ParkSet;
+  saved_last_drawn: array[Port] of Itag;
+  saved_mask_bank: array[Tag] of Mask;
+  saved_tags: array[Tag] of TagEntry;
+  saved_posted: array[Port] of Stamp;
+  saved_pd_moved: array[Port] of boolean;
+  saved_reference: array[Port] of array[Itag] of Reference;
+  saved_pending: array[Tag] of Mask;
+  saved_answers_left: array[Port] of array[Itag] of Count;
+begin
+  saved_input := input;
+  saved_lookup := lookup;
+  saved_merge := merge;
+  saved_last_write := last_write;
+  saved_count_buffer := count_buffer;
+  saved_count_written := count_written;
+  saved_issue_written := issue_written;
+  saved_alloc_buffer := alloc_buffer;
+  saved_alloc_written := alloc_written;
+  saved_drop_request := drop_request;
+  saved_itag_map := itag_map;
+  saved_itag_state := itag_state;
+  saved_parked := parked;
+  saved_open_set := open_set;
+  saved_closed_set := closed_set;
+  saved_last_drawn := last_drawn;
+  saved_mask_bank := mask_bank;
+  saved_tags := tags;
+  saved_posted := posted;
+  saved_pd_moved := pd_moved;
+  saved_reference := reference;
+  saved_pending := pending;
+  saved_answers_left := answers_left;
+
+  for step := 1 to RECOVERY_CYCLES do
+    if !idle() then
+      recover();
+    endif;
+  end;
+  assert idle() "no way back to idle";
+
+  input := saved_input;
+  lookup := saved_lookup;
+  merge := saved_merge;
+  last_write := saved_last_write;
+  count_buffer := saved_count_buffer;
+  count_written := saved_count_written;
+  issue_written := saved_issue_written;
+  alloc_buffer := saved_alloc_buffer;
+  alloc_written := saved_alloc_written;
+  drop_request := saved_drop_request;
+  itag_map := saved_itag_map;
+  itag_state := saved_itag_state;
+  parked := saved_parked;
+  open_set := saved_open_set;
+  closed_set := saved_closed_set;
+  last_drawn := saved_last_drawn;
+  mask_bank := saved_mask_bank;
+  tags := saved_tags;
+  posted := saved_posted;
+  pd_moved := saved_pd_moved;
+  reference := saved_reference;
+  pending := saved_pending;
+  answers_left := saved_answers_left;
+end;

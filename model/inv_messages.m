@@ -201,6 +201,8 @@ begin
     end;
   end;
   assert tags[t].state = WAITING "host completion before every target was sent";
+  cover tags[t].target[0].state != NONE & tags[t].target[1].state != NONE
+    "two-port request completed";
   undefine tags[t];
   tags[t].state := IDLE;
 end;
@@ -215,6 +217,7 @@ begin
   assert drained(stamp) "target answered ahead of its posted writes";
   tags[t].target[p].state := ANSWERED;
   if tags[t].target[p].reissued then
+    cover true "reissued target answered";
     quarantine(p, i);
   else
     release(p, i);
@@ -229,6 +232,7 @@ begin
     switch entry.state
     case FREE, QUARANTINED:
       -- dropped and counted
+      cover orphaned "answer from before a reset dropped";
     case BUSY:
       if entry.parked then
         -- dropped and counted, the ITAG is held for the replay
@@ -242,6 +246,7 @@ begin
           if drained(stamp) then
             answer(p, i, stamp);
           else
+            cover entry.expected > 1 "answer with CC 2 parked";
             entry.parked := true;
             entry.stamp := stamp;
           endif;
@@ -319,6 +324,8 @@ ruleset t: Tag do
         i := tags[t].target[p].itag;
         if tags[t].target[p].steps = REISSUES then
           assert !itags[p][i].parked "target dropped ahead of its posted writes";
+          cover itags[p][i].received > 0 "partly counted target dropped";
+          cover itags[p][i].received = 0 "silent target dropped";
           tags[t].target[p].state := DROPPED;
           quarantine(p, i);
         else
@@ -340,6 +347,7 @@ ruleset p: Port; i: Itag do
     itags[p][i].state = BUSY & itags[p][i].parked & drained(itags[p][i].stamp)
   ==>
   begin
+    cover true "parked answer replayed";
     answer(p, i, itags[p][i].stamp);
   end;
 end;
@@ -377,7 +385,7 @@ ruleset p: Port; i: Itag; left: Left do
     answers[p][i].owned[left] := answers[p][i].owned[left] - 1;
   end;
 
-  -- Answer to no pending target, from before a reset or a reissue
+  -- Answer to no pending target, from before a reset
   rule "late completion"
     answers[p][i].orphaned[left] > 0
   ==>
@@ -457,6 +465,9 @@ rule "no more resets"
 begin
   resets := false;
 end;
+
+cover "request waits for a free ITAG"
+  exists t: Tag do tags[t].state = SENDING & !has_free(first_unsent(t)) end;
 
 invariant "outstanding ITAG points at its pending target"
   forall p: Port do forall i: Itag do
