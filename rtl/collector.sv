@@ -7,6 +7,8 @@ module collector (
   // Completions in and drain counts
   input  logic          cpl_in_valid,
   output logic          cpl_in_ready,
+  // The map update buffer is nearly full: the issue unit waits
+  output logic          map_hold,
   input  logic [255:0]  cpl_in_data,
   input  logic [383:0]  pd_count,
 
@@ -84,6 +86,7 @@ module collector (
   output logic          timeout_op_accept,
   output logic          timeout_result_valid,
   output logic          timeout_result_effect,
+  output logic          timeout_result_retry,
   output logic          timeout_result_parked,
 
   // Counter events
@@ -147,6 +150,15 @@ module collector (
     .event_malformed (event_cpl_malformed)
   );
 
+  function automatic logic [1:0] map_bank(input logic [4:0] port, input logic [4:0] itag);
+    return itag[2:1] ^ port[1:0];
+  endfunction
+
+  // The timeout search reads word w of a port: ITAGs {w, 0} and {w, 1}
+  logic [1:0] timeout_search_bank;
+
+  assign timeout_search_bank = map_bank(timeout_map_read_port, {timeout_map_read_word, 1'b0});
+
   // Stage 1: choose an operation and read the ITAG map
   logic        s1_valid;
   logic [1:0]  s1_kind;
@@ -199,8 +211,13 @@ module collector (
   logic        replay_merge_held_retry;
 
   // Timeout operations go ahead of new acknowledgements
-  assign timeout_op_accept = timeout_op_valid && !cpl_stop && quarantine_room && init_ready && (timeout_op_drop || reissue_ready);
-  assign ack_take          = ack_valid && !timeout_op_accept && !cpl_stop && !map_buffer_full;
+  // A reader refused for four cycles takes stage 1 away for one cycle
+  logic        starve_yield;
+
+  assign timeout_op_accept = timeout_op_valid && !cpl_stop && init_ready && !starve_yield &&
+                             (timeout_op_drop || reissue_ready);
+  assign map_hold          = map_buffer_full;
+  assign ack_take          = ack_valid && !timeout_op_accept && !cpl_stop && !map_buffer_full && !starve_yield;
   assign s1_valid          = timeout_op_accept || ack_take;
   assign s1_kind           = timeout_op_accept ? (timeout_op_drop ? KIND_DROP : KIND_REISSUE) : KIND_ACK;
   assign s1_port           = timeout_op_accept ? timeout_op_port : ack_port;
@@ -211,7 +228,7 @@ module collector (
   assign s1_outstanding    = itag_busy[s1_key] && !check_quarantined;
 
   // Compare the stamp with the registered drain count
-  assign s1_drained = ((drain_count[12 * s1_port +: 12] - ack_stamp) < 12'd2048);
+  assign s1_drained = ((drain_count[12 * ack_port +: 12] - ack_stamp) < 12'd2048);
 
   // An ITAG released in this cycle or the last is not yet seen in the state
   assign s1_kill = (map_write_valid && ({map_write_port, map_write_itag} == s1_key)) ||
@@ -225,14 +242,28 @@ module collector (
   logic [4:0] replay_port;
   logic [4:0] replay_slot;
   logic       replay_enable;
-  logic [3:0] replay_bank_free;
+  logic [1:0] replay_candidate;
+  logic [1:0][4:0] candidate_port;
+  logic [1:0][4:0] candidate_slot;
+  logic [1:0][1:0] candidate_bank;
+  logic [1:0] replay_fire;
+  logic [1:0] replay_map_bank;
+  logic [1:0] s1_map_bank;
   logic       park_valid;
   logic [4:0] park_slot;
 
-  always_comb begin
-    for (int q = 0; q < 4; q++)
-      replay_bank_free[q] = !(s1_valid && (s1_port[4:3] == 2'(q)));
-  end
+  // The older candidate fires when its map bank is free of stage 1, else the
+  // other one when its bank is
+  assign s1_map_bank       = map_bank(s1_port, s1_itag);
+  assign candidate_bank[0] = map_bank(candidate_port[0], candidate_slot[0]);
+  assign candidate_bank[1] = map_bank(candidate_port[1], candidate_slot[1]);
+  assign replay_fire[0]    = replay_candidate[0] && replay_enable && !(s1_valid && (s1_map_bank == candidate_bank[0]));
+  assign replay_fire[1]    = replay_candidate[1] && replay_enable && !(s1_valid && (s1_map_bank == candidate_bank[1])) &&
+                             !replay_fire[0];
+  assign replay_valid      = replay_fire[0] || replay_fire[1];
+  assign replay_port       = replay_fire[0] ? candidate_port[0] : candidate_port[1];
+  assign replay_slot       = replay_fire[0] ? candidate_slot[0] : candidate_slot[1];
+  assign replay_map_bank   = replay_fire[0] ? candidate_bank[0] : candidate_bank[1];
 
   collector_park u_park (
     .clk                (clk),
@@ -243,23 +274,22 @@ module collector (
     .park_port          (s2_port),
     .park_stamp         (s2_stamp),
     .park_slot          (park_slot),
-    .replay_bank_free   (replay_bank_free),
-    .replay_enable      (replay_enable),
-    .replay_valid       (replay_valid),
-    .replay_port        (replay_port),
-    .replay_slot        (replay_slot)
+    .replay_candidate   (replay_candidate),
+    .replay_port        (candidate_port),
+    .replay_slot        (candidate_slot),
+    .replay_fire        (replay_fire)
   );
 
   // Count, park and slot updates waiting for a map write port
   logic             count_write;
   logic             entry_write;
   logic [14:0]      entry_write_data;
-  logic [1:0]       map_drain_valid;
-  logic [1:0]       map_drain_slot;
-  logic [1:0][9:0]  map_drain_address;
-  logic [1:0][14:0] map_drain_data;
-  logic             slot_hit;
-  logic [12:0]      slot_entry;
+  logic [3:0]       map_drain_valid;
+  logic [3:0]       map_drain_slot;
+  logic [3:0][9:0]  map_drain_address;
+  logic [3:0][14:0] map_drain_data;
+  logic [1:0]       slot_hit;
+  logic [1:0][12:0] slot_entry;
   logic [12:0]      slot_record;
 
   collector_map_buffer u_map_buffer (
@@ -278,8 +308,8 @@ module collector (
     .entry_lookup_itag (s1_itag),
     .entry_lookup_hit  (entry_buffered),
     .entry_lookup_data (entry_buffered_data),
-    .slot_lookup_port  (replay_port),
-    .slot_lookup_index (replay_slot),
+    .slot_lookup_port  (candidate_port),
+    .slot_lookup_index (candidate_slot),
     .slot_lookup_hit   (slot_hit),
     .slot_lookup_data  (slot_entry),
     .issue_valid       (map_write_valid),
@@ -292,46 +322,44 @@ module collector (
     .almost_full       (map_buffer_full)
   );
 
+  // ITAG map: four banks by ITAG bits, so that each port's ITAGs and park
+  // slots spread over all banks. ITAG i of port p (and park slot i of port p)
+  // lives in bank i[2:1] ^ p[1:0], word {p, i[4:3]}, half word i[0]. The port
+  // bits in the bank keep the issue unit's writes, which draw ITAGs round
+  // robin on every port alike, from staying in one bank.
   // Map read ports: primary lane, then replay lookup, then the timeout search
   always_comb begin
     timeout_map_read_grant = timeout_map_read_valid &&
-                             !(s1_valid && (s1_port[4:3] == timeout_map_read_port[4:3])) &&
-                             !(replay_valid && (replay_port[4:3] == timeout_map_read_port[4:3]));
+                             !(s1_valid && (s1_map_bank == timeout_search_bank)) &&
+                             !(replay_valid && (replay_map_bank == timeout_search_bank));
     for (int q = 0; q < 4; q++) begin
       map_rd_en[q]   = 1'b0;
-      map_rd_addr[q] = {timeout_map_read_port[2:0], timeout_map_read_word};
-      if (s1_valid && (s1_port[4:3] == 2'(q))) begin
+      map_rd_addr[q] = {timeout_map_read_port, timeout_map_read_word[3:2]};
+      if (s1_valid && (s1_map_bank == 2'(q))) begin
         map_rd_en[q]   = 1'b1;
-        map_rd_addr[q] = {s1_port[2:0], s1_itag[4:1]};
-      end else if (replay_valid && (replay_port[4:3] == 2'(q))) begin
+        map_rd_addr[q] = {s1_port, s1_itag[4:3]};
+      end else if (replay_valid && (replay_map_bank == 2'(q))) begin
         map_rd_en[q]   = 1'b1;
-        map_rd_addr[q] = {replay_port[2:0], replay_slot[4:1]};
-      end else if (timeout_map_read_grant && (timeout_map_read_port[4:3] == 2'(q))) begin
+        map_rd_addr[q] = {replay_port, replay_slot[4:3]};
+      end else if (timeout_map_read_grant && (timeout_search_bank == 2'(q))) begin
         map_rd_en[q]   = 1'b1;
       end
     end
   end
 
-  // Map write ports: the issue unit first, then buffered updates; an entry
-  // takes bits 14:0 of its half word and a park slot bits 27:15
+  // Map write ports: the issue unit first, then the bank's buffered update;
+  // an entry takes bits 14:0 of its half word and a park slot bits 27:15
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      map_wr_en[q]   = 1'b0;
-      map_wr_addr[q] = {map_drain_address[0][7:5], map_drain_address[0][4:1]};
-      map_wr_data[q] = {2{4'd0, map_drain_data[0][12:0], map_drain_data[0]}};
-      map_wr_mask[q] = 64'(map_drain_slot[0] ? 32'h0fff_8000 : 32'h0000_7fff) << (map_drain_address[0][0] ? 32 : 0);
-      if (map_write_valid && (map_write_port[4:3] == 2'(q))) begin
+      map_wr_en[q]   = map_drain_valid[q];
+      map_wr_addr[q] = {map_drain_address[q][9:5], map_drain_address[q][4:3]};
+      map_wr_data[q] = {2{4'd0, map_drain_data[q][12:0], map_drain_data[q]}};
+      map_wr_mask[q] = 64'(map_drain_slot[q] ? 32'h0fff_8000 : 32'h0000_7fff) << (map_drain_address[q][0] ? 32 : 0);
+      if (map_write_valid && (map_bank(map_write_port, map_write_itag) == 2'(q))) begin
         map_wr_en[q]   = 1'b1;
-        map_wr_addr[q] = {map_write_port[2:0], map_write_itag[4:1]};
+        map_wr_addr[q] = {map_write_port, map_write_itag[4:3]};
         map_wr_data[q] = {2{24'd0, map_write_tag}};
         map_wr_mask[q] = 64'(32'h0000_7fff) << (map_write_itag[0] ? 32 : 0);
-      end else if (map_drain_valid[0] && (map_drain_address[0][9:8] == 2'(q))) begin
-        map_wr_en[q]   = 1'b1;
-      end else if (map_drain_valid[1] && (map_drain_address[1][9:8] == 2'(q))) begin
-        map_wr_en[q]   = 1'b1;
-        map_wr_addr[q] = {map_drain_address[1][7:5], map_drain_address[1][4:1]};
-        map_wr_data[q] = {2{4'd0, map_drain_data[1][12:0], map_drain_data[1]}};
-        map_wr_mask[q] = 64'(map_drain_slot[1] ? 32'h0fff_8000 : 32'h0000_7fff) << (map_drain_address[1][0] ? 32 : 0);
       end
     end
   end
@@ -340,7 +368,7 @@ module collector (
   logic [1:0] timeout_map_bank;
 
   always_ff @(posedge clk)
-    timeout_map_bank <= timeout_map_read_port[4:3];
+    timeout_map_bank <= timeout_search_bank;
 
   assign timeout_map_read_tags = {map_rd_data[timeout_map_bank][39:32], map_rd_data[timeout_map_bank][7:0]};
 
@@ -381,6 +409,7 @@ module collector (
 
   logic [9:0]  s2_key;
   logic [14:0] s2_map_half;
+  logic [1:0]  s2_map_bank;
   logic [14:0] s2_entry;
   logic        s2_entry_parked;
   logic [7:0]  s2_entry_tag;
@@ -404,11 +433,13 @@ module collector (
   logic [7:0]  s2_tag;
   logic [1:0]  s2_bank;
   logic        replay_read;
+  logic        s2_mask_read;
   logic [1:0]  replay_bank;
   logic [1:0]  timeout_mask_bank;
 
   assign s2_key      = {s2_port, s2_itag};
-  assign s2_map_half = s2_itag[0] ? map_rd_data[s2_port[4:3]][46:32] : map_rd_data[s2_port[4:3]][14:0];
+  assign s2_map_bank = map_bank(s2_port, s2_itag);
+  assign s2_map_half = s2_itag[0] ? map_rd_data[s2_map_bank][46:32] : map_rd_data[s2_map_bank][14:0];
 
   // Newest entry: last cycle's count, then the buffer, then the map
   always_comb begin
@@ -459,23 +490,49 @@ module collector (
   assign s2_op_parked = s2_valid && (s2_kind != KIND_ACK) && s2_live && s2_parked_itag && s2_tag_match;
 
   // Mask bank reads: primary lane, then the replay lane, then the timeout unit.
-  // Every valid operation reads its tag's word, whether it merges or not, so
-  // that the merge decision never reaches a bank enable in the same cycle.
+  // Every valid operation that may merge reads its tag's word, whether it
+  // merges or not, so that the merge decision never reaches a bank enable in
+  // the same cycle; an acknowledgement whose port has not drained (registered
+  // at stage 1) can only count or park, and reads nothing.
   assign s2_merge    = s2_ack_merge || s2_op_merge;
   assign s2_tag      = (s2_kind == KIND_ACK) ? s2_entry_tag : s2_op_tag;
   assign s2_bank     = s2_tag[1:0];
   assign replay_bank = hold_tag[0][1:0];
-  assign replay_read = (hold_count != 2'd0) && !(s2_valid && (s2_bank == replay_bank));
+  assign s2_mask_read = s2_valid && ((s2_kind != KIND_ACK) || s2_drained);
+  assign replay_read = (hold_count != 2'd0) && !cpl_stop && !(s2_mask_read && (s2_bank == replay_bank));
   assign timeout_mask_bank       = timeout_mask_read_tag[1:0];
   assign timeout_mask_read_grant = timeout_mask_read_valid &&
-                                   !(s2_valid && (s2_bank == timeout_mask_bank)) &&
+                                   !(s2_mask_read && (s2_bank == timeout_mask_bank)) &&
                                    !(replay_read && (replay_bank == timeout_mask_bank));
+
+  // Age rule: the replay candidate, the replay hold queue and the timeout
+  // unit's reads lose their bank to stage 1 or 2 at most four cycles in a row
+  logic       starve_refused;
+  logic [1:0] starve_count;
+
+  assign starve_refused = (replay_candidate[0] && replay_enable && !replay_valid) ||
+                          ((hold_count != 2'd0) && !replay_read) ||
+                          (timeout_map_read_valid && !timeout_map_read_grant) ||
+                          (timeout_mask_read_valid && !timeout_mask_read_grant);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      starve_count <= 2'd0;
+      starve_yield <= 1'b0;
+    end else begin
+      starve_yield <= starve_refused && !starve_yield && (starve_count == 2'd3);
+      if (!starve_refused || starve_yield)
+        starve_count <= 2'd0;
+      else
+        starve_count <= starve_count + 2'd1;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       mask_rd_en[b]   = 1'b0;
       mask_rd_addr[b] = timeout_mask_read_tag[7:2];
-      if (s2_valid && (s2_bank == 2'(b))) begin
+      if (s2_mask_read && (s2_bank == 2'(b))) begin
         mask_rd_en[b]   = 1'b1;
         mask_rd_addr[b] = s2_tag[7:2];
       end else if (replay_read && (replay_bank == 2'(b))) begin
@@ -583,6 +640,7 @@ module collector (
   // Replay lookup: the slot at the head of the port's queue holds the ITAG and tag
   logic [7:0]  replay_lookup_tag;
   logic        replay_lookup_half;
+  logic [1:0]  replay_lookup_bank;
   logic        replay_lookup_hit;
   logic [12:0] replay_lookup_entry;
   logic [12:0] replay_slot_data;
@@ -591,8 +649,8 @@ module collector (
 
   assign replay_enable      = !cpl_stop && ((2'(replay_lookup_valid) + hold_count) <= 2'd2);
   assign replay_slot_data   = replay_lookup_hit ? replay_lookup_entry :
-                              (replay_lookup_half ? map_rd_data[replay_lookup_port[4:3]][59:47] :
-                                                       map_rd_data[replay_lookup_port[4:3]][27:15]);
+                              (replay_lookup_half ? map_rd_data[replay_lookup_bank][59:47] :
+                                                       map_rd_data[replay_lookup_bank][27:15]);
   assign replay_lookup_itag = replay_slot_data[4:0];
   assign replay_lookup_tag  = replay_slot_data[12:5];
   assign hold_push          = replay_lookup_valid;
@@ -608,8 +666,9 @@ module collector (
   always_ff @(posedge clk) begin
     replay_lookup_port  <= replay_port;
     replay_lookup_half  <= replay_slot[0];
-    replay_lookup_hit   <= slot_hit;
-    replay_lookup_entry <= slot_entry;
+    replay_lookup_bank  <= replay_map_bank;
+    replay_lookup_hit   <= replay_fire[0] ? slot_hit[0] : slot_hit[1];
+    replay_lookup_entry <= replay_fire[0] ? slot_entry[0] : slot_entry[1];
   end
 
   // Hold queue of looked-up replays, waiting for a free mask bank
@@ -697,6 +756,7 @@ module collector (
   logic        s3_answer;
   logic        s3_drop;
   logic        s3_reissue;
+  logic        s3_turned_back;
   logic        s3_done;
 
   assign s3_word          = mask_rd_data[s3_tag[1:0]][53:0];
@@ -712,8 +772,11 @@ module collector (
   assign s3_reissued      = (s3_retry_field != 2'd0) || s3_held_retry ||
                             (s3_forward0 && effect0_reissue && (effect0_port == s3_port));
   assign s3_answer        = s3_merge && (s3_kind == KIND_ACK) && s3_bit;
-  assign s3_drop          = s3_merge && (s3_kind == KIND_DROP) && s3_bit;
-  assign s3_reissue       = s3_merge && (s3_kind == KIND_REISSUE) && s3_bit;
+  // A reissue or drop that would take a new quarantine slot waits for room;
+  // a target that already holds its slot always goes on
+  assign s3_turned_back   = s3_merge && (s3_kind != KIND_ACK) && s3_bit && !s3_reissued && !quarantine_room;
+  assign s3_drop          = s3_merge && (s3_kind == KIND_DROP) && s3_bit && !s3_turned_back;
+  assign s3_reissue       = s3_merge && (s3_kind == KIND_REISSUE) && s3_bit && !s3_turned_back;
   assign s3_done          = (s3_answer || s3_drop) && (s3_remaining == 32'd0);
 
   // Replay lane
@@ -745,10 +808,10 @@ module collector (
   assign replay_done          = replay_answer && (replay_remaining == 32'd0);
 
   always_ff @(posedge clk) begin
-    effect0_clear     <= s3_merge && (s3_kind != KIND_REISSUE);
+    effect0_clear     <= (s3_merge && (s3_kind == KIND_ACK)) || s3_drop;
     effect0_port      <= s3_port;
     effect0_timed_out <= s3_drop;
-    effect0_reissue   <= s3_merge && (s3_kind == KIND_REISSUE);
+    effect0_reissue   <= s3_reissue;
     effect1_clear     <= replay_merge_valid;
     effect1_port      <= replay_merge_port;
   end
@@ -757,23 +820,21 @@ module collector (
   // merge writes, then the timeout unit; a merge that meets the initial word
   // in its bank is held
   logic       lane0_mask;
-  logic       lane0_retry;
   logic [1:0] lane0_bank;
   logic [1:0] lane1_bank;
   logic [1:0] init_bank;
 
-  assign lane0_mask  = s3_merge && (s3_kind != KIND_REISSUE);
-  assign lane0_retry = s3_merge && (s3_kind == KIND_REISSUE);
+  assign lane0_mask  = s3_merge && (s3_kind == KIND_ACK);
   assign lane0_bank  = s3_tag[1:0];
   assign lane1_bank  = replay_merge_tag[1:0];
   assign init_bank   = init_write_tag[1:0];
 
-  // A drop sets the timed-out flag one cycle late through the held writes,
-  // because the flag depends on the word read in this cycle
-  assign held_valid[0]     = (s3_merge && init_write && (init_bank == lane0_bank)) || s3_drop;
+  // Reissues and drops write through the held writes, one cycle late,
+  // because whether they act depends on the words read in this cycle
+  assign held_valid[0]     = (lane0_mask && init_write && (init_bank == lane0_bank)) || s3_reissue || s3_drop;
   assign held_tag[0]       = s3_tag;
   assign held_port[0]      = s3_port;
-  assign held_retry[0]     = lane0_retry;
+  assign held_retry[0]     = (s3_kind == KIND_REISSUE);
   assign held_timed_out[0] = s3_drop;
   assign held_count[0]     = s3_count;
   assign held_valid[1]     = replay_merge_valid && init_write && (init_bank == lane1_bank);
@@ -788,8 +849,7 @@ module collector (
       mask_busy[b]  = (init_write && (init_bank == 2'(b))) ||
                       (lane0_mask && (lane0_bank == 2'(b))) ||
                       (replay_merge_valid && (lane1_bank == 2'(b)));
-      retry_busy[b] = (init_write && (init_bank == 2'(b))) ||
-                      (lane0_retry && (lane0_bank == 2'(b)));
+      retry_busy[b] = init_write && (init_bank == 2'(b));
     end
   end
 
@@ -814,12 +874,7 @@ module collector (
         retry_wr_data[b] = 64'd0;
         retry_wr_mask[b] = {64{1'b1}};
       end else begin
-        if (lane0_retry && (lane0_bank == 2'(b))) begin
-          retry_wr_en[b]   = 1'b1;
-          retry_wr_addr[b] = s3_tag[7:2];
-          retry_wr_data[b] = {32{s3_count}};
-          retry_wr_mask[b] = 64'd3 << (2 * s3_port);
-        end else if (held_drain_valid && held_drain_retry && (held_drain_tag[1:0] == 2'(b))) begin
+        if (held_drain_valid && held_drain_retry && (held_drain_tag[1:0] == 2'(b))) begin
           retry_wr_en[b] = 1'b1;
         end
         if (lane0_mask && (lane0_bank == 2'(b))) begin
@@ -854,6 +909,7 @@ module collector (
       done0_valid           <= 1'b0;
       done1_valid           <= 1'b0;
       timeout_result_valid  <= 1'b0;
+      timeout_result_retry  <= 1'b0;
       quarantine_reserve    <= 1'b0;
       event_ack             <= 1'b0;
       event_ack_dropped     <= 1'b0;
@@ -864,6 +920,7 @@ module collector (
       done0_valid           <= s3_done;
       done1_valid           <= replay_done;
       timeout_result_valid  <= s3_valid && (s3_kind != KIND_ACK);
+      timeout_result_retry  <= s3_turned_back;
       quarantine_reserve    <= (s3_reissue || s3_drop) && !s3_reissued;
       event_ack             <= ack_take;
       event_ack_dropped     <= s3_valid && (s3_kind == KIND_ACK) && (s3_ack_dropped || (s3_merge && !s3_bit));
@@ -966,11 +1023,24 @@ module collector (
     .wr_en (retry_wr_en[3]), .wr_addr (retry_wr_addr[3]), .wr_data (retry_wr_data[3]), .wr_mask (retry_wr_mask[3])
   );
 
+`ifndef SYNTHESIS
+  // Simulation checks. They start once reset has acted, since the state
+  // may start at any value and the reset comes through a synchronizer.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // Loop invariants
   // A parked ITAG is answered only by its replay
-  assert property (@(posedge clk) disable iff (rst) !(replay_merge_valid) || (replay_bit));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(replay_merge_valid) || (replay_bit));
 
   // The two lanes never share a mask bank
-  assert property (@(posedge clk) disable iff (rst) !(s2_merge && replay_read) || (s2_bank != replay_bank));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(s2_merge && replay_read) || (s2_bank != replay_bank));
+`endif
 
 endmodule

@@ -19,21 +19,21 @@ module collector_map_buffer (
   input  logic [4:0]  entry_lookup_itag,
   output logic        entry_lookup_hit,
   output logic [14:0] entry_lookup_data,
-  input  logic [4:0]  slot_lookup_port,
-  input  logic [4:0]  slot_lookup_index,
-  output logic        slot_lookup_hit,
-  output logic [12:0] slot_lookup_data,
+  input  logic [1:0][4:0]  slot_lookup_port,
+  input  logic [1:0][4:0]  slot_lookup_index,
+  output logic [1:0]       slot_lookup_hit,
+  output logic [1:0][12:0] slot_lookup_data,
 
   // Map write of a newly drawn ITAG
   input  logic        issue_valid,
   input  logic [4:0]  issue_port,
   input  logic [4:0]  issue_itag,
 
-  // Two drains a cycle, into different banks that the issue unit leaves idle
-  output logic [1:0]       drain_valid,
-  output logic [1:0]       drain_slot,
-  output logic [1:0][9:0]  drain_address,
-  output logic [1:0][14:0] drain_data,
+  // One drain a cycle into each bank that the issue unit leaves idle
+  output logic [3:0]       drain_valid,
+  output logic [3:0]       drain_slot,
+  output logic [3:0][9:0]  drain_address,
+  output logic [3:0][14:0] drain_data,
 
   output logic        almost_full
 );
@@ -51,14 +51,19 @@ module collector_map_buffer (
   logic [DEPTH-1:0] slot_match;
   logic [DEPTH-1:0] stale;
   logic [DEPTH-1:0] candidate;
-  logic [DEPTH-1:0] first;
-  logic [DEPTH-1:0] other;
-  logic [DEPTH-1:0] second;
+  logic [DEPTH-1:0][1:0] held_bank;
+  logic [3:0][DEPTH-1:0] in_bank;
+  logic [3:0][DEPTH-1:0] pick;
   logic [DEPTH-1:0] drained;
   logic [DEPTH-1:0] free_slot;
   logic [DEPTH-1:0] entry_slot;
   logic [DEPTH-1:0] slot_insert;
   logic [3:0]       count_next;
+
+  // Map bank of a key {port, ITAG or slot}, as in the collector
+  function automatic logic [1:0] bank_of(input logic [9:0] key);
+    return key[2:1] ^ key[6:5];
+  endfunction
 
   assign entry_key = {entry_port, entry_itag};
   assign slot_key  = {slot_port, slot_index};
@@ -67,8 +72,8 @@ module collector_map_buffer (
   always_comb begin
     entry_lookup_hit  = 1'b0;
     entry_lookup_data = held_data[0];
-    slot_lookup_hit   = 1'b0;
-    slot_lookup_data  = held_data[0][12:0];
+    slot_lookup_hit   = 2'b00;
+    slot_lookup_data  = {2{held_data[0][12:0]}};
     for (int e = 0; e < DEPTH; e++) begin
       entry_match[e] = entry_valid && held[e] && !held_slot[e] && (held_key[e] == entry_key) && !drained[e];
       slot_match[e]  = slot_valid && held[e] && held_slot[e] && (held_key[e] == slot_key) && !drained[e];
@@ -77,44 +82,41 @@ module collector_map_buffer (
         entry_lookup_hit  = 1'b1;
         entry_lookup_data = held_data[e];
       end
-      if (held[e] && held_slot[e] && (held_key[e] == {slot_lookup_port, slot_lookup_index})) begin
-        slot_lookup_hit  = 1'b1;
-        slot_lookup_data = held_data[e][12:0];
+      for (int l = 0; l < 2; l++) begin
+        if (held[e] && held_slot[e] && (held_key[e] == {slot_lookup_port[l], slot_lookup_index[l]})) begin
+          slot_lookup_hit[l]  = 1'b1;
+          slot_lookup_data[l] = held_data[e][12:0];
+        end
       end
     end
   end
 
   // Drains are chosen from held state alone, so that a map read never steers
-  // a map write in the same cycle; a redrawn ITAG makes an older entry stale
+  // a map write in the same cycle; a redrawn ITAG makes an older entry stale.
+  // Each bank drains its lowest entry.
   always_comb begin
-    for (int e = 0; e < DEPTH; e++)
-      candidate[e] = held[e] && !stale[e] && !(issue_valid && (held_key[e][9:8] == issue_port[4:3]));
-    first = candidate & ~(candidate - DEPTH'(1));
-    drain_slot[0]    = held_slot[0];
-    drain_address[0] = held_key[0];
-    drain_data[0]    = held_data[0];
     for (int e = 0; e < DEPTH; e++) begin
-      if (first[e]) begin
-        drain_slot[0]    = held_slot[e];
-        drain_address[0] = held_key[e];
-        drain_data[0]    = held_data[e];
+      held_bank[e] = bank_of(held_key[e]);
+      candidate[e] = held[e] && !stale[e] && !(issue_valid && (held_bank[e] == bank_of({issue_port, issue_itag})));
+    end
+    drained = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < DEPTH; e++)
+        in_bank[b][e] = candidate[e] && (held_bank[e] == 2'(b));
+      pick[b]          = in_bank[b] & ~(in_bank[b] - DEPTH'(1));
+      drained          = drained | pick[b];
+      drain_valid[b]   = (in_bank[b] != '0);
+      drain_slot[b]    = held_slot[0];
+      drain_address[b] = held_key[0];
+      drain_data[b]    = held_data[0];
+      for (int e = 0; e < DEPTH; e++) begin
+        if (pick[b][e]) begin
+          drain_slot[b]    = held_slot[e];
+          drain_address[b] = held_key[e];
+          drain_data[b]    = held_data[e];
+        end
       end
     end
-    for (int e = 0; e < DEPTH; e++)
-      other[e] = candidate[e] && (held_key[e][9:8] != drain_address[0][9:8]);
-    second = other & ~(other - DEPTH'(1));
-    drain_slot[1]    = held_slot[0];
-    drain_address[1] = held_key[0];
-    drain_data[1]    = held_data[0];
-    for (int e = 0; e < DEPTH; e++) begin
-      if (second[e]) begin
-        drain_slot[1]    = held_slot[e];
-        drain_address[1] = held_key[e];
-        drain_data[1]    = held_data[e];
-      end
-    end
-    drain_valid = {second != '0, first != '0};
-    drained     = first | second;
   end
 
   // Insert into the lowest free slots unless an entry already holds the key

@@ -13,12 +13,13 @@ module collector_park (
   input  logic [11:0]  park_stamp,
   output logic [4:0]   park_slot,
 
-  // Replay from the head of a drained closed part
-  input  logic [3:0]   replay_bank_free,
-  input  logic         replay_enable,
-  output logic         replay_valid,
-  output logic [4:0]   replay_port,
-  output logic [4:0]   replay_slot
+  // Replay from the heads of drained closed parts: two candidates of
+  // different ports, chosen a cycle ahead from registered state and kept
+  // until they fire; the collector fires at most one a cycle
+  output logic [1:0]       replay_candidate,
+  output logic [1:0][4:0]  replay_port,
+  output logic [1:0][4:0]  replay_slot,
+  input  logic [1:0]       replay_fire
 );
 
   function automatic logic [4:0] lowest_index(input logic [31:0] bits);
@@ -44,44 +45,90 @@ module collector_park (
   logic [31:0]       close;
   logic [4:0]        last_port;
   logic [1:0]        phase;
+  logic [1:0]        candidate_valid;
+  logic [1:0][4:0]   candidate_port;
+  logic [1:0][4:0]   candidate_slot;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       open_any[p]   = (tail[p] != closed_end[p]);
       closed_any[p] = (head[p] != closed_end[p]);
       park_hit[p]   = park_valid && (park_port == 5'(p));
-      replay_hit[p] = replay_valid && (replay_port == 5'(p));
+      replay_hit[p] = (replay_fire[0] && (candidate_port[0] == 5'(p))) ||
+                      (replay_fire[1] && (candidate_port[1] == 5'(p)));
       close[p]      = !closed_any[p] && (open_any[p] || park_hit[p]);
     end
   end
 
-  assign park_slot          = tail[park_port][4:0];
+  assign park_slot          = tail[park_port][4:0] ^ 5'd4;
 
-  // Pick a drained closed set round-robin, in a map bank free this cycle
+  // Next candidate: a drained closed set round-robin, of a port that is not
+  // a candidate now. The candidates left after this cycle's fire move to the
+  // front and the pick fills the first free place. A fired port is picked
+  // again from the next cycle on, with its new head.
   logic [31:0] eligible;
   logic [31:0] eligible_above;
+  logic        pick_valid;
+  logic [4:0]  pick_port;
+  logic [4:0]  pick_slot;
+  logic [1:0]  kept;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      eligible[p]       = drained[p] && closed_any[p] && replay_bank_free[p / 8];
+      eligible[p] = drained[p] && closed_any[p] &&
+                    !(candidate_valid[0] && (candidate_port[0] == 5'(p))) &&
+                    !(candidate_valid[1] && (candidate_port[1] == 5'(p)));
       eligible_above[p] = eligible[p] && (5'(p) > last_port);
     end
   end
 
-  assign replay_valid = replay_enable && (eligible != 32'd0);
-  assign replay_port  = (eligible_above != 32'd0) ? lowest_index(eligible_above) : lowest_index(eligible);
-  assign replay_slot  = head[replay_port][4:0];
+  assign pick_valid = (eligible != 32'd0);
+  assign pick_port  = (eligible_above != 32'd0) ? lowest_index(eligible_above) : lowest_index(eligible);
+  assign pick_slot  = head[pick_port][4:0];
+  assign kept       = candidate_valid & ~replay_fire;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_port <= 5'd31;
-      phase     <= 2'd0;
+      last_port       <= 5'd31;
+      phase           <= 2'd0;
+      candidate_valid <= 2'b00;
     end else begin
       phase <= phase + 2'd1;
-      if (replay_valid)
-        last_port <= replay_port;
+      if (pick_valid && (kept != 2'b11))
+        last_port <= pick_port;
+      candidate_valid[0] <= kept[0] || kept[1] || pick_valid;
+      candidate_valid[1] <= (kept[0] && kept[1]) || ((kept[0] || kept[1]) && pick_valid);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (kept[0]) begin
+      candidate_port[0] <= candidate_port[0];
+      candidate_slot[0] <= candidate_slot[0];
+    end else if (kept[1]) begin
+      candidate_port[0] <= candidate_port[1];
+      candidate_slot[0] <= candidate_slot[1];
+    end else begin
+      candidate_port[0] <= pick_port;
+      candidate_slot[0] <= pick_slot;
+    end
+    if (kept[0] && kept[1]) begin
+      candidate_port[1] <= candidate_port[1];
+      candidate_slot[1] <= candidate_slot[1];
+    end else begin
+      candidate_port[1] <= pick_port;
+      candidate_slot[1] <= pick_slot;
+    end
+  end
+
+  // Queue position k is kept in the map half word of ITAG k ^ 4, in another
+  // map bank than ITAG k: when every acknowledgement parks, positions follow
+  // the ITAGs, and the entry update and the slot record of one park would
+  // otherwise meet in one bank
+  assign replay_candidate = candidate_valid;
+  assign replay_port      = candidate_port;
+  assign replay_slot[0]   = candidate_slot[0] ^ 5'd4;
+  assign replay_slot[1]   = candidate_slot[1] ^ 5'd4;
 
   // Queue pointers and stamps. The tail and the open stamp change together on
   // a park, the closed end and the closed stamp together on a close, so each

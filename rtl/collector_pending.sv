@@ -151,7 +151,20 @@ module collector_pending (
     assign held_count[e]     = stored_count;
   end
 
+`ifndef SYNTHESIS
+  // Simulation checks. They start once reset has acted, since the state
+  // may start at any value and the reset comes through a synchronizer.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // The buffer never overflows
-  assert property (@(posedge clk) disable iff (rst) (count_next <= 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (count_next <= 3'(DEPTH)));
+`endif
 
 endmodule

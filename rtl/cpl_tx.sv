@@ -154,6 +154,9 @@ module cpl_tx (
   logic [2:0][2:0] queue_write_index;
   logic [2:0] queue_write;
   logic [3:0] queue_added;
+  logic [3:0] queue_count_next;
+
+  assign queue_count_next = queue_count + queue_added - 4'(push_queue) - (spill ? 4'd2 : 4'd0);
 
   always_comb begin
     queue_added = 4'd0;
@@ -203,7 +206,7 @@ module cpl_tx (
       queue_count <= 4'd0;
     end else begin
       queue_read  <= queue_read + 3'(push_queue) + (spill ? 3'd2 : 3'd0);
-      queue_count <= queue_count + queue_added - 4'(push_queue) - (spill ? 4'd2 : 4'd0);
+      queue_count <= queue_count_next;
     end
   end
 
@@ -368,7 +371,10 @@ module cpl_tx (
                          out_head.function_id, inv_pkg::CPL_MSG_CODE, inv_pkg::CPL_FMT_TYPE};
 
   // Stop intake once 256 completions wait; the 14 places left take the
-  // completions already formed or in the merge pipeline, at most 12
+  // completions already formed or in the merge pipeline, at most 12. The
+  // input queue stops intake at four: both merge lanes and the empty path can
+  // add three in one cycle, then five more arrive from the pipeline while the
+  // queue moves at least one a cycle on to the output or the staging memory
   logic [8:0] held_total;
 
   assign held_total = {stage_words, 1'b0} + 9'(queue_count) + 9'(buffer_count) + 9'(out_count) +
@@ -379,12 +385,25 @@ module cpl_tx (
       cpl_stop       <= 1'b1;
       event_cpl_sent <= 1'b0;
     end else begin
-      cpl_stop       <= (held_total >= 9'd256) || (queue_count >= 4'd6);
+      cpl_stop       <= (held_total >= 9'd256) || (queue_count_next >= 4'd4);
       event_cpl_sent <= out_pop;
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation checks. They start once reset has acted, since the state
+  // may start at any value and the reset comes through a synchronizer.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // The input queue never overflows
-  assert property (@(posedge clk) disable iff (rst) ((queue_count + queue_added) <= 4'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) ((queue_count + queue_added) <= 4'(QUEUE_DEPTH)));
+`endif
 
 endmodule

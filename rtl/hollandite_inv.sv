@@ -283,6 +283,9 @@ module hollandite_inv
   logic          check_quarantined;
   logic          quarantine_reserve;
   logic          quarantine_room;
+  logic          map_hold;
+  logic [7:0]    reissue_check_tag;
+  logic          reissue_check_hit;
   logic          sent_valid;
   logic [7:0]    sent_tag;
   logic          sent_reissue;
@@ -310,6 +313,7 @@ module hollandite_inv
   logic          timeout_result_valid;
   logic          timeout_result_effect;
   logic          timeout_result_parked;
+  logic          timeout_result_retry;
 
 
   // Allocation, descriptors and the empty-mask path
@@ -376,10 +380,14 @@ module hollandite_inv
     .release1_itag       (release1_itag),
     .release1_quarantine (release1_quarantine),
     .quarantine_reserve  (quarantine_reserve),
+    .cpl_in_ready        (cpl_in_ready),
     .quarantine_room     (quarantine_room),
     .check_port          (check_port),
     .check_itag          (check_itag),
     .check_quarantined   (check_quarantined),
+    .map_hold            (map_hold),
+    .reissue_check_tag   (reissue_check_tag),
+    .reissue_check_hit   (reissue_check_hit),
     .map_write_valid     (map_write_valid),
     .map_write_port      (map_write_port),
     .map_write_itag      (map_write_itag),
@@ -404,6 +412,7 @@ module hollandite_inv
     .scan_en                     (scan_en),
     .cpl_in_valid                (cpl_in_valid),
     .cpl_in_ready                (cpl_in_ready),
+    .map_hold                    (map_hold),
     .cpl_in_data                 (cpl_in_data),
     .pd_count                    (pd_count),
     .init_valid                  (init_valid),
@@ -470,6 +479,7 @@ module hollandite_inv
     .timeout_result_valid        (timeout_result_valid),
     .timeout_result_effect       (timeout_result_effect),
     .timeout_result_parked       (timeout_result_parked),
+    .timeout_result_retry        (timeout_result_retry),
     .event_ack                   (events.ack),
     .event_ack_dropped           (events.ack_dropped),
     .event_cpl_malformed         (events.cpl_malformed)
@@ -537,6 +547,10 @@ module hollandite_inv
     .result_valid         (timeout_result_valid),
     .result_effect        (timeout_result_effect),
     .result_parked        (timeout_result_parked),
+    .result_retry         (timeout_result_retry),
+    .reissue_check_tag    (reissue_check_tag),
+    .reissue_check_hit    (reissue_check_hit),
+    .quarantine_room      (quarantine_room),
     .log_valid            (log_valid),
     .log_entry            (log_entry),
     .event_timeout        (events.timeout),

@@ -23,6 +23,9 @@ module issue
   input  logic [4:0]    reissue_port,
   input  logic [4:0]    reissue_itag,
   output logic          reissue_ready,
+  // Whether a reissue of a tag still waits to leave on inv_out
+  input  logic [7:0]    reissue_check_tag,
+  output logic          reissue_check_hit,
 
   // Descriptor read for a reissue
   output logic          desc_read_valid,
@@ -41,12 +44,14 @@ module issue
 
   // Quarantine: slot reservations and the check of a merging ITAG
   input  logic          quarantine_reserve,
+  input  logic          cpl_in_ready,
   output logic          quarantine_room,
   input  logic [4:0]    check_port,
   input  logic [4:0]    check_itag,
   output logic          check_quarantined,
 
   // ITAG map entry of a new draw, and the ITAGs in use
+  input  logic          map_hold,
   output logic          map_write_valid,
   output logic [4:0]    map_write_port,
   output logic [4:0]    map_write_itag,
@@ -141,7 +146,8 @@ module issue
   assign draw_itag       = (port_free_above != 32'd0) ? lowest_index(port_free_above) : lowest_index(port_free);
 
   // Reissues go ahead of new sends
-  assign send_new        = (count != 2'd0) && (port_free != 32'd0) && out_room && !quiet_active && !send_reissue;
+  assign send_new        = (count != 2'd0) && (port_free != 32'd0) && out_room && !quiet_active && !send_reissue &&
+                           !map_hold;
   assign remaining_after = remaining & ~(32'd1 << target_port);
   assign pop             = send_new && (remaining_after == 32'd0);
   assign count_next      = count + 2'(push) - 2'(pop);
@@ -354,6 +360,17 @@ module issue
                          48'd0, out_head.req.device_id, 27'd0, out_head.itag, out_head.function_id,
                          REQ_MSG_CODE, REQ_FMT_TYPE};
 
+  // A reissue waits in the queue, the resend register or the output pair
+  always_comb begin
+    reissue_check_hit = (resend_valid && (resend.tag == reissue_check_tag)) ||
+                        ((out_count != 2'd0) && out_head.reissue && (out_head.tag == reissue_check_tag)) ||
+                        ((out_count == 2'd2) && out_second.reissue && (out_second.tag == reissue_check_tag));
+    for (int e = 0; e < 4; e++) begin
+      if ((3'(e) < reissue_count) && (reissue_queue[e][17:10] == reissue_check_tag))
+        reissue_check_hit = 1'b1;
+    end
+  end
+
   // Count transfers and report the sends that set a tag's age
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -375,8 +392,21 @@ module issue
   // Quiet wait after reset, then a flip every QUIET_INTERVAL for the quarantine
   logic [15:0] quiet_count;
 
-  // The wait after reset is always the reset value of QUIET_INTERVAL
-  assign flip = tb_tick && ((quiet_count + 16'd1) >= (quiet_active ? 16'd256 : cfg_quiet_interval));
+  // The wait after reset is always the reset value of QUIET_INTERVAL. After
+  // it, the quarantine clock pauses while cpl_in_ready is low, so an
+  // acknowledgement held outside the block cannot outlive its quarantine.
+  logic quarantine_paused;
+  logic quiet_tick;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      quarantine_paused <= 1'b0;
+    else
+      quarantine_paused <= !cpl_in_ready;
+  end
+
+  assign quiet_tick = tb_tick && (quiet_active || !quarantine_paused);
+  assign flip       = quiet_tick && ((quiet_count + 16'd1) >= (quiet_active ? 16'd256 : cfg_quiet_interval));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -386,7 +416,7 @@ module issue
       if (flip) begin
         quiet_count  <= 16'd0;
         quiet_active <= 1'b0;
-      end else if (tb_tick) begin
+      end else if (quiet_tick) begin
         quiet_count <= quiet_count + 16'd1;
       end
     end
@@ -513,12 +543,25 @@ module issue
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation checks. They start once reset has acted, since the state
+  // may start at any value and the reset comes through a synchronizer.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // An ITAG is never drawn while in use
-  assert property (@(posedge clk) disable iff (rst) !(send_new) || (port_free[draw_itag]));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(send_new) || (port_free[draw_itag]));
 
   // Releases only return ITAGs in use, and the quarantine queue never overflows
-  assert property (@(posedge clk) disable iff (rst) !(release0_valid) || (busy[release0_port][release0_itag]));
-  assert property (@(posedge clk) disable iff (rst) !(release1_valid) || (busy[release1_port][release1_itag]));
-  assert property (@(posedge clk) disable iff (rst) (quarantine_count + quarantine_reserved) <= 7'(QUARANTINE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(release0_valid) || (busy[release0_port][release0_itag]));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(release1_valid) || (busy[release1_port][release1_itag]));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (quarantine_count + quarantine_reserved) <= 7'(QUARANTINE_DEPTH));
+`endif
 
 endmodule

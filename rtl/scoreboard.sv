@@ -222,7 +222,20 @@ module scoreboard
   assign desc_read_req.requester_id  = 16'd0;
   assign desc_read_req.host_itag     = 5'd0;
 
+`ifndef SYNTHESIS
+  // Simulation checks. They start once reset has acted, since the state
+  // may start at any value and the reset comes through a synchronizer.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // A tag is never allocated twice
-  assert property (@(posedge clk) disable iff (rst) !(allocate) || (free_map[new_tag]));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(allocate) || (free_map[new_tag]));
+`endif
 
 endmodule

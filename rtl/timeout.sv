@@ -12,6 +12,9 @@ module timeout
   input  logic          sent_valid,
   input  logic [7:0]    sent_tag,
   input  logic          sent_reissue,
+  // A reissue of the tag still waits to be sent
+  output logic [7:0]    reissue_check_tag,
+  input  logic          reissue_check_hit,
   input  logic          done0_valid,
   input  logic [7:0]    done0_tag,
   input  logic          done1_valid,
@@ -49,6 +52,8 @@ module timeout
   input  logic          result_valid,
   input  logic          result_effect,
   input  logic          result_parked,
+  input  logic          result_retry,
+  input  logic          quarantine_room,
 
   // Log and counter events
   output logic          log_valid,
@@ -101,12 +106,17 @@ module timeout
   logic [255:0]      due;
   logic              finish;
   logic              finish_final;
+  logic              finish_drop;
   logic [7:0]        current_tag;
   logic [255:0]      start_hit;
   logic [255:0]      reissue_hit;
   logic [255:0]      stop_hit;
+  logic [255:0]      done_hit;
   logic [255:0]      finish_hit;
   logic [255:0]      restart;
+  logic              skip;
+  logic              sent_last_valid;
+  logic [7:0]        sent_last_tag;
 
   function automatic logic [255:0] decoded(input logic valid, input logic [7:0] tag);
     logic [15:0]  high;
@@ -124,8 +134,8 @@ module timeout
   assign start_hit   = decoded(sent_valid && !sent_reissue, sent_tag);
   assign reissue_hit = decoded(sent_valid && sent_reissue, sent_tag);
   assign finish_hit  = decoded(finish, current_tag);
-  assign stop_hit    = decoded(done0_valid, done0_tag) | decoded(done1_valid, done1_tag) |
-                       (finish_final ? finish_hit : 256'd0);
+  assign done_hit    = decoded(done0_valid, done0_tag) | decoded(done1_valid, done1_tag);
+  assign stop_hit    = done_hit | (finish_drop ? finish_hit : 256'd0);
   assign restart     = start_hit | reissue_hit | finish_hit;
 
   always_ff @(posedge clk) begin
@@ -135,6 +145,8 @@ module timeout
       running <= (running | start_hit) & ~stop_hit;
   end
 
+  // A tag whose reissues still wait to be sent holds age 7 and does not age:
+  // its age restarts when a reissue leaves on inv_out
   always_ff @(posedge clk) begin
     for (int t = 0; t < 256; t++) begin
       if (restart[t])
@@ -149,14 +161,14 @@ module timeout
       due[t] = (age[t] == 3'd5);
   end
 
-  // Lowest running tag that is due
+  // Lowest running tag that is due, not one that finishes in this cycle
   logic [255:0] pick_candidate;
   logic [15:0]  pick_group;
   logic [3:0]   pick_group_index;
   logic [15:0]  pick_group_bits;
   logic [7:0]   pick_tag;
 
-  assign pick_candidate = running & due;
+  assign pick_candidate = running & due & ~done_hit;
 
   always_comb begin
     for (int g = 0; g < 16; g++)
@@ -203,10 +215,32 @@ module timeout
   logic        match_high;
   logic        search_begin;
   logic [31:0] port_busy;
+  logic        room_wait;
 
   assign pick         = (state == STATE_IDLE) && (pick_group != 16'd0);
-  assign finish       = (state == STATE_WRITE) && !tag_gone && mask_write_grant;
+  assign finish       = ((state == STATE_WRITE) && !tag_gone && mask_write_grant) ||
+                        ((state == STATE_MASK_READ) && !tag_gone && skip);
+
+  // A tag due while one of its reissues has not left on inv_out (held by
+  // backpressure) is not processed: its age restarts, and restarts again when
+  // the reissue is sent. The issue unit checks its queues; the sends of the
+  // last two cycles have not reached the ages yet.
+  assign reissue_check_tag = current_tag;
+  assign skip              = reissue_check_hit ||
+                             (sent_valid && sent_reissue && (sent_tag == current_tag)) ||
+                             (sent_last_valid && (sent_last_tag == current_tag));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sent_last_valid <= 1'b0;
+    else
+      sent_last_valid <= sent_valid && sent_reissue;
+  end
+
+  always_ff @(posedge clk)
+    sent_last_tag <= sent_tag;
   assign finish_final = (interval_next == 3'd4);
+  assign finish_drop  = finish_final && (state == STATE_WRITE);
 
   // Targets in port order; the first comes straight from the mask word
   assign pending_source = (state == STATE_MASK_DATA) ? mask_read_pending : pending;
@@ -222,7 +256,7 @@ module timeout
                       port_busy[{check_word, 1'b0}] && !(skip_valid && (skip_itag == {check_word, 1'b0}));
   assign match_high = (state == STATE_SEARCH) && check_valid && (map_read_tags[15:8] == current_tag) &&
                       port_busy[{check_word, 1'b1}] && !(skip_valid && (skip_itag == {check_word, 1'b1}));
-  assign retry_search = (state == STATE_OP_WAIT) && result_valid && !result_effect && !result_parked;
+  assign retry_search = (state == STATE_OP_WAIT) && result_valid && !result_retry && !result_effect && !result_parked;
 
   assign mask_read_valid     = (state == STATE_MASK_READ);
   assign mask_read_tag       = current_tag;
@@ -232,7 +266,7 @@ module timeout
   assign map_read_valid      = (state == STATE_SEARCH) && !search_count[4];
   assign map_read_port       = current_port;
   assign map_read_word       = search_start + search_count[3:0];
-  assign op_valid            = (state == STATE_OP) && !tag_gone;
+  assign op_valid            = (state == STATE_OP) && !tag_gone && !(room_wait && !quarantine_room);
   assign op_drop             = finish_final;
   assign op_tag              = current_tag;
   assign op_port             = current_port;
@@ -249,7 +283,7 @@ module timeout
             state <= STATE_MASK_READ;
         end
         STATE_MASK_READ: begin
-          if (tag_gone)
+          if (tag_gone || skip)
             state <= STATE_IDLE;
           else if (mask_read_grant)
             state <= STATE_MASK_DATA;
@@ -277,7 +311,9 @@ module timeout
             state <= STATE_IDLE;
         end
         STATE_OP_WAIT: begin
-          if (retry_search)
+          if (result_valid && result_retry)
+            state <= STATE_OP;
+          else if (retry_search)
             state <= STATE_SEARCH;
           else if (result_valid)
             state <= STATE_SELECT;
@@ -288,6 +324,17 @@ module timeout
         end
       endcase
     end
+  end
+
+  // An operation turned back for want of a quarantine slot is sent again once
+  // there is room
+  always_ff @(posedge clk) begin
+    if (rst)
+      room_wait <= 1'b0;
+    else if (state == STATE_IDLE)
+      room_wait <= 1'b0;
+    else if ((state == STATE_OP_WAIT) && result_valid)
+      room_wait <= result_retry;
   end
 
   always_ff @(posedge clk) begin
@@ -348,9 +395,9 @@ module timeout
       event_timeout    <= 1'b0;
       event_late_drain <= 1'b0;
     end else begin
-      log_valid        <= (state == STATE_OP_WAIT) && result_valid && finish_final && (result_effect || result_parked);
-      event_timeout    <= (state == STATE_OP_WAIT) && result_valid && finish_final && result_effect;
-      event_late_drain <= (state == STATE_OP_WAIT) && result_valid && finish_final && result_parked;
+      log_valid        <= (state == STATE_OP_WAIT) && result_valid && !result_retry && finish_final && (result_effect || result_parked);
+      event_timeout    <= (state == STATE_OP_WAIT) && result_valid && !result_retry && finish_final && result_effect;
+      event_late_drain <= (state == STATE_OP_WAIT) && result_valid && !result_retry && finish_final && result_parked;
     end
   end
 
