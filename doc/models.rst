@@ -263,6 +263,13 @@ meet answers still outside the block (traces after 4,257,615 and 46,384,457
 states). The configuration of ``make model`` does not reach either of them,
 so it keeps the forwarding of the issue write without a cover for it.
 
+The decisions above are the model's. The RTL meets the same rules in its own
+way, as *Hollandite-INV design* describes under Merge lanes and held writes
+and ITAG map and completion counts. It writes the initial mask word in the
+cycle after allocation, ahead of every other writer of the bank, so the
+allocation-buffer cases do not arise there. It meets the count-buffer
+overflow by holding the issue unit while the map buffer is nearly full.
+
 Checks on bad input
 -------------------
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 CONFIG=signoff/hollandite_inv.toml
-CHECKS=${CI_CHECKS:-lock,design,bench,mutants}
+CHECKS=${CI_CHECKS:-lock,design,bench,mutants,coverage}
 passed=0
 failed=0
 failed_steps=""
