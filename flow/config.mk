@@ -26,7 +26,8 @@ export SYNTH_PARAMETERS := WINDOWS_PER_PORT=1
 export SYNTH_PERIOD_PS := 1111
 export SYNTH_FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
-export SYNTH_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+# One round of the ABC speed script: on this design it placed with a tenth of the negative slack of five rounds
+export SYNTH_ABC_SCRIPT := flow/scripts/abc.script
 export SYNTH_EXTRA_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export SYNTH_DRIVER := BUFx4_ASAP7_75t_R
 export SYNTH_LOAD_FF := 3.9
@@ -38,9 +39,11 @@ export SYNTH_BUFFER := BUFx2_ASAP7_75t_R A Y
 export FP_UTILIZATION := 0.52
 export FP_ASPECT := 0.5
 export FP_CORE_MARGIN := 2.16
+# Rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um
 export FP_HEIGHT_STEP := 2.16
 export FP_SRAM_PIN_PITCH := 0.048
 export FP_HALO := 2.16
+# SRAMs not flush with an edge keep 14 um of rows plus the halo, so those rows get taps
 export FP_EDGE_GAP := 16.2
 export FP_CHANNEL := 18.36
 export FP_PIN_LAYERS := M5 M7
@@ -58,6 +61,7 @@ export PDN_M5_PITCH := 5.4
 export PDN_TOP_WIDTH := 1.6
 export PDN_TOP_SPACING := 1.6
 export PDN_TOP_PITCH := 21.6
+# Default via arrays break V6 spacing on the M5 to M8 stack and the wires check between M8 and M9
 export PDN_STACK_CUT_PITCH := 0.078
 export PDN_TOP_CUT_PITCH := 0.114
 
@@ -68,6 +72,7 @@ export PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_R
 export SCAN_ENABLE := scan_en
 export SCAN_RESETS := core_rst_n ring_rst_n tb_rst_n
 export SCAN_CORE_CHAINS := 16
+# Each core chain runs down and up its strip twice, so it starts and ends at the north scan pins
 export SCAN_COLUMNS := 4
 
 # Picture

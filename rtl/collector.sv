@@ -211,13 +211,19 @@ module collector (
   logic        replay_merge_held_retry;
 
   // Timeout operations go ahead of new acknowledgements
-  // A reader refused for four cycles takes stage 1 away for one cycle
+  // A reader refused for four cycles takes stage 1 away for one cycle; a
+  // timeout step refused for four cycles stops acknowledgements, replays and
+  // new tags until it goes through
   logic        starve_yield;
+  logic        timeout_urgent;
+  logic        pending_room;
 
-  assign timeout_op_accept = timeout_op_valid && !cpl_stop && init_ready && !starve_yield &&
+  assign init_ready        = pending_room && !timeout_urgent;
+  assign timeout_op_accept = timeout_op_valid && !cpl_stop && pending_room && !starve_yield &&
                              (timeout_op_drop || reissue_ready);
   assign map_hold          = map_buffer_full;
-  assign ack_take          = ack_valid && !timeout_op_accept && !cpl_stop && !map_buffer_full && !starve_yield;
+  assign ack_take          = ack_valid && !timeout_op_accept && !cpl_stop && !map_buffer_full && !starve_yield &&
+                             !timeout_urgent;
   assign s1_valid          = timeout_op_accept || ack_take;
   assign s1_kind           = timeout_op_accept ? (timeout_op_drop ? KIND_DROP : KIND_REISSUE) : KIND_ACK;
   assign s1_port           = timeout_op_accept ? timeout_op_port : ack_port;
@@ -499,7 +505,7 @@ module collector (
   assign s2_bank     = s2_tag[1:0];
   assign replay_bank = hold_tag[0][1:0];
   assign s2_mask_read = s2_valid && ((s2_kind != KIND_ACK) || s2_drained);
-  assign replay_read = (hold_count != 2'd0) && !cpl_stop && !(s2_mask_read && (s2_bank == replay_bank));
+  assign replay_read = (hold_count != 2'd0) && !cpl_stop && !timeout_urgent && !(s2_mask_read && (s2_bank == replay_bank));
   assign timeout_mask_bank       = timeout_mask_read_tag[1:0];
   assign timeout_mask_read_grant = timeout_mask_read_valid &&
                                    !(s2_mask_read && (s2_bank == timeout_mask_bank)) &&
@@ -514,6 +520,29 @@ module collector (
                           ((hold_count != 2'd0) && !replay_read) ||
                           (timeout_map_read_valid && !timeout_map_read_grant) ||
                           (timeout_mask_read_valid && !timeout_mask_read_grant);
+
+  // Timeout steps: operation, mask read and write, map search read. An
+  // operation waiting for the issue unit or for cpl_stop does not count.
+  logic       timeout_refused;
+  logic [1:0] timeout_wait;
+
+  assign timeout_refused = (timeout_op_valid && !timeout_op_accept && !cpl_stop && (timeout_op_drop || reissue_ready)) ||
+                           (timeout_mask_write_valid && !timeout_mask_write_grant) ||
+                           (timeout_mask_read_valid && !timeout_mask_read_grant) ||
+                           (timeout_map_read_valid && !timeout_map_read_grant);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timeout_wait   <= 2'd0;
+      timeout_urgent <= 1'b0;
+    end else begin
+      timeout_urgent <= timeout_refused && (timeout_urgent || (timeout_wait == 2'd3));
+      if (!timeout_refused)
+        timeout_wait <= 2'd0;
+      else if (timeout_wait != 2'd3)
+        timeout_wait <= timeout_wait + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -572,6 +601,7 @@ module collector (
 
   // Merge writes that lose their bank to an initial word wait here
   logic [1:0]       held_valid;
+  logic [1:0]       held_bound;
   logic [1:0][7:0]  held_tag;
   logic [1:0][4:0]  held_port;
   logic [1:0]       held_retry;
@@ -606,6 +636,7 @@ module collector (
     .hold_retry       (held_retry),
     .hold_timed_out   (held_timed_out),
     .hold_count       (held_count),
+    .hold_bound       (held_bound),
     .init_valid       (init_write),
     .init_tag         (init_write_tag),
     .lookup_tag       (held_lookup_tag),
@@ -621,7 +652,7 @@ module collector (
     .drain_retry      (held_drain_retry),
     .drain_timed_out  (held_drain_timed_out),
     .drain_count      (held_drain_count),
-    .room             (init_ready)
+    .room             (pending_room)
   );
 
   // Remember this cycle's entry update for the next operation
@@ -647,7 +678,7 @@ module collector (
   logic        hold_push;
   logic        hold_pop;
 
-  assign replay_enable      = !cpl_stop && ((2'(replay_lookup_valid) + hold_count) <= 2'd2);
+  assign replay_enable      = !cpl_stop && !timeout_urgent && ((2'(replay_lookup_valid) + hold_count) <= 2'd2);
   assign replay_slot_data   = replay_lookup_hit ? replay_lookup_entry :
                               (replay_lookup_half ? map_rd_data[replay_lookup_bank][59:47] :
                                                        map_rd_data[replay_lookup_bank][27:15]);
@@ -838,6 +869,8 @@ module collector (
   assign held_timed_out[0] = s3_drop;
   assign held_count[0]     = s3_count;
   assign held_valid[1]     = replay_merge_valid && init_write && (init_bank == lane1_bank);
+  assign held_bound[0]     = s3_merge && ((s3_kind != KIND_ACK) || (init_write && (init_bank == lane0_bank)));
+  assign held_bound[1]     = held_valid[1];
   assign held_tag[1]       = replay_merge_tag;
   assign held_port[1]      = replay_merge_port;
   assign held_retry[1]     = 1'b0;

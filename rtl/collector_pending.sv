@@ -11,6 +11,9 @@ module collector_pending (
   input  logic [1:0]      hold_retry,
   input  logic [1:0]      hold_timed_out,
   input  logic [1:0][1:0] hold_count,
+  // Writes that may be held in this cycle, from registered state: the held
+  // ones are a subset, known later in the cycle
+  input  logic [1:0]      hold_bound,
 
   // A new tag drops what is still held for its earlier use
   input  logic            init_valid,
@@ -109,14 +112,23 @@ module collector_pending (
   end
 
   // Room for the merge writes of the cycles in flight, each initial word
-  // meeting at most one lane, and for one drop
+  // meeting at most one lane, and for one reissue or drop. Counted from
+  // registered state only, without this cycle's drains: an upper bound
+  logic [2:0] count_bound;
+
+  always_comb begin
+    count_bound = 3'(hold_bound[0]) + 3'(hold_bound[1]);
+    for (int e = 0; e < DEPTH; e++)
+      count_bound = count_bound + 3'(held[e]);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
       room <= 1'b0;
     end else begin
       held <= (held & ~drained & ~stale) | insert0 | insert1;
-      room <= (count_next <= 3'd2);
+      room <= (count_bound <= 3'd2);
     end
   end
 

@@ -102,6 +102,25 @@ module issue
     return index;
   endfunction
 
+  // One-hot lowest set bit
+  function automatic logic [31:0] lowest_bit(input logic [31:0] bits);
+    logic [31:0] below;
+    below[0] = 1'b0;
+    for (int b = 1; b < 32; b++)
+      below[b] = below[b - 1] || bits[b - 1];
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [4:0] onehot_index(input logic [31:0] bits);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int b = 0; b < 32; b++) begin
+      if (bits[b])
+        index = index | 5'(b);
+    end
+    return index;
+  endfunction
+
   // ITAGs in use (drawn and not yet returned), and the round-robin pointers
   logic [31:0][31:0] busy;
   logic [31:0][4:0]  last_itag;
@@ -131,6 +150,7 @@ module issue
   logic [31:0] port_above;
   logic [31:0] port_free_above;
   logic [4:0]  draw_itag;
+  logic [31:0] draw_bit;
   logic        send_new;
   logic        send_reissue;
   logic        out_room;
@@ -143,7 +163,9 @@ module issue
   end
 
   assign port_free_above = port_free & port_above;
-  assign draw_itag       = (port_free_above != 32'd0) ? lowest_index(port_free_above) : lowest_index(port_free);
+  // The draw is kept one-hot up to the busy map; its index only goes to registers
+  assign draw_bit        = (port_free_above != 32'd0) ? lowest_bit(port_free_above) : lowest_bit(port_free);
+  assign draw_itag       = onehot_index(draw_bit);
 
   // Reissues go ahead of new sends
   assign send_new        = (count != 2'd0) && (port_free != 32'd0) && out_room && !quiet_active && !send_reissue &&
@@ -501,7 +523,6 @@ module issue
   end
 
   // ITAG busy map: a draw sets, a release or an expired quarantine clears
-  logic [31:0]       draw_bit;
   logic [31:0]       release0_bit;
   logic [31:0]       release1_bit;
   logic              free1_valid;
@@ -511,7 +532,6 @@ module issue
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      draw_bit[k]     = (draw_itag == 5'(k));
       release0_bit[k] = (release0_itag == 5'(k));
       release1_bit[k] = ((release1_valid ? release1_itag : expire_itag) == 5'(k));
     end

@@ -113,6 +113,13 @@ module timeout
   logic [255:0]      stop_hit;
   logic [255:0]      done_hit;
   logic [255:0]      finish_hit;
+  logic              finish_last;
+  logic              finish_last_drop;
+  logic [7:0]        finish_last_tag;
+  logic              done0_last_valid;
+  logic [7:0]        done0_last_tag;
+  logic              done1_last_valid;
+  logic [7:0]        done1_last_tag;
   logic [255:0]      restart;
   logic              skip;
   logic              sent_last_valid;
@@ -133,9 +140,9 @@ module timeout
 
   assign start_hit   = decoded(sent_valid && !sent_reissue, sent_tag);
   assign reissue_hit = decoded(sent_valid && sent_reissue, sent_tag);
-  assign finish_hit  = decoded(finish, current_tag);
+  assign finish_hit  = decoded(finish_last, finish_last_tag);
   assign done_hit    = decoded(done0_valid, done0_tag) | decoded(done1_valid, done1_tag);
-  assign stop_hit    = done_hit | (finish_drop ? finish_hit : 256'd0);
+  assign stop_hit    = done_hit | (finish_last_drop ? finish_hit : 256'd0);
   assign restart     = start_hit | reissue_hit | finish_hit;
 
   always_ff @(posedge clk) begin
@@ -168,7 +175,7 @@ module timeout
   logic [15:0]  pick_group_bits;
   logic [7:0]   pick_tag;
 
-  assign pick_candidate = running & due & ~done_hit;
+  assign pick_candidate = running & due;
 
   always_comb begin
     for (int g = 0; g < 16; g++)
@@ -211,13 +218,15 @@ module timeout
   logic        skip_valid;
   logic [4:0]  skip_itag;
   logic        retry_search;
+  logic        search_done;
   logic        match_low;
   logic        match_high;
   logic        search_begin;
   logic [31:0] port_busy;
   logic        room_wait;
 
-  assign pick         = (state == STATE_IDLE) && (pick_group != 16'd0);
+  // The end of a pass acts on the ages one cycle later; no pick meanwhile
+  assign pick         = (state == STATE_IDLE) && (pick_group != 16'd0) && !finish_last;
   assign finish       = ((state == STATE_WRITE) && !tag_gone && mask_write_grant) ||
                         ((state == STATE_MASK_READ) && !tag_gone && skip);
 
@@ -242,6 +251,25 @@ module timeout
   assign finish_final = (interval_next == 3'd4);
   assign finish_drop  = finish_final && (state == STATE_WRITE);
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finish_last      <= 1'b0;
+      done0_last_valid <= 1'b0;
+      done1_last_valid <= 1'b0;
+    end else begin
+      finish_last      <= finish;
+      done0_last_valid <= done0_valid;
+      done1_last_valid <= done1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finish_last_drop <= finish_drop;
+    finish_last_tag  <= current_tag;
+    done0_last_tag   <= done0_tag;
+    done1_last_tag   <= done1_tag;
+  end
+
   // Targets in port order; the first comes straight from the mask word
   assign pending_source = (state == STATE_MASK_DATA) ? mask_read_pending : pending;
   assign next_port      = lowest_index(pending_source);
@@ -257,6 +285,7 @@ module timeout
   assign match_high = (state == STATE_SEARCH) && check_valid && (map_read_tags[15:8] == current_tag) &&
                       port_busy[{check_word, 1'b1}] && !(skip_valid && (skip_itag == {check_word, 1'b1}));
   assign retry_search = (state == STATE_OP_WAIT) && result_valid && !result_retry && !result_effect && !result_parked;
+  assign search_done  = current_itag[0] && (match_count == 4'd15);
 
   assign mask_read_valid     = (state == STATE_MASK_READ);
   assign mask_read_tag       = current_tag;
@@ -314,7 +343,7 @@ module timeout
           if (result_valid && result_retry)
             state <= STATE_OP;
           else if (retry_search)
-            state <= STATE_SEARCH;
+            state <= search_done ? STATE_SELECT : STATE_SEARCH;
           else if (result_valid)
             state <= STATE_SELECT;
         end
@@ -340,7 +369,10 @@ module timeout
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE)
       tag_gone <= 1'b0;
-    else if ((done0_valid && (done0_tag == current_tag)) || (done1_valid && (done1_tag == current_tag)))
+    else if ((done0_valid && (done0_tag == current_tag)) || (done1_valid && (done1_tag == current_tag)) ||
+             // a tag that finished in the cycle it was picked
+             ((state == STATE_MASK_READ) && ((done0_last_valid && (done0_last_tag == current_tag)) ||
+                                             (done1_last_valid && (done1_last_tag == current_tag)))))
       tag_gone <= 1'b1;
 
     if (pick)
@@ -357,7 +389,8 @@ module timeout
       check_valid  <= 1'b0;
       skip_valid   <= 1'b0;
     end else if (retry_search) begin
-      search_count <= {1'b0, match_count};
+      // Go on after the rejected ITAG: in its word's high half, or at the next word
+      search_count <= {1'b0, match_count} + 5'(current_itag[0]);
       check_valid  <= 1'b0;
       skip_valid   <= 1'b1;
       skip_itag    <= current_itag;

@@ -168,9 +168,11 @@ proc stitch_scan_chains {} {
   set core [dict get $domains core_clk]
   set count $::env(SCAN_CORE_CHAINS)
   set strips [lsort -real -index 1 [lmap inst $core {list $inst [lindex [$inst getLocation] 0]}]]
-  set size [expr {int(ceil(double([llength $strips]) / $count))}]
+  set total [llength $strips]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set flops [lmap entry [lrange $strips [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]] {lindex $entry 0}]
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set flops [lmap entry [lrange $strips $first $last] {lindex $entry 0}]
     lappend chains core_clk [serpentine $flops $::env(SCAN_COLUMNS)]
   }
   foreach clock {ring_clk tb_clk} {

@@ -18,7 +18,11 @@ read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
 
 # Map generic logic, with fast adders
-synth -top $top -flatten -noabc -extra-map $::env(SYNTH_EXTRA_MAP)
+set extra_map {}
+if {$::env(SYNTH_EXTRA_MAP) ne ""} {
+  set extra_map [list -extra-map $::env(SYNTH_EXTRA_MAP)]
+}
+synth -top $top -flatten -noabc {*}$extra_map
 
 # Check that every SRAM of the design is there, as a black box from its Liberty
 foreach macro $::env(MACROS) {
