@@ -138,6 +138,8 @@ module issue
   logic [31:0] remaining;
   logic [31:0] remaining_after;
   logic [4:0]  target_port;
+  logic [31:0] target_hot;
+  logic [4:0]  target_last;
   logic [31:0] next_mask;
 
   assign incoming.tag  = req_tag;
@@ -157,8 +159,12 @@ module issue
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      port_free[i]  = !busy[target_port][i];
-      port_above[i] = (5'(i) > last_itag[target_port]);
+      port_free[i]  = 1'b1;
+      for (int p = 0; p < 32; p++) begin
+        if (target_hot[p] && busy[p][i])
+          port_free[i] = 1'b0;
+      end
+      port_above[i] = (5'(i) > target_last);
     end
   end
 
@@ -170,7 +176,7 @@ module issue
   // Reissues go ahead of new sends
   assign send_new        = (count != 2'd0) && (port_free != 32'd0) && out_room && !quiet_active && !send_reissue &&
                            !map_hold;
-  assign remaining_after = remaining & ~(32'd1 << target_port);
+  assign remaining_after = remaining & ~target_hot;
   assign pop             = send_new && (remaining_after == 32'd0);
   assign count_next      = count + 2'(push) - 2'(pop);
   assign next_mask       = (count == 2'd2) ? second.mask : req_mask;
@@ -221,9 +227,22 @@ module issue
     if (pop || (push && (count == 2'd0))) begin
       remaining   <= next_mask;
       target_port <= lowest_index(next_mask);
+      target_hot  <= lowest_bit(next_mask);
     end else if (send_new) begin
       remaining   <= remaining_after;
       target_port <= lowest_index(remaining_after);
+      target_hot  <= lowest_bit(remaining_after);
+    end
+  end
+
+  // The target port one-hot selects the busy row and the round-robin pointer
+  // (the binary port only goes to registers), so no select net fans out to
+  // the whole busy map
+  always_comb begin
+    target_last = 5'd0;
+    for (int p = 0; p < 32; p++) begin
+      if (target_hot[p])
+        target_last = target_last | last_itag[p];
     end
   end
 
@@ -536,7 +555,7 @@ module issue
       release1_bit[k] = ((release1_valid ? release1_itag : expire_itag) == 5'(k));
     end
     for (int p = 0; p < 32; p++) begin
-      draw_hit[p] = (send_new && (target_port == 5'(p))) ? draw_bit : 32'd0;
+      draw_hit[p] = (send_new && target_hot[p]) ? draw_bit : 32'd0;
       free_hit[p] = ((release0_valid && !release0_quarantine && (release0_port == 5'(p))) ? release0_bit : 32'd0) |
                     ((free1_valid && (free1_port == 5'(p))) ? release1_bit : 32'd0);
     end
@@ -558,7 +577,7 @@ module issue
     always_ff @(posedge clk) begin
       if (rst)
         last_itag[p] <= 5'd31;
-      else if (send_new && (target_port == 5'(p)))
+      else if (send_new && target_hot[p])
         last_itag[p] <= draw_itag;
     end
   end
@@ -577,6 +596,7 @@ module issue
 
   // An ITAG is never drawn while in use
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(send_new) || (port_free[draw_itag]));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(count != 2'd0) || (target_hot == (32'd1 << target_port)));
 
   // Releases only return ITAGs in use, and the quarantine queue never overflows
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(release0_valid) || (busy[release0_port][release0_itag]));
