@@ -9,7 +9,8 @@ same way (R2-1 to R2-5). The rules that settle each case are part of
 A second table lists the changes of architecture made during design work
 (A), the faults that the protocol models found (M for the message model, MF
 for the merge pipeline model), the size that the trial synthesis found (S)
-and the findings of an independent review of these changes (R3).
+and the findings of an independent review of these changes (R3). The traces
+of the model findings are in *Protocol models*, section Findings.
 
 Testbench runs are named by their plusarg, and ``make model`` runs the two
 Murphi models. A row stays open until the run that covers it passes. The
@@ -347,7 +348,7 @@ Changes during design work
      - high
      - An issue write to the same ITAG cancels the read in flight, and the
        tag is checked again in stage 2.
-     - ``make model`` (inv_merge), ``test=timeout``
+     - wider inv_merge run, not in ``make model``; ``test=timeout``
      - fixed, bench passes
    * - MF-3
      - With a buffer for initial mask words, an initial word that drained at
@@ -389,7 +390,8 @@ Changes during design work
      - medium
      - Ticks that come while ``cpl_in_ready`` was low do not advance the
        quarantine.
-     - ``make model`` (inv_merge), ``test=backpressure``
+     - wider inv_merge run, not in ``make model``; ``test=backpressure``
+       in part (random readiness with held acknowledgements)
      - fixed, bench passes
    * - R3-1
      - Two ports go silent with 32 targets each. Their first reissues reserve
@@ -401,7 +403,8 @@ Changes during design work
      - Only an operation that takes a new reservation needs room, and it is
        turned back and retried without it. A full queue delays first
        reissues, which the specification states.
-     - ``test=exhaust`` (two silent ports and a lost answer on a third)
+     - ``test=exhaust`` (two silent ports and a lost answer on a third, not
+       yet written)
      - fixed, bench case to be added
    * - R3-2
      - With traffic only on ports 0 to 7, all ITAG map traffic falls in one
@@ -411,7 +414,8 @@ Changes during design work
      - high
      - The ITAG map is banked by ITAG bits, so the entries and park slots of
        every port cover all four banks.
-     - ``test=workload`` (a second phase on ports 0 to 7 with parking)
+     - ``test=workload`` (a second phase on ports 0 to 7 with parking, not
+       yet written; the run covers parking spread over all 32 ports)
      - open
    * - R3-3
      - Under a steady stream of acknowledgements to one map bank, the
@@ -421,7 +425,7 @@ Changes during design work
      - medium
      - A replay or search read refused for four cycles holds the intake for
        one cycle.
-     - ``test=drain``
+     - ``test=drain`` (not yet written), ``test=exhaust`` in part
      - fixed, bench case to be added
    * - R3-4
      - At one window a port the trial synthesis gives 76,708 cells (about
@@ -430,7 +434,7 @@ Changes during design work
        size, and the planned 247 x 123 um outline cannot hold it.
      - low
      - None yet. The outline is set from the trial synthesis (core
-       270.05 x 136.08 um), and the size, 78,978 placed cells in the latest
+       268.38 x 136.08 um), and the size, 78,267 placed cells in the latest
        trial, stands as a known miss unless further cuts are made.
      - trial synthesis
      - open

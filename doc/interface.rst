@@ -609,12 +609,12 @@ asynchronous and enters a synchronizer of its own domain.
    * - ``core_rst_n``
      - 32 ns (four ring_clk periods)
      - everything on core_clk: request FIFO, windows and ``WINDOWS_READY``,
-       tags, ITAG free maps, parked sets, counters, log, registers. The
+       tags, ITAG free maps, parked queues, counters, log, registers. The
        memories keep their contents but are never read before they are
        written. After the reset the issue unit waits Q ticks (the reset
-       value, 256 ticks, whatever is written to ``QUIET_INTERVAL`` meanwhile)
-before its first issue, so that answers still in
-       flight meet no reused ITAG. The ring node refuses requests while
+       value, 256 ticks, whatever is written to ``QUIET_INTERVAL``
+       meanwhile) before its first issue, so that answers still in flight
+       meet no reused ITAG. The ring node refuses requests while
        core_clk's logic is in reset
    * - ``ring_rst_n``
      - 32 ns (four ring_clk periods)

@@ -1,0 +1,125 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL named, with the settings that the
+flow held at the time. Slack is at the slow corner (SS, 0.63 V, 100 C) in
+functional mode, with ideal clocks, 5% derates (10% on the SRAMs) and the
+35 ps setup uncertainty. Hold, routing overflow and DRC come from stages that
+these runs did not reach. Cells and area count standard cells without taps;
+utilization counts cells, taps and SRAMs over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - utilization
+   * - trial synthesis, two windows a port
+     - working tree, 00:24
+     - placement
+     - -232.5
+     - -308.7
+     - n/a
+     - n/a
+     - n/a
+     - 99,954
+     - 14,790
+     - 53.6%
+   * - one window a port
+     - working tree, 01:17
+     - placement
+     - -71.4
+     - -1.50
+     - n/a
+     - n/a
+     - n/a
+     - 76,420
+     - 11,187
+     - 53.1%
+   * - one window a port
+     - working tree, 01:42
+     - placement
+     - -51.4
+     - -33.6
+     - n/a
+     - none (global route)
+     - n/a
+     - 78,978
+     - 11,506
+     - 53.0%
+   * - synthesis settings, five ABC rounds
+     - frozen copy, 02:00
+     - placement
+     - -127.0
+     - -138.4
+     - n/a
+     - n/a
+     - n/a
+     - 80,584
+     - 11,518
+     - 53.2%
+   * - synthesis settings, one ABC round
+     - frozen copy, 02:00
+     - placement
+     - -41.2
+     - -4.49
+     - n/a
+     - n/a
+     - n/a
+     - 78,471
+     - 11,401
+     - 53.2%
+   * - synthesis settings, no ABC sizing
+     - frozen copy, 02:00
+     - placement
+     - -220.6
+     - -110.5
+     - n/a
+     - n/a
+     - n/a
+     - 80,224
+     - 11,559
+     - 54.8%
+   * - timing cuts
+     - 29d47cc
+     - placement
+     - -71.6
+     - -5.43
+     - n/a
+     - n/a
+     - n/a
+     - 78,267
+     - 11,437
+     - 53.1%
+   * - timing cuts
+     - a6f01f7
+     - placement
+     - -76.9
+     - -35.97
+     - n/a
+     - n/a
+     - n/a
+     - 77,768
+     - 11,375
+     - 53.1%
+
+The records:
+
+- ``trial_synthesis.rst``: the size of the two-window netlist, which set
+  ``WINDOWS_PER_PORT`` to 1.
+- ``first_placement.rst``: the ITAG map loop that missed by 232 ps.
+- ``one_window.rst``: the first placements at one window a port, with the
+  failing endpoints by unit and the global-route congestion.
+- ``synthesis_settings.rst``: the ABC settings compared on one RTL copy.
+- ``timing_cuts.rst``: the runs on 29d47cc and a6f01f7.
+
+``placed.png`` shows the a6f01f7 placement as a placement-density map, with
+the SRAMs in dark red.

@@ -12,7 +12,60 @@ clocks (core_clk, ring_clk, tb_clk).
 
 ![Placed layout](runs/placed.png)
 
-STATUS_TABLE
+## Status
+
+The figures below come from commit `a6f01f7` (RTL) and `dce2e07` (bench), from the
+runs named in the last column. The block is **not signed off**: the flow ends
+at placement, and the clock tree, routing, GDS and the whole sign-off run are
+the next stage. What stands open is listed in `signoff/pending` and below.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| issue rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload`, `signoff --only bench` |
+| retire rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload` |
+| last acknowledgement to completion | <= 8 cycles | 4 | bench `test=workload` |
+| bench runs | 12 runs pass | 12 of 12 (17 of 17 items) | `signoff --only lock,design,bench` |
+| mutants | >= 85% of 30, >= 70% of 20 control | pass (3 survivors, below) | `signoff --only mutants` |
+| coverage | >= 90% lines and branches | pass | `signoff --only coverage` |
+| synthesized size | <= 75,000 logic cells (cells = 50,000) | 78,090 cells, about 70,300 logic, 13,012 flops | flow synth, a6f01f7 |
+| placed cells | about 50,000 (requirements) | 77,768 | flow place, a6f01f7 (see Size below) |
+| starting utilization | 52% | 52.0% (core 268.4 x 136.1 um) | flow floorplan |
+| setup at SS, func, placed | WNS >= -55 ps at placement, 0 at sign-off | WNS -76.9 ps, TNS -36.0 ns (29d47cc: -71.6 ps, -5.4 ns) | flow place, ideal clocks, 5% derates, 35 ps uncertainty |
+| SLVT share | <= 28% of cells | 12.6% (placed) | flow place |
+| constraints and taps | SIGNOFF PARTIAL, nothing failing | PARTIAL: lock, placement, sdc 22/22, constrained 19/19, exceptions 3/3 | `signoff --early` on the placed database |
+| floorplan and scan targets | project check | 87 passed (29d47cc) | `make check-floorplan` |
+| protocol models | no error | 2.67M and 1.34M states, no error | `make model` |
+| hold at SS and FF, insertion delay <= 350 ps, skew <= 80 ps, offsets <= 150 ps and within 20 ps, hold buffers < 10%, IR drop <= 3% | | not run: no clock tree or routing yet | |
+
+### Closed and open
+
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
+table with every finding of both reviews of the plan and of the review of the
+implementation changes, the two protocol models, the whole RTL at full size,
+the self-checking testbench with its reference model, the constraints for
+both modes, and the flow through placement with its checks, all run in CI.
+
+Open:
+
+- Placed setup misses the -55 ps aim by 22 ps. The worst paths start at one
+  register of the issue unit that fans out to about 120 loads into the ITAG
+  busy map (runs/).
+- Size: the block places about 78,000 cells against the planned 50,000, with
+  `WINDOWS_PER_PORT` already at 1. The ITAG busy bits, the quarantine queue,
+  the parked-queue pointers and stamps and the second merge lane account for
+  most of the growth (`doc/plan.rst`, Size).
+- Three mutants survive (`rtl/timeout.sv` done decode for one tag nibble,
+  `rtl/collector_pending.sv` entries 3 and 5). Entry 5 cannot be reached,
+  since at most five entries are ever held. No port-level test was found for
+  the other two yet.
+- Review cases R3-1 to R3-3 are fixed in the RTL, but the bench has no
+  dedicated case for them yet (two dead ports of 32 targets, a workload on
+  ports 0 to 7 only, a drained park under a one-group stream).
+- Everything after placement: scan shift simulation, clock trees, routing,
+  GDS, the whole sign-off run and the project's own post-route scripts.
+
+There is no hierarchy: the block is hardened flat, so no flat-timing script
+across levels is needed.
 
 ## Documents
 
