@@ -97,9 +97,11 @@ check-floorplan-fault: $(PLACE_ODB)
 	@echo "check-floorplan-fault: the check failed on the faults, as it must"
 
 # Layout picture of the placed design
+# The GUI leaves out cells that are drawn smaller than a few pixels, so draw at twice the size and reduce.
 runs/placed.png: $(PLACE_ODB) $(SCRIPTS)/picture.tcl
-	PICTURE_DB=$(abspath $<) PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_DB=$(abspath $<) PICTURE=$(abspath $(FLOW_DIR))/place/placed_full.png PICTURE_WIDTH=$$((2 * $(PICTURE_WIDTH))) \
 	  xvfb-run -a openroad -no_init -no_splash -gui $(SCRIPTS)/picture.tcl
+	convert $(FLOW_DIR)/place/placed_full.png -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
 
 picture: runs/placed.png
 

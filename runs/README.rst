@@ -110,6 +110,17 @@ utilization counts cells, taps and SRAMs over the core.
      - 77,768
      - 11,375
      - 53.1%
+   * - final placement
+     - 1003d9d
+     - placement
+     - -4.1
+     - -0.007
+     - n/a
+     - n/a
+     - n/a
+     - 76,620
+     - 11,273
+     - 52.8%
 
 The records:
 
@@ -120,6 +131,8 @@ The records:
   failing endpoints by unit and the global-route congestion.
 - ``synthesis_settings.rst``: the ABC settings compared on one RTL copy.
 - ``timing_cuts.rst``: the runs on 29d47cc and a6f01f7.
+- ``final_placement.rst``: the run on 1003d9d, with the floorplan check, its
+  fault case and the early sign-off.
 
-``placed.png`` shows the a6f01f7 placement as a placement-density map, with
-the SRAMs in dark red.
+``placed.png`` shows the final placement, standard cells in grey and the SRAMs
+filled in green.

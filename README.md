@@ -10,11 +10,11 @@ drained upstream. The block is one flat level, `hollandite_inv`, in ASAP7 at
 900 MHz (SS, 0.63 V, 100 C), with 19 SRAM macros and three asynchronous
 clocks (core_clk, ring_clk, tb_clk).
 
-![Placed layout](runs/placed.png)
+![Placed layout: standard cells grey, SRAMs green](runs/placed.png)
 
 ## Status
 
-The figures below come from commit `a6f01f7` (RTL) and `dce2e07` (bench), from the
+The figures below come from commit `1003d9d` (RTL, bench and flow), from the
 runs named in the last column. The block is **not signed off**: the flow ends
 at placement, and the clock tree, routing, GDS and the whole sign-off run are
 the next stage. What stands open is listed in `signoff/pending` and below.
@@ -24,18 +24,21 @@ the next stage. What stands open is listed in `signoff/pending` and below.
 | issue rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload`, `signoff --only bench` |
 | retire rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload` |
 | last acknowledgement to completion | <= 8 cycles | 4 | bench `test=workload` |
-| bench runs | 12 runs pass | 12 of 12 (17 of 17 items) | `signoff --only lock,design,bench` |
-| mutants | >= 85% of 30, >= 70% of 20 control | pass (3 survivors, below) | `signoff --only mutants` |
-| coverage | >= 90% lines and branches | pass | `signoff --only coverage` |
-| synthesized size | <= 75,000 logic cells (cells = 50,000) | 78,090 cells, about 70,300 logic, 13,012 flops | flow synth, a6f01f7 |
-| placed cells | about 50,000 (requirements) | 77,768 | flow place, a6f01f7 (see Size below) |
-| starting utilization | 52% | 52.0% (core 268.4 x 136.1 um) | flow floorplan |
-| setup at SS, func, placed | WNS >= -55 ps at placement, 0 at sign-off | WNS -76.9 ps, TNS -36.0 ns (29d47cc: -71.6 ps, -5.4 ns) | flow place, ideal clocks, 5% derates, 35 ps uncertainty |
-| SLVT share | <= 28% of cells | 12.6% (placed) | flow place |
-| constraints and taps | SIGNOFF PARTIAL, nothing failing | PARTIAL: lock, placement, sdc 22/22, constrained 19/19, exceptions 3/3 | `signoff --early` on the placed database |
-| floorplan and scan targets | project check | 87 passed (29d47cc) | `make check-floorplan` |
+| bench runs | all pass | 12 of 12 runs (17 of 17 items) | `signoff --only lock,design,bench` |
+| mutants | >= 85% of 30, >= 70% of 20 in control | 93.3%, 95.0% (3 survivors, below) | `signoff --only mutants` |
+| coverage | >= 90% of lines and branches | 99.6% lines, 99.1% branches | `signoff --only coverage` |
+| synthesized size | <= 75,000 logic cells (cells = 50,000) | 77,930 cells: 70,638 logic, 7,271 buffers; 13,043 flops; 10,172 um2 | flow synth |
+| placed cells | about 50,000 (requirements) | 76,620 (11,273 um2) | flow place (see Open) |
+| starting utilization | 52% | 52.0%, core 272.05 x 133.92 um; 52.8% placed | flow floorplan, place |
+| setup at SS, func, placed | WNS >= -55 ps at placement | WNS -4.1 ps, TNS -7.2 ps, 4 endpoints | flow place: ideal clocks, 5% derates (10% on SRAMs), 35 ps uncertainty |
+| SLVT share | <= 28% of cells | 12.3% | flow place |
+| constraints and taps | SIGNOFF PARTIAL with nothing failing | PARTIAL: lock, placement, sdc 22/22, constrained 19/19, exceptions 3/3 | `signoff --early` on the placed database |
+| floorplan and scan targets | project check passes, and fails on its fault case | 87 passed; chains 16 x 786-787 on core_clk, 435 on ring_clk, 19 on tb_clk; fault case rejected | `make check-floorplan`, `make check-floorplan-fault` |
 | protocol models | no error | 2.67M and 1.34M states, no error | `make model` |
-| hold at SS and FF, insertion delay <= 350 ps, skew <= 80 ps, offsets <= 150 ps and within 20 ps, hold buffers < 10%, IR drop <= 3% | | not run: no clock tree or routing yet | |
+| hold at SS and FF, insertion delay <= 350 ps, skew <= 80 ps, SRAM offsets <= 150 ps and within 20 ps of plan, hold buffers < 10%, IR drop <= 3% | | not run: no clock tree or routing yet | |
+
+SRAM timing figures rest on the kit's typical-only SRAM views and are
+estimates.
 
 ### Closed and open
 
@@ -47,25 +50,25 @@ both modes, and the flow through placement with its checks, all run in CI.
 
 Open:
 
-- Placed setup misses the -55 ps aim by 22 ps. The worst paths start at one
-  register of the issue unit that fans out to about 120 loads into the ITAG
-  busy map (runs/).
-- Size: the block places about 78,000 cells against the planned 50,000, with
-  `WINDOWS_PER_PORT` already at 1. The ITAG busy bits, the quarantine queue,
-  the parked-queue pointers and stamps and the second merge lane account for
-  most of the growth (`doc/plan.rst`, Size).
-- Three mutants survive (`rtl/timeout.sv` done decode for one tag nibble,
-  `rtl/collector_pending.sv` entries 3 and 5). Entry 5 cannot be reached,
-  since at most five entries are ever held. No port-level test was found for
-  the other two yet.
+- Size: the block places about 77,000 cells against the planned 50,000, with
+  `WINDOWS_PER_PORT` already at its minimum of 1. The ITAG busy bits, the
+  quarantine queue, the parked-queue pointers and stamps and the second merge
+  lane account for most of the growth (`doc/plan.rst`, Size). The size check
+  (75,000 logic cells) passes.
+- Three mutants survive: the done decode of one tag nibble in
+  `rtl/timeout.sv`, which only makes a timeout step later within its bound,
+  and entries 3 and 5 of `rtl/collector_pending.sv`. Entry 5 cannot be
+  reached, since at most five entries are ever held. No port-level test has
+  been found for the other two yet.
 - Review cases R3-1 to R3-3 are fixed in the RTL, but the bench has no
-  dedicated case for them yet (two dead ports of 32 targets, a workload on
-  ports 0 to 7 only, a drained park under a one-group stream).
+  dedicated case for them yet (two dead ports of 32 targets each, a workload
+  on ports 0 to 7 only, a drained park under a one-group stream).
+- Placed setup has 4 endpoints of up to 4.1 ps to recover.
 - Everything after placement: scan shift simulation, clock trees, routing,
   GDS, the whole sign-off run and the project's own post-route scripts.
 
-There is no hierarchy: the block is hardened flat, so no flat-timing script
-across levels is needed.
+The block is hardened flat, so there is no hierarchy and no flat timing
+across levels to check.
 
 ## Documents
 
@@ -109,6 +112,9 @@ Other targets:
 | `make synth floorplan pdn place` | the flow stages, each saving a database under `build/flow/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model` | runs the two Murphi models (outside CI) |
+
+`make picture` draws `runs/placed.png` with OpenROAD under `xvfb-run` and
+ImageMagick's `convert`.
 
 `build/` is a scratch folder. Make it a link to a folder outside the
 checkout if you want results kept across clones.
