@@ -405,7 +405,7 @@ Changes during design work
        reissues, which the specification states.
      - ``test=exhaust`` (two silent ports and a lost answer on a third, not
        yet written)
-     - fixed, bench case to be added
+     - open: fixed in RTL, no dedicated bench case yet
    * - R3-2
      - With traffic only on ports 0 to 7, all ITAG map traffic falls in one
        bank. The issue unit writes it every cycle and each park adds two
@@ -416,7 +416,7 @@ Changes during design work
        every port cover all four banks.
      - ``test=workload`` (a second phase on ports 0 to 7 with parking, not
        yet written; the run covers parking spread over all 32 ports)
-     - open
+     - open: fixed in RTL, no dedicated bench case yet
    * - R3-3
      - Under a steady stream of acknowledgements to one map bank, the
        primary lane won every read. A drained replay in that bank, or the
@@ -426,7 +426,7 @@ Changes during design work
      - A replay or search read refused for four cycles holds the intake for
        one cycle.
      - ``test=drain`` (not yet written), ``test=exhaust`` in part
-     - fixed, bench case to be added
+     - open: fixed in RTL, no dedicated bench case yet
    * - R3-4
      - At one window a port the trial synthesis gives 76,708 cells (about
        69,600 logic cells and 7,100 buffers), 12,896 flops and 9,994 um2 of
@@ -434,7 +434,7 @@ Changes during design work
        size, and the planned 247 x 123 um outline cannot hold it.
      - low
      - None yet. The outline is set from the trial synthesis (core
-       268.38 x 136.08 um), and the size, 78,267 placed cells in the latest
+       272.05 x 133.92 um), and the size, 76,620 placed cells in the latest
        trial, stands as a known miss unless further cuts are made.
      - trial synthesis
      - open

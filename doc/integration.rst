@@ -110,7 +110,7 @@ All flops are scan flops, on 18 chains. Chain i runs from ``scan_in[i]`` to
      - length in the trial placement
    * - 0 to 15
      - ``core_clk``
-     - 784 flops, 775 in chain 15
+     - 786 or 787 flops each
    * - 16
      - ``ring_clk``
      - 435 flops
