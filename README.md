@@ -64,6 +64,13 @@ Open:
   dedicated case for them yet (two dead ports of 32 targets each, a workload
   on ports 0 to 7 only, a drained park under a one-group stream).
 - Placed setup has 4 endpoints of up to 4.1 ps to recover.
+- The 64x64 banks stand 0.032 um below the core's top edge so that their pins
+  land on M4 tracks; the flow and the floorplan check count a gap under one
+  row as flush.
+- The power grid stage warns that some M4-M5 vias at SRAM edges were not
+  made. The grid's IR drop and via DRC have not been checked yet.
+- In shift mode the flow's own timer leaves registers behind clock gates
+  untimed; the flow reports functional mode only, and sign-off times both.
 - Everything after placement: scan shift simulation, clock trees, routing,
   GDS, the whole sign-off run and the project's own post-route scripts.
 
