@@ -223,12 +223,27 @@ module timeout
   logic        match_high;
   logic        search_begin;
   logic [31:0] port_busy;
-  logic        room_wait;
+  logic        first_pass;
+  logic        turn_back;
+  logic        abandon;
+  logic        reissued;
+  logic        drop_turned_back;
+  logic        drop_repeat;
+  logic        op_hold;
+  logic        op_defer;
+  logic        op_pass_over;
+  logic        held_valid;
+  logic [7:0]  held_tag;
+  logic [31:0] held_ports;
+  logic        held_match;
+  logic        held_save;
+  logic        held_clear;
 
   // The end of a pass acts on the ages one cycle later; no pick meanwhile
   assign pick         = (state == STATE_IDLE) && (pick_group != 16'd0) && !finish_last;
   assign finish       = ((state == STATE_WRITE) && !tag_gone && mask_write_grant) ||
-                        ((state == STATE_MASK_READ) && !tag_gone && skip);
+                        ((state == STATE_MASK_READ) && !tag_gone && skip) ||
+                        (abandon && !tag_gone);
 
   // A tag due while one of its reissues has not left on inv_out (held by
   // backpressure) is not processed: its age restarts, and restarts again when
@@ -249,7 +264,8 @@ module timeout
   always_ff @(posedge clk)
     sent_last_tag <= sent_tag;
   assign finish_final = (interval_next == 3'd4);
-  assign finish_drop  = finish_final && (state == STATE_WRITE);
+  assign finish_drop  = finish_final && (state == STATE_WRITE) && !drop_turned_back;
+  assign first_pass   = (interval_next == 3'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -291,11 +307,11 @@ module timeout
   assign mask_read_tag       = current_tag;
   assign mask_write_valid    = (state == STATE_WRITE) && !tag_gone;
   assign mask_write_tag      = current_tag;
-  assign mask_write_interval = interval_next;
+  assign mask_write_interval = drop_turned_back ? 3'd5 : interval_next;
   assign map_read_valid      = (state == STATE_SEARCH) && !search_count[4];
   assign map_read_port       = current_port;
   assign map_read_word       = search_start + search_count[3:0];
-  assign op_valid            = (state == STATE_OP) && !tag_gone && !(room_wait && !quarantine_room);
+  assign op_valid            = (state == STATE_OP) && !tag_gone && !op_hold;
   assign op_drop             = finish_final;
   assign op_tag              = current_tag;
   assign op_port             = current_port;
@@ -336,12 +352,14 @@ module timeout
         STATE_OP: begin
           if (op_accept)
             state <= STATE_OP_WAIT;
-          else if (tag_gone)
+          else if (tag_gone || op_defer)
             state <= STATE_IDLE;
+          else if (op_pass_over)
+            state <= STATE_SELECT;
         end
         STATE_OP_WAIT: begin
-          if (result_valid && result_retry)
-            state <= STATE_OP;
+          if (turn_back)
+            state <= first_pass ? STATE_IDLE : STATE_SELECT;
           else if (retry_search)
             state <= search_done ? STATE_SELECT : STATE_SEARCH;
           else if (result_valid)
@@ -355,15 +373,56 @@ module timeout
     end
   end
 
-  // An operation turned back for want of a quarantine slot is sent again once
-  // there is room
+  // An operation turned back for want of a quarantine place never holds the
+  // unit, because the places it waits for are freed by the drops of other
+  // tags. A first-reissue pass stops and its age restarts; the ports it has
+  // not reissued are held, so that the next pass skips the ones it has. A drop
+  // pass goes on, and is repeated for the rest without logging parked targets
+  // again (interval 5 in the mask word).
+  assign turn_back  = (state == STATE_OP_WAIT) && result_valid && result_retry;
+  assign abandon    = (turn_back && first_pass) || ((state == STATE_OP) && op_defer);
+  assign held_match = held_valid && (held_tag == current_tag);
+  assign held_save  = turn_back && first_pass && (reissued || held_match) && !tag_gone &&
+                      !(done0_valid && (done0_tag == current_tag)) && !(done1_valid && (done1_tag == current_tag));
+  assign held_clear = (done0_valid && (done0_tag == held_tag)) || (done1_valid && (done1_tag == held_tag)) ||
+                      ((state == STATE_WRITE) && held_match && mask_write_grant);
+
   always_ff @(posedge clk) begin
     if (rst)
-      room_wait <= 1'b0;
-    else if (state == STATE_IDLE)
-      room_wait <= 1'b0;
-    else if ((state == STATE_OP_WAIT) && result_valid)
-      room_wait <= result_retry;
+      held_valid <= 1'b0;
+    else if (held_save)
+      held_valid <= 1'b1;
+    else if (held_clear)
+      held_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_save) begin
+      held_tag   <= current_tag;
+      held_ports <= (pending | (32'd1 << current_port)) & (held_match ? held_ports : 32'hffff_ffff);
+    end
+  end
+
+  // Only one pass can be held, so while another tag holds it a first-reissue
+  // pass with more than one target left stops before its first reissue
+  always_ff @(posedge clk) begin
+    op_pass_over <= held_match && !held_ports[current_port];
+    op_defer     <= first_pass && !reissued && held_valid && !held_match && (pending != 32'd0);
+    op_hold      <= (held_match && !held_ports[current_port]) ||
+                    (first_pass && !reissued && held_valid && !held_match && (pending != 32'd0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_MASK_DATA) begin
+      reissued         <= 1'b0;
+      drop_turned_back <= 1'b0;
+      drop_repeat      <= (mask_read_interval == 3'd5);
+    end else if ((state == STATE_OP_WAIT) && result_valid) begin
+      if (result_effect)
+        reissued <= 1'b1;
+      if (result_retry && finish_final)
+        drop_turned_back <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -428,9 +487,11 @@ module timeout
       event_timeout    <= 1'b0;
       event_late_drain <= 1'b0;
     end else begin
-      log_valid        <= (state == STATE_OP_WAIT) && result_valid && !result_retry && finish_final && (result_effect || result_parked);
+      log_valid        <= (state == STATE_OP_WAIT) && result_valid && !result_retry && finish_final &&
+                          (result_effect || (result_parked && !drop_repeat));
       event_timeout    <= (state == STATE_OP_WAIT) && result_valid && !result_retry && finish_final && result_effect;
-      event_late_drain <= (state == STATE_OP_WAIT) && result_valid && !result_retry && finish_final && result_parked;
+      event_late_drain <= (state == STATE_OP_WAIT) && result_valid && !result_retry && finish_final && result_parked &&
+                          !drop_repeat;
     end
   end
 
@@ -440,5 +501,33 @@ module timeout
     log_entry.tag  <= current_tag;
     log_entry.itag <= current_itag;
   end
+
+`ifndef SYNTHESIS
+  // Simulation checks. They start once reset has acted, since the state
+  // may start at any value and the reset comes through a synchronizer.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  // An operation is never withheld while the unit stays on it
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) ((state == STATE_OP) && !op_valid) |=> (state != STATE_OP));
+
+  // A turned-back operation leaves the pass or goes on to the next target
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) turn_back |=> ((state == STATE_IDLE) || (state == STATE_SELECT)));
+
+  // Only first reissues and drops take a new place
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(turn_back) || (first_pass || finish_final));
+
+  // One held pass at a time, of a running tag still in its first pass
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(held_save) || (!held_valid || held_match));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(held_valid) || running[held_tag]);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+                   !(held_match && ((state == STATE_SEARCH) || (state == STATE_OP))) || first_pass);
+`endif
 
 endmodule
