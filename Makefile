@@ -16,7 +16,7 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_NAME).synth.v
 SCRIPTS := flow/scripts
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fault picture ci-flow ci clean
+.PHONY: all synth floorplan pdn place cts resize groute droute final run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -83,6 +83,76 @@ $(PLACE_ODB): $(FLOW_DIR)/place/inputs.sha
 
 place: $(PLACE_ODB)
 
+# Clock trees, with the SRAM clock pins hung back at their scheduled offsets
+CTS_ODB := $(FLOW_DIR)/cts/$(DESIGN_NAME).odb
+CTS_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE $(sort $(filter CTS_%,$(.VARIABLES)))
+$(FLOW_DIR)/cts/inputs.sha: FORCE | $(PLACE_ODB)
+	$(call stamp,$(PLACE_ODB) $(SDC_FUNC) $(CTS_OFFSETS) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl cts.tcl offsets.tcl),$(CTS_SETTINGS))
+
+$(CTS_ODB): $(FLOW_DIR)/cts/inputs.sha
+	$(call timed,cts,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/cts.log $(SCRIPTS)/cts.tcl > /dev/null)
+	@cat $(@D)/offsets.rpt
+
+cts: $(CTS_ODB)
+
+# Timing and hold repair at both corners
+RESIZE_ODB := $(FLOW_DIR)/resize/$(DESIGN_NAME).odb
+RESIZE_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER \
+  $(sort $(filter RESIZE_%,$(.VARIABLES)))
+$(FLOW_DIR)/resize/inputs.sha: FORCE | $(CTS_ODB)
+	$(call stamp,$(CTS_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl resize.tcl report_corners.tcl),$(RESIZE_SETTINGS))
+
+$(RESIZE_ODB): $(FLOW_DIR)/resize/inputs.sha
+	$(call timed,resize,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/resize.log $(SCRIPTS)/resize.tcl > /dev/null)
+	@cat $(@D)/summary.rpt
+
+resize: $(RESIZE_ODB)
+
+# Global routing with repair and antennas
+GROUTE_ODB := $(FLOW_DIR)/groute/$(DESIGN_NAME).odb
+GROUTE_SETTINGS := $(RESIZE_SETTINGS) FP_SIGNAL_LAYERS FP_CLOCK_LAYERS $(sort $(filter GRT_%,$(.VARIABLES)))
+$(FLOW_DIR)/groute/inputs.sha: FORCE | $(RESIZE_ODB)
+	$(call stamp,$(RESIZE_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl groute.tcl report_corners.tcl),$(GROUTE_SETTINGS))
+
+$(GROUTE_ODB): $(FLOW_DIR)/groute/inputs.sha
+	$(call timed,groute,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/groute.log $(SCRIPTS)/groute.tcl > /dev/null)
+	@cat $(@D)/summary.rpt
+
+groute: $(GROUTE_ODB)
+
+# Detailed routing
+DROUTE_ODB := $(FLOW_DIR)/droute/$(DESIGN_NAME).odb
+DROUTE_SETTINGS := DESIGN_NAME FP_SIGNAL_LAYERS $(sort $(filter DRT_%,$(.VARIABLES)))
+$(FLOW_DIR)/droute/inputs.sha: FORCE | $(GROUTE_ODB)
+	$(call stamp,$(GROUTE_ODB) $(FLOW_DIR)/groute/route.guide $(addprefix $(SCRIPTS)/,common.tcl droute.tcl),$(DROUTE_SETTINGS))
+
+$(DROUTE_ODB): $(FLOW_DIR)/droute/inputs.sha
+	$(call timed,droute,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/droute.log $(SCRIPTS)/droute.tcl > /dev/null)
+
+droute: $(DROUTE_ODB)
+
+# Fill, final database, netlists, parasitics and GDS
+FINAL_ODB := $(FLOW_DIR)/final/$(DESIGN_NAME).odb
+FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN_NAME).gds
+FINAL_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL SCAN_ENABLE $(sort $(filter FINAL_%,$(.VARIABLES)))
+$(FLOW_DIR)/final/inputs.sha: FORCE | $(DROUTE_ODB)
+	$(call stamp,$(DROUTE_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl final.tcl report_corners.tcl),$(FINAL_SETTINGS))
+
+$(FINAL_ODB): $(FLOW_DIR)/final/inputs.sha
+	$(call timed,final,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/final.log $(SCRIPTS)/final.tcl > /dev/null)
+	@cat $(@D)/summary.rpt
+
+# The technology file names its LEFs relative to the DEF's folder, so it is generated there
+$(FINAL_GDS): $(FINAL_ODB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(@D)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(abspath $(@D))
+	$(call timed,gds,klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(@D)/$(DESIGN_NAME).def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1)
+	@mv $@.new $@
+
+final: $(FINAL_GDS)
+
 # Floorplan and scan check, and its fault case, which the check must reject
 check-floorplan: $(PLACE_ODB)
 	$(OPENROAD) tests/check_floorplan.tcl
@@ -104,6 +174,10 @@ runs/placed.png: $(PLACE_ODB) $(SCRIPTS)/picture.tcl
 	convert $(FLOW_DIR)/place/placed_full.png -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
 
 picture: runs/placed.png
+
+# Run a Tcl script with the flow's settings, for inspection
+run-tcl:
+	STAGE_DIR=$(FLOW_DIR)/$(or $(STAGE),scratch) $(OPENROAD) $(SCRIPT)
 
 # Everything CI needs from the flow
 ci-flow: place check-floorplan

@@ -315,7 +315,10 @@ more). With a smaller T a backlog can build up, and the steps come later but
 in order. The quarantine holds 64 ITAGs. A target's first reissue or
 drop takes a place in it, and waits while none is free, so with more than 64
 targets silent at once the first steps of the others come later than the
-bound.
+bound. Targets that already hold a place keep stepping meanwhile, and their
+drops free the places. Because the age belongs to the request, the later steps
+of a request whose first reissues were split by a full quarantine also come
+later than the bound.
 
 A target that has had some but not all of its CC completions is never
 reissued. It is dropped and logged like a silent target (kind 0) when the

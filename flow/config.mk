@@ -14,6 +14,7 @@ export SS_LIBS := $(foreach vt,$(VT_FLAVOURS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+export FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -77,3 +78,31 @@ export SCAN_COLUMNS := 4
 
 # Picture
 export PICTURE_WIDTH := 900
+
+# Clock trees
+# M5 wires and SLVT buffers keep the insertion delay down; the SRAM clock pins are hung back at the offsets of flow/clock_offsets.csv
+export CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+export CTS_WIRE_LAYER := M5
+export CTS_GATE := ICGx3_ASAP7_75t_SL
+export CTS_OPTIONS :=
+export CTS_SRAM_CLOCK_PINS := clk rclk wclk
+export CTS_TAP_BUFFER := BUFx8_ASAP7_75t_SL
+export CTS_SRAM_BUFFER := BUFx12f_ASAP7_75t_SL
+export CTS_OFFSETS := flow/clock_offsets.csv
+
+# Timing repair after the tree
+export RESIZE_SETUP_MARGIN := 10
+export RESIZE_HOLD_MARGIN := 15
+export RESIZE_MAX_HOLD_PERCENT := 15
+
+# Routing
+# The stock adjustment of 0.25 on every routing layer
+export GRT_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export DRT_END_ITERATION := 64
+
+# Finishing
+export FINAL_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export GDS_ALLOW_EMPTY := fake.*
+export CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -1,0 +1,43 @@
+# Global routing
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+load_stage_corners resize
+set_dont_use $::env(PLACE_DONT_USE)
+free_scan_enable
+
+# Route signals on M2 to M7 and clocks on M4 to M7; M8 and M9 carry only the grid
+lassign $::env(FP_SIGNAL_LAYERS) bottom top
+lassign $::env(FP_CLOCK_LAYERS) clock_bottom clock_top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_macro_extension 2
+global_route -guide_file $::env(STAGE_DIR)/route.guide -congestion_iterations 50 \
+  -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(RESIZE_HOLD_MARGIN) -max_buffer_percent $::env(RESIZE_MAX_HOLD_PERCENT)
+
+# Legalize the repairs and route their nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide \
+  -congestion_report_file $::env(STAGE_DIR)/congestion_incremental.rpt
+
+# Repair antennas; the kit's LEF has no antenna rules, so this is expected to find nothing
+repair_antennas -iterations 3
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+check_placement -verbose
+global_connect
+
+write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
+
+# Report in functional mode
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+estimate_parasitics -global_routing
+source [file dirname [info script]]/report_corners.tcl
+

@@ -1,0 +1,26 @@
+# Timing and hold repair after the clock tree
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+load_stage_corners cts
+set_dont_use $::env(PLACE_DONT_USE)
+free_scan_enable
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+
+# Repair setup at the slow corner, then hold at both; the scan enable stays free, so shift paths get hold buffers too
+repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(RESIZE_HOLD_MARGIN) -max_buffer_percent $::env(RESIZE_MAX_HOLD_PERCENT)
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
+
+# Report in functional mode
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+estimate_parasitics -placement
+source [file dirname [info script]]/report_corners.tcl
+
