@@ -14,7 +14,11 @@ of the model findings are in *Protocol models*, section Findings.
 
 Testbench runs are named by their plusarg, and ``make model`` runs the two
 Murphi models. A row stays open until the run that covers it passes. The
-bench results are those of all twelve runs on the current RTL.
+bench results are those of all twelve runs on the current RTL. Three mutants
+of the sign-off draw still survive the bench, namely the done decode of the
+timeout unit (``u_timeout.done_hit``), the timed-out flag of the sixth
+held-write entry (``u_collector.u_pending``) and a redundant guard in the
+timeout unit's pass end (``u_timeout.finish``).
 
 Review of the plan
 ------------------
@@ -403,9 +407,13 @@ Changes during design work
      - Only an operation that takes a new reservation needs room, and it is
        turned back and retried without it. A full queue delays first
        reissues, which the specification states.
-     - ``test=exhaust`` (two silent ports and a lost answer on a third, not
-       yet written)
-     - open: fixed in RTL, no dedicated bench case yet
+     - ``test=exhaust``, CHECK R3-1: with ports 12 and 13 silent on all
+       their ITAGs, a lost answer on port 14 is reissued once places come
+       back and is answered, 120 requests to other ports complete before the
+       first drop, all 64 silent targets and a partly answered one are
+       dropped with the timed-out bit, and 18 requests queued behind the
+       next requests to the silent ports complete
+     - fixed (with R3-5), bench passes
    * - R3-2
      - With traffic only on ports 0 to 7, all ITAG map traffic falls in one
        bank. The issue unit writes it every cycle and each park adds two
@@ -414,9 +422,10 @@ Changes during design work
      - high
      - The ITAG map is banked by ITAG bits, so the entries and park slots of
        every port cover all four banks.
-     - ``test=workload`` (a second phase on ports 0 to 7 with parking, not
-       yet written; the run covers parking spread over all 32 ports)
-     - open: fixed in RTL, no dedicated bench case yet
+     - ``test=workload``, CHECK R3-2: a second phase on ports 0 to 7, with
+       ports 0 and 4 parking, issues and retires 1,000 in a 1,000-cycle
+       window
+     - fixed, bench passes
    * - R3-3
      - Under a steady stream of acknowledgements to one map bank, the
        primary lane won every read. A drained replay in that bank, or the
@@ -425,8 +434,11 @@ Changes during design work
      - medium
      - A replay or search read refused for four cycles holds the intake for
        one cycle.
-     - ``test=drain`` (not yet written), ``test=exhaust`` in part
-     - open: fixed in RTL, no dedicated bench case yet
+     - ``test=drain``, CHECK R3-3: under a stream that puts an
+       acknowledgement into map bank 3 in at least 90% of cycles, 16 parked
+       answers released together complete within 152 cycles of the drain,
+       and a lost send in that bank is reissued within T + T/4 + 4 ticks
+     - fixed, bench passes
    * - R3-4
      - At one window a port the trial synthesis gives 76,708 cells (about
        69,600 logic cells and 7,100 buffers), 12,896 flops and 9,994 um2 of
@@ -438,3 +450,16 @@ Changes during design work
        trial, stands as a known miss unless further cuts are made.
      - trial synthesis
      - open
+   * - R3-5
+     - The bench case of R3-1 found a deadlock. A first reissue turned back
+       by a full quarantine held the timeout unit in its operation state, so
+       no tag whose targets already held places was stepped again. Their
+       drops never came and the quarantine never emptied.
+     - high
+     - A turned-back first-reissue pass stops and is retried at its next due
+       time, and the ports still to do are held in one register set. A
+       turned-back drop pass writes interval 5 and repeats. Assertions check
+       that the unit never waits in its operation state.
+     - ``test=exhaust``, CHECK R3-1 (five lines, the split pass of a
+       two-target request included)
+     - fixed, bench passes
