@@ -16,7 +16,7 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_NAME).synth.v
 SCRIPTS := flow/scripts
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place cts resize groute droute final run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
+.PHONY: all synth floorplan pdn place cts resize groute droute final views signoff run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -153,6 +153,16 @@ $(FINAL_GDS): $(FINAL_ODB)
 
 final: $(FINAL_GDS)
 
+# Abstract and timing models, one corner a session
+VIEWS := $(FLOW_DIR)/views/$(DESIGN_NAME).lef $(FLOW_DIR)/views/$(DESIGN_NAME)_ss.lib $(FLOW_DIR)/views/$(DESIGN_NAME)_ff.lib
+$(FLOW_DIR)/views/$(DESIGN_NAME)_%.lib: $(FINAL_ODB) $(SDC_FUNC) $(SCRIPTS)/views.tcl
+	@mkdir -p $(@D)
+	$(call timed,views $*,VIEW_CORNER=$* STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/views_$*.log $(SCRIPTS)/views.tcl > /dev/null)
+
+$(FLOW_DIR)/views/$(DESIGN_NAME).lef: $(FLOW_DIR)/views/$(DESIGN_NAME)_ss.lib
+
+views: $(VIEWS)
+
 # Floorplan and scan check, and its fault case, which the check must reject
 check-floorplan: $(PLACE_ODB)
 	$(OPENROAD) tests/check_floorplan.tcl
@@ -173,7 +183,13 @@ runs/placed.png: $(PLACE_ODB) $(SCRIPTS)/picture.tcl
 	  xvfb-run -a openroad -no_init -no_splash -gui $(SCRIPTS)/picture.tcl
 	convert $(FLOW_DIR)/place/placed_full.png -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
 
-picture: runs/placed.png
+# Layout picture of the routed design, signal and clock wires shown
+runs/routed.png: $(FINAL_ODB) $(SCRIPTS)/picture.tcl
+	PICTURE_DB=$(abspath $<) PICTURE=$(abspath $(FLOW_DIR))/final/routed_full.png PICTURE_WIDTH=$$((2 * $(PICTURE_WIDTH))) \
+	  PICTURE_ROUTING=1 xvfb-run -a openroad -no_init -no_splash -gui $(SCRIPTS)/picture.tcl
+	convert $(FLOW_DIR)/final/routed_full.png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$@
+
+picture: runs/placed.png runs/routed.png
 
 # Run a Tcl script with the flow's settings, for inspection
 run-tcl:

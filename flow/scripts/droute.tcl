@@ -4,8 +4,9 @@ read_db $::env(FLOW_DIR)/groute/$::env(DESIGN_NAME).odb
 read_guides $::env(FLOW_DIR)/groute/route.guide
 
 lassign $::env(FP_SIGNAL_LAYERS) bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $::env(STAGE_DIR)/drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
+lassign $::env(FP_CLOCK_LAYERS) clock_bottom clock_top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -output_maze $::env(STAGE_DIR)/maze.log \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 
 # Stop on any violation left

@@ -8,6 +8,11 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
+if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)} {
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Fill the SRAMs
