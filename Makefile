@@ -6,6 +6,8 @@ DESIGN_JSON ?= design.json
 
 include flow/config.mk
 -include model/model.mk
+include tests/gatesim/gatesim.mk
+include tests/layout/layout.mk
 
 export THREADS FLOW_DIR
 export SDC_FUNC := flow/sdc/func.sdc
@@ -73,7 +75,9 @@ pdn: $(PDN_ODB)
 
 # Placement
 PLACE_ODB := $(FLOW_DIR)/place/$(DESIGN_NAME).odb
-PLACE_SETTINGS := DESIGN_NAME SS_LIBS MACRO_LIBS SETRC_TCL $(sort $(filter PLACE_% SCAN_%,$(.VARIABLES)))
+# The gate-level benches' own SCAN_ settings do not touch placement
+PLACE_SETTINGS := DESIGN_NAME SS_LIBS MACRO_LIBS SETRC_TCL \
+  $(sort $(filter-out SCAN_CHAINS SCAN_FAULT_% SCAN_VERILATOR,$(filter PLACE_% SCAN_%,$(.VARIABLES))))
 $(FLOW_DIR)/place/inputs.sha: FORCE | $(PDN_ODB)
 	$(call stamp,$(PDN_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl scan.tcl place.tcl report.tcl),$(PLACE_SETTINGS))
 
@@ -153,6 +157,11 @@ $(FINAL_GDS): $(FINAL_ODB)
 
 final: $(FINAL_GDS)
 
+# Placed netlist, with the scan chains stitched, for the gate-level benches in CI
+PLACED_NETLIST := $(FLOW_DIR)/place/$(DESIGN_NAME).v
+$(PLACED_NETLIST): $(PLACE_ODB) $(SCRIPTS)/netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) $(SCRIPTS)/netlist.tcl > /dev/null
+
 # Abstract and timing models, one corner a session
 VIEWS := $(FLOW_DIR)/views/$(DESIGN_NAME).lef $(FLOW_DIR)/views/$(DESIGN_NAME)_ss.lib $(FLOW_DIR)/views/$(DESIGN_NAME)_ff.lib
 $(FLOW_DIR)/views/$(DESIGN_NAME)_%.lib: $(FINAL_ODB) $(SDC_FUNC) $(SCRIPTS)/views.tcl
@@ -194,6 +203,10 @@ picture: runs/placed.png runs/routed.png
 # Run a Tcl script with the flow's settings, for inspection
 run-tcl:
 	STAGE_DIR=$(FLOW_DIR)/$(or $(STAGE),scratch) $(OPENROAD) $(SCRIPT)
+
+# Whole sign-off: the flow to GDS, the sign-off command with its record, and the project's own checks
+signoff: $(FINAL_GDS) $(VIEWS)
+	THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) bash tests/signoff.sh
 
 # Everything CI needs from the flow
 ci-flow: place check-floorplan

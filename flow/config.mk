@@ -102,7 +102,7 @@ export GRT_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export DRT_END_ITERATION := 64
 
 # Finishing
-export FINAL_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FINAL_FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export GDS_ALLOW_EMPTY := fake.*
 export CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

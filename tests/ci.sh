@@ -1,5 +1,5 @@
 #!/bin/bash
-# CI steps: sign-off function checks, flow through global placement, early sign-off, floorplan check
+# CI steps: sign-off function checks, flow through placement, early sign-off, floorplan check, gate-level scan and reset runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,6 +39,15 @@ step floorplan make check-floorplan THREADS=$THREADS
 
 # Show that the floorplan check fails on a damaged database
 step floorplan_fault make check-floorplan-fault THREADS=$THREADS
+
+# Shift a pattern through every chain of the placed netlist, and show that a broken chain fails
+step netlist make build/flow/place/hollandite_inv.v THREADS=$THREADS
+step scan make scan-sim NETLIST=build/flow/place/hollandite_inv.v
+step scan_fault make scan-sim-fault NETLIST=build/flow/place/hollandite_inv.v
+
+# Run the four-state reset simulation on the placed netlist, and show that an unreset valid fails
+step xprop make xprop-sim NETLIST=build/flow/place/hollandite_inv.v
+step xprop_fault make xprop-sim-fault NETLIST=build/flow/place/hollandite_inv.v
 
 echo "ci: failed steps:${failed_steps:- none}"
 echo "ci: $passed passed, $failed failed"

@@ -26,5 +26,8 @@ write_verilog -include_pwr_gnd $stem.pg.v
 # Extract and time both corners in functional mode
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stem.spef
+if {![file exists $stem.spef]} {
+  utl::error FLW 71 "extraction wrote no parasitics"
+}
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 source [file dirname [info script]]/report_corners.tcl

@@ -1,0 +1,3 @@
+# Netlist of a stage's database, for the gate-level benches
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
