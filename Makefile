@@ -18,7 +18,7 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_NAME).synth.v
 SCRIPTS := flow/scripts
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place cts resize groute droute final views signoff run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
+.PHONY: all synth floorplan pdn place cts resize groute droute eco final views signoff run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -135,12 +135,25 @@ $(DROUTE_ODB): $(FLOW_DIR)/droute/inputs.sha
 
 droute: $(DROUTE_ODB)
 
+# Metal-free timing ECO on the routed layout
+ECO_ODB := $(FLOW_DIR)/eco/$(DESIGN_NAME).odb
+ECO_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE FP_SIGNAL_LAYERS FP_CLOCK_LAYERS \
+  GRT_ADJUSTMENTS $(sort $(filter ECO_%,$(.VARIABLES)))
+$(FLOW_DIR)/eco/inputs.sha: FORCE | $(DROUTE_ODB)
+	$(call stamp,$(DROUTE_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl eco.tcl report_corners.tcl),$(ECO_SETTINGS))
+
+$(ECO_ODB): $(FLOW_DIR)/eco/inputs.sha
+	$(call timed,eco,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco.log $(SCRIPTS)/eco.tcl > /dev/null)
+	@cat $(@D)/summary.rpt
+
+eco: $(ECO_ODB)
+
 # Fill, final database, netlists, parasitics and GDS
 FINAL_ODB := $(FLOW_DIR)/final/$(DESIGN_NAME).odb
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN_NAME).gds
 FINAL_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL SCAN_ENABLE $(sort $(filter FINAL_%,$(.VARIABLES)))
-$(FLOW_DIR)/final/inputs.sha: FORCE | $(DROUTE_ODB)
-	$(call stamp,$(DROUTE_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl final.tcl report_corners.tcl),$(FINAL_SETTINGS))
+$(FLOW_DIR)/final/inputs.sha: FORCE | $(ECO_ODB)
+	$(call stamp,$(ECO_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl final.tcl report_corners.tcl),$(FINAL_SETTINGS))
 
 $(FINAL_ODB): $(FLOW_DIR)/final/inputs.sha
 	$(call timed,final,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/final.log $(SCRIPTS)/final.tcl > /dev/null)
@@ -151,9 +164,9 @@ $(FINAL_GDS): $(FINAL_ODB)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(@D)/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(abspath $(@D))
 	$(call timed,gds,klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(@D)/$(DESIGN_NAME).def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(@D)/streaming.gds -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1)
-	@mv $@.new $@
+	@mv $(@D)/streaming.gds $@
 
 final: $(FINAL_GDS)
 

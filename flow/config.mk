@@ -106,3 +106,6 @@ export FINAL_FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FI
 export GDS_ALLOW_EMPTY := fake.*
 export CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Timing ECO on the routed layout
+export ECO_SETUP_MARGIN := 5

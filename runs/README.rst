@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of the flow on the RTL named, with the settings that the
 flow held at the time. Slack is at the slow corner (SS, 0.63 V, 100 C) in
-functional mode, with ideal clocks, 5% derates (10% on the SRAMs) and the
-35 ps setup uncertainty. Hold, routing overflow and DRC come from stages that
-these runs did not reach. Cells and area count standard cells without taps;
+functional mode, with 5% derates (10% on the SRAMs) and the 35 ps setup
+uncertainty: with ideal clocks up to placement, and with the built tree after
+it. Hold is the worst hold slack at the fast corner (FF). Rows that reach
+global route use its parasitics, rows that reach the final stage use the
+extracted ones. Cells and area count standard cells without taps and fillers;
 utilization counts cells, taps and SRAMs over the core.
 
 .. list-table::
@@ -121,6 +123,61 @@ utilization counts cells, taps and SRAMs over the core.
      - 76,620
      - 11,273
      - 52.8%
+   * - timeout fix
+     - 2fd3284
+     - placement
+     - +31.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 74,790
+     - 11,207
+     - 52.8%
+   * - clock tree, SRAM offsets 80 ps
+     - 2fd3284, flow 51a387b
+     - global route (detailed route stopped)
+     - -40.9
+     - -0.248
+     - +10.6
+     - none
+     - n/a
+     - 83,156
+     - 12,102
+     - 55.2%
+   * - SRAM offsets 60, 40 and 80 ps
+     - 2fd3284, flow 322bb17
+     - global route
+     - -5.0
+     - -0.010
+     - +5.8
+     - none
+     - n/a
+     - 83,290
+     - 12,112
+     - 55.3%
+   * - same run, routed
+     - 2fd3284, flow 322bb17
+     - final, extracted
+     - -16.8
+     - -0.045
+     - +7.8
+     - none
+     - 0 (router)
+     - 83,290
+     - 12,112
+     - 55.3%
+   * - metal-free ECO, 19 threshold swaps
+     - 2fd3284, flow of this commit
+     - final, extracted
+     - +5.7
+     - 0
+     - +7.7
+     - none
+     - 0 (router); deck: see first_route.rst
+     - 83,290
+     - 12,112
+     - 55.3%
 
 The records:
 
@@ -133,6 +190,11 @@ The records:
 - ``timing_cuts.rst``: the runs on 29d47cc and a6f01f7.
 - ``final_placement.rst``: the run on 1003d9d, with the floorplan check, its
   fault case and the early sign-off.
+- ``clock_tree.rst``: the tree's buffers and clock gates, and how the SRAM
+  clock pins are hung back at their offsets.
+- ``first_route.rst``: the first routed layout, its ECO and the first whole
+  sign-off run.
 
-``placed.png`` shows the final placement, standard cells in grey and the SRAMs
-filled in green.
+``placed.png`` shows the placement of 1003d9d, standard cells in grey and the
+SRAMs filled in green. ``routed.png`` shows the cells and SRAMs of the routed layout of the last row
+(wires are not drawn).

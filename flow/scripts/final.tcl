@@ -1,7 +1,7 @@
 # Fill, final database, netlist and parasitics
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
-load_stage_corners droute
+load_stage_corners eco
 set block [ord::get_db_block]
 
 # Fill the empty sites and connect every supply pin
@@ -28,6 +28,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stem.spef
 if {![file exists $stem.spef]} {
   utl::error FLW 71 "extraction wrote no parasitics"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $stem.spef
 }
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 source [file dirname [info script]]/report_corners.tcl

@@ -1,0 +1,60 @@
+# Metal-free timing ECO on the routed layout
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+load_stage_corners droute
+set block [ord::get_db_block]
+set_dont_use $::env(PLACE_DONT_USE)
+set stem $::env(STAGE_DIR)/$::env(DESIGN_NAME)
+
+# Time with the routed wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stem.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stem.spef
+}
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+# Give the global router its grid again; without it a swap of a routed cell crashes in its callback
+lassign $::env(FP_SIGNAL_LAYERS) bottom top
+lassign $::env(FP_CLOCK_LAYERS) clock_bottom clock_top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Note every cell's master and connections, which the repair must keep
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [lmap iterm [$inst getITerms] {$iterm getNet}]]
+}
+
+# Swap threshold flavours only: same footprint, same pins, same wires
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+
+# Stop if anything moved or changed its wiring
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 80 "the ECO added $name"
+  }
+  lassign [dict get $before $name] master nets
+  if {[lmap iterm [$inst getITerms] {$iterm getNet}] ne $nets} {
+    utl::error FLW 81 "the ECO rewired $name"
+  }
+  if {[$inst getMaster] ne $master} {
+    if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+      utl::error FLW 82 "the ECO changed the footprint of $name"
+    }
+    incr swapped
+  }
+}
+if {[dict size $before] != [llength [$block getInsts]]} {
+  utl::error FLW 83 "the ECO removed cells"
+}
+utl::report "ECO: swapped the flavour of $swapped cells"
+
+write_db $stem.odb
+source [file dirname [info script]]/report_corners.tcl
