@@ -140,11 +140,12 @@ ECO_ODB := $(FLOW_DIR)/eco/$(DESIGN_NAME).odb
 ECO_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE FP_SIGNAL_LAYERS FP_CLOCK_LAYERS \
   GRT_ADJUSTMENTS $(sort $(filter ECO_%,$(.VARIABLES)))
 $(FLOW_DIR)/eco/inputs.sha: FORCE | $(DROUTE_ODB)
-	$(call stamp,$(DROUTE_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl eco.tcl report_corners.tcl),$(ECO_SETTINGS))
+	$(call stamp,$(DROUTE_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl eco.tcl eco_apply.tcl report_corners.tcl),$(ECO_SETTINGS))
 
 $(ECO_ODB): $(FLOW_DIR)/eco/inputs.sha
 	$(call timed,eco,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco.log $(SCRIPTS)/eco.tcl > /dev/null)
 	@cat $(@D)/summary.rpt
+	$(call timed,eco apply,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco_apply.log $(SCRIPTS)/eco_apply.tcl > /dev/null)
 
 eco: $(ECO_ODB)
 

@@ -55,6 +55,14 @@ if {[dict size $before] != [llength [$block getInsts]]} {
   utl::error FLW 83 "the ECO removed cells"
 }
 utl::report "ECO: swapped the flavour of $swapped cells"
-
-write_db $stem.odb
 source [file dirname [info script]]/report_corners.tcl
+
+# List the swaps; extraction dropped the router's patches, so they are made on a fresh copy of the routed database
+set file [open $::env(STAGE_DIR)/swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [lindex [dict get $before [$inst getName]] 0]
+  if {[$inst getMaster] ne $master} {
+    puts $file "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $file

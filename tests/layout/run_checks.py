@@ -165,6 +165,9 @@ def faults(args, env):
             wrong.append(f"{case}: {check} failed without the lines 'FAIL {' / '.join(missing)}'")
         elif status != 0:
             print(f"layout: fault case {case} failed as it must", flush=True)
+            for copy in (case_env.get("FAULT_ODB"), case_env.get("FAULT_FLOORPLAN_ODB")):
+                if copy:
+                    Path(copy).unlink(missing_ok=True)
     for line in wrong:
         print(f"layout: {line}")
     return 1 if wrong else 0
