@@ -168,7 +168,7 @@ utilization counts cells, taps and SRAMs over the core.
      - 12,112
      - 55.3%
    * - metal-free ECO, 19 threshold swaps
-     - 2fd3284, flow of this commit
+     - 2fd3284, flow f32cc75
      - final, extracted
      - +5.7
      - 0

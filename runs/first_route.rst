@@ -68,3 +68,54 @@ The first ECO attempt crashed in the global router's callback when the
 repair swapped a routed cell (signal 11 in ``GlobalRouter::addDirtyNet``),
 because no global routing had been set up in that session. The stage now
 starts an incremental global route first.
+
+The first ECO database was written from the session that had extracted the
+layout. Extraction drops the detailed router's patches, and sign-off then
+found 305 shapes of the database missing from the GDS and 59 nets open
+(``lvs``), and 59 nets with partial parasitics (``parasitics``). The ECO now
+writes its swaps to a list, and a second session applies them to the routed
+database, which keeps the patches. That final stage reads +5.1 ps at SS and
++7.8 ps of hold at FF.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/hollandite_inv.toml -j 12 --record``,
+started 09:26 on the build of f32cc75) passed lock, design, bench, coverage,
+mutants, size, structure, crossings, equiv, placement, macros, grid,
+routing, antenna, lvs, power, corners, parasitics, slack, clocks, sdc,
+constrained and exceptions. It failed three checks, each now in
+``signoff/pending``::
+
+    ir          drop/VDD 8.352 % (at most 3), 58.5 mV at u_collector.u_retry_bank0.u_macro
+                drop/VSS 7.0791 % (at most 3), 49.6 mV at u_req_fifo.u_fifo_ram2.u_macro
+    drc         rule/M6.W.2 139 markers, rule/V7.M7.EN.1 35 markers (79 of 392 windows)
+    electrical  slew 109 pins over; worst _136048_/A 2.969 ns (at most 0.32)
+
+The DRC markers sit where the M5 straps cross the M8 straps (x = 2.46 +
+5.4 k um, y = 4.16 + 21.6 k um), so they come from the grid's via stacks.
+The slew pins are the loads of one TIEHI cell from synthesis with 168 buffer
+inputs. Its RTL-to-netlist proof and its bench runs on the final netlist had
+not ended when these records were written.
+
+Worst paths, from the sign-off reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - func, SS
+     - +5.1, ``u_collector.u_intake.head[32]`` to ``s2_outstanding``
+     - +39.1, ``scan_in[7]`` to ``u_timeout.age[491]``
+   * - func, TT
+     - +226.1, ``cpl_in_data[46]`` to ``cpl_in_ready``
+     - +21.5, ``scan_in[7]`` to ``u_timeout.age[491]``
+   * - func, FF
+     - +316.4, ``cpl_out_ready`` to ``u_cpl_tx.u_out_head_gate``
+     - +7.8, ``u_issue.resend[132]`` to ``u_issue.reissue_queue[0]``
+   * - shift, SS, TT, FF
+     - +810.7, +909.6, +962.7, ``ring_access_addr[1]`` to
+       ``u_regs.access_addr[1]``
+     - as in func

@@ -10,72 +10,113 @@ drained upstream. The block is one flat level, `hollandite_inv`, in ASAP7 at
 900 MHz (SS, 0.63 V, 100 C), with 19 SRAM macros and three asynchronous
 clocks (core_clk, ring_clk, tb_clk).
 
-![Placed layout: standard cells grey, SRAMs green](runs/placed.png)
+![Routed layout: standard cells grey, SRAMs green](runs/routed.png)
 
 ## Status
 
-The figures below come from commit `1003d9d` (RTL, bench and flow), from the
-runs named in the last column. The block is **not signed off**: the flow ends
-at placement, and the clock tree, routing, GDS and the whole sign-off run are
-the next stage. What stands open is listed in `signoff/pending` and below.
+The block is routed to GDS at full size and has had its first whole sign-off
+run. It is **not signed off**: IR drop, DRC and slew on one tie net miss, and
+the RTL-to-netlist proof had not ended when this was committed, so the run
+had not yet written its verdict or `runs/signoff.csv`. Every check that ended
+passed apart from those three. The figures below come from RTL `2fd3284`
+and the flow of commit `f32cc75`, built with `make final views THREADS=8`.
+The sign-off command was run on that build with `--record`, and the
+project's own checks with the make targets that `make signoff` calls. What
+stands open is listed in `signoff/pending` and below.
+
+**RTL freeze.** The RTL is frozen at `2fd3284`. From here on an RTL change
+needs a reason from a report, a review or a failing test. The frozen netlist
+has 76,254 cells (13,089 flops) and 10,121.5 um2 of standard cells as
+synthesized, 11,072.5 um2 with every flop counted at its scan twin, and
+7,819.3 um2 of SRAM macros. At 52% starting utilization the core is
+271.296 x 133.920 um and the die 275.616 x 138.240 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| issue rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload`, `signoff --only bench` |
+| bench runs | all pass | 12 of 12 runs (17 of 17 items) | sign-off `bench` |
+| issue rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload` |
 | retire rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload` |
 | last acknowledgement to completion | <= 8 cycles | 4 | bench `test=workload` |
-| bench runs | all pass | 12 of 12 runs (17 of 17 items) | `signoff --only lock,design,bench` |
-| mutants | >= 85% of 30, >= 70% of 20 in control | 93.3%, 95.0% (3 survivors, below) | `signoff --only mutants` |
-| coverage | >= 90% of lines and branches | 99.6% lines, 99.1% branches | `signoff --only coverage` |
-| synthesized size | <= 75,000 logic cells (cells = 50,000) | 77,930 cells: 70,638 logic, 7,271 buffers; 13,043 flops; 10,172 um2 | flow synth |
-| placed cells | about 50,000 (requirements) | 76,620 (11,273 um2) | flow place (see Open) |
-| starting utilization | 52% | 52.0%, core 272.05 x 133.92 um; 52.8% placed | flow floorplan, place |
-| setup at SS, func, placed | WNS >= -55 ps at placement | WNS -4.1 ps, TNS -7.2 ps, 4 endpoints | flow place: ideal clocks, 5% derates (10% on SRAMs), 35 ps uncertainty |
-| SLVT share | <= 28% of cells | 12.3% | flow place |
-| constraints and taps | SIGNOFF PARTIAL with nothing failing | PARTIAL: lock, placement, sdc 22/22, constrained 19/19, exceptions 3/3 | `signoff --early` on the placed database |
-| floorplan and scan targets | project check passes, and fails on its fault case | 87 passed; chains 16 x 786-787 on core_clk, 435 on ring_clk, 19 on tb_clk; fault case rejected | `make check-floorplan`, `make check-floorplan-fault` |
-| protocol models | no error | 2.67M and 1.34M states, no error | `make model` |
-| hold at SS and FF, insertion delay <= 350 ps, skew <= 80 ps, SRAM offsets <= 150 ps and within 20 ps of plan, hold buffers < 10%, IR drop <= 3% | | not run: no clock tree or routing yet | |
+| mutants | >= 85% of 30, >= 70% of 20 in control | pass, 3 survivors (below) | sign-off `mutants` |
+| coverage | >= 90% of lines and branches | pass | sign-off `coverage` (also in CI) |
+| bench on netlists | passes on the synthesized and final netlists | pass: 12 runs on the synthesized netlist; on the final netlist in the run before the last ECO fix, whose Verilog is identical | sign-off `gatesim` |
+| synthesized size | <= 75,000 logic cells (cells = 50,000) | 76,254 cells, 13,089 flops, 10,121.5 um2 | sign-off `size`, `make synth` |
+| equivalence, structure, crossings | proved, none unlisted | pass (func, scan_en = 0) | sign-off `equiv`, `structure`, `crossings` |
+| RTL against the final netlist | proved | not finished (below) | sign-off `rtl` |
+| starting utilization | 52% | 52.00%, core 271.296 x 133.920 um | `make layout-checks` (utilization_start) |
+| final utilization | <= 70% (room for ECO) | 55.27% | `make layout-checks` (utilization_final) |
+| placed cells | about 50,000 (requirements) | 83,290 after routing (74,790 placed before the tree) | flow `final`, `place` (see Open) |
+| setup, every mode and corner | >= 0 | func: SS +5.1 ps, TT +226 ps, FF +316 ps; shift: SS +811 ps | sign-off `slack` |
+| hold, every mode and corner | >= 0 | both modes: SS +39.1 ps, TT +21.5 ps, FF +7.8 ps | sign-off `slack` |
+| core_clk insertion delay | <= 350 ps | 291.5 ps at SS (181.1 at FF) | `make layout-checks` (clock_tree) |
+| skew among unscheduled flops | <= 80 ps | 52.1 ps at SS (37.1 at FF) | `make layout-checks` (clock_tree) |
+| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | worst 16.8 ps from plan, largest 91.0 ps ([doc/clock_offsets.rst](doc/clock_offsets.rst)) | `make layout-checks` (clock_offsets) |
+| Gray count bus skew | < 1111 ps | 34.9 ps | `make layout-checks` (gray_skew) |
+| SLVT share | <= 28% of cells | 13.06% | `make layout-checks` (slvt_share) |
+| hold buffers | < 10% of standard-cell area | 3.77% (6,268 BUFx2, 456.9 um2) | `make layout-checks` (hold_buffer_area) |
+| clocks at port registers, clock slew | sign-off limits | pass | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits | 109 pins over the slew limit on one tie net (below) | sign-off `electrical` |
+| constraints, exceptions | sign-off rules | pass | sign-off `sdc`, `constrained`, `exceptions` |
+| placement, macros, grid | legal, on the grid | pass | sign-off `placement`, `macros`, `grid` |
+| routing, antennas | no marker, no open or short | pass, 0 router markers; the kit has no antenna rules | sign-off `routing`, `antenna` |
+| DRC | no class of error beyond a stock block's | 139 M6.W.2 and 35 V7.M7.EN.1 markers in the grid's via stacks (below) | sign-off `drc` |
+| LVS | every pin on its net | pass (traced; the kit has no LVS deck) | sign-off `lvs` |
+| power | reported | about 104 mW at TT over `test=workload`, 85 mW of it in the SRAMs' typical-only views (an estimate) | sign-off `power` |
+| static IR drop | <= 3% | 8.35% on VDD, 7.08% on VSS (below) | sign-off `ir` |
+| scan shift | every chain shifts its pattern | 18 of 18 chains; fault case fails | `make scan-sim`, `make scan-sim-fault` |
+| outputs after reset, four-state | no control output unknown | pass; fault case fails | `make xprop-sim`, `make xprop-sim-fault` |
+| floorplan and scan targets | project check passes | 87 passed; fault case rejected | `make check-floorplan` (CI) |
 
-SRAM timing figures rest on the kit's typical-only SRAM views and are
-estimates.
+SRAM timing and power figures rest on the kit's typical-only SRAM views and
+are estimates.
+
+The block is hardened flat, so there is no hierarchy and no flat timing
+across levels to check.
 
 ### Closed and open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
-table with every finding of both reviews of the plan and of the review of the
-implementation changes, the two protocol models, the whole RTL at full size,
-the self-checking testbench with its reference model, the constraints for
-both modes, and the flow through placement with its checks, all run in CI.
+table with every finding, the two protocol models, the whole RTL at full
+size, the self-checking testbench, the constraints for both modes, and the
+flow from synthesis to GDS: scan stitched by placement, clock trees with the
+SRAM clock pins hung back at their offsets, timing and hold repair at SS and
+FF, global and detailed routing with no violation, a metal-free timing ECO,
+fill, netlists, parasitics, GDS, an abstract and timing models. The
+project's own post-route checks and the scan and reset simulations pass on
+the final layout, and each fails on its fault case.
 
 Open:
 
-- Size: the block places about 77,000 cells against the planned 50,000, with
-  `WINDOWS_PER_PORT` already at its minimum of 1. The ITAG busy bits, the
-  quarantine queue, the parked-queue pointers and stamps and the second merge
-  lane account for most of the growth (`doc/plan.rst`, Size). The size check
-  (75,000 logic cells) passes.
+- The whole sign-off run of 09:26 had not ended when this was committed: its
+  RTL-to-netlist proof (`rtl`) and its bench runs on the final netlist were
+  still going, so it had written neither its verdict nor `runs/signoff.csv`
+  (`record`). The bench passed on the same final netlist in the run before.
+- Static IR drop: 8.35% on VDD and 7.08% on VSS against 3%, worst at the
+  SRAMs (`u_collector.u_retry_bank0`, `u_req_fifo.u_fifo_ram2`). The grid
+  reaches the SRAMs only through the M5 straps over them (0.12 um every
+  5.4 um). A new grid means a new placement and route.
+- DRC: 139 markers of M6.W.2 and 35 of V7.M7.EN.1, all in the via stacks from
+  the M5 straps up to the M8 straps. They need other via arrays or M6 and M7
+  straps in the grid. The deck ran on 79 of the die's 392 windows.
+- Electrical: one TIEHI cell from synthesis drives 168 buffer inputs, and 109
+  of them see a 2.97 ns slew against 320 ps. `repair_tie_fanout` after the
+  floorplan is the fix, with a new placement.
+- Size: about 83,000 cells after routing against the planned 50,000, with
+  `WINDOWS_PER_PORT` at its minimum of 1 (R3-4 in the review table). The
+  size check (75,000 logic cells) passes.
 - Three mutants survive: the done decode of one tag nibble in
-  `rtl/timeout.sv`, which only makes a timeout step later within its bound,
-  and entries 3 and 5 of `rtl/collector_pending.sv`. Entry 5 cannot be
-  reached, since at most five entries are ever held. No port-level test has
-  been found for the other two yet.
-- Review cases R3-1 to R3-3 are fixed in the RTL, but the bench has no
-  dedicated case for them yet (two dead ports of 32 targets each, a workload
-  on ports 0 to 7 only, a drained park under a one-group stream).
-- Placed setup has 4 endpoints of up to 4.1 ps to recover.
+  `rtl/timeout.sv` (line 137), entry 5 of `rtl/collector_pending.sv`, which
+  cannot be reached since at most five entries are held, and a redundant
+  guard in the timeout unit's pass end (line 246). Entry 3 is now caught.
+- The ECO only swaps threshold flavours. Misses that need sizing or buffers
+  would need an incremental reroute, which the stage does not do yet.
+- In functional mode each `scan_out` carries the last flop of its chain, so
+  13 of them are unknown until that flop is written. The four-state run
+  lists them as INFO; gating them with `scan_en` would give 0.
 - The 64x64 banks stand 0.032 um below the core's top edge so that their pins
-  land on M4 tracks; the flow and the floorplan check count a gap under one
-  row as flush.
-- The power grid stage warns that some M4-M5 vias at SRAM edges were not
-  made. The grid's IR drop and via DRC have not been checked yet.
-- In shift mode the flow's own timer leaves registers behind clock gates
-  untimed; the flow reports functional mode only, and sign-off times both.
-- Everything after placement: scan shift simulation, clock trees, routing,
-  GDS, the whole sign-off run and the project's own post-route scripts.
-
-The block is hardened flat, so there is no hierarchy and no flat timing
-across levels to check.
+  land on M4 tracks; the floorplan check counts a gap under one row as flush.
+- The flow's own timer reports functional mode only; sign-off times both.
+- `runs/routed.png` shows cells and SRAMs but not the wires.
 
 ## Documents
 
@@ -86,6 +127,7 @@ across levels to check.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that cover them |
 | [doc/models.rst](doc/models.rst) | the Murphi protocol models and what they found |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
+| [doc/clock_offsets.rst](doc/clock_offsets.rst) | the scheduled SRAM clock offsets of the final layout, with the slack on both sides (generated) |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -105,23 +147,40 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci THREADS=8
 
-It runs `signoff run signoff/hollandite_inv.toml --only lock,design,bench`,
-the flow through synthesis, floorplan, power grid, scan stitching and
-placement (which stops on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply), `signoff run
---early` on the placed database, and the project's floorplan and scan check
-with its fault case. It ends with a line `ci: N passed, N failed`.
+It runs `signoff run signoff/hollandite_inv.toml --only
+lock,design,bench,mutants,coverage`, the flow through synthesis, floorplan,
+power grid, scan stitching and placement (which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), `signoff run --early` on the placed database, the
+project's floorplan and scan check with its fault case, and the scan shift
+and four-state reset simulations on the placed netlist with their fault
+cases. It ends with a line `ci: N passed, N failed` and takes about
+35 minutes on 8 threads.
+
+The whole sign-off, outside CI:
+
+    make signoff THREADS=8
+
+It rebuilds everything from a clean checkout (about two hours and 31 GB for
+detailed routing on 8 threads), runs `signoff run ... --record`, which
+renews `runs/signoff.csv`, and then `tests/signoff.sh` runs the project's own
+checks and their fault cases. An own check that fails is open only if
+`signoff/pending` lists it under `own:NAME`. Keep `THREADS=8`: the placer
+and the router give the recorded results only at that count.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth floorplan pdn place` | the flow stages, each saving a database under `build/flow/` |
+| `make synth floorplan pdn place cts resize groute droute eco final` | the flow stages, each saving a database under `build/flow/`; a stage reruns only when the content of its inputs changes |
+| `make views` | the abstract (LEF) and the SS and FF timing models under `build/flow/views/` |
+| `make layout-checks`, `make layout-checks-fault` | SLVT share, hold-buffer area, utilization, insertion delay and skew, the offset table and the Gray bus skew of the final layout, and their fault cases |
+| `make scan-sim`, `make xprop-sim` (and `-fault`) | gate-level scan shift and four-state reset runs (NETLIST, default the final netlist) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model` | runs the two Murphi models (outside CI) |
 
-`make picture` draws `runs/placed.png` with OpenROAD under `xvfb-run` and
-ImageMagick's `convert`.
+`make picture` draws `runs/placed.png` and `runs/routed.png` with OpenROAD
+under `xvfb-run` and ImageMagick's `convert`.
 
 `build/` is a scratch folder. Make it a link to a folder outside the
 checkout if you want results kept across clones.
