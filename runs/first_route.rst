@@ -81,12 +81,17 @@ Sign-off
 --------
 
 The whole run (``signoff run signoff/hollandite_inv.toml -j 12 --record``,
-started 09:26 on the build of f32cc75) passed lock, design, bench, coverage,
-mutants, size, structure, crossings, equiv, placement, macros, grid,
-routing, antenna, lvs, power, corners, parasitics, slack, clocks, sdc,
-constrained and exceptions. It failed three checks, each now in
-``signoff/pending``::
+started 09:26 on the build of f32cc75, 59 minutes) passed lock, design,
+bench, coverage, mutants, gatesim, size, structure, crossings, equiv,
+placement, macros, grid, routing, antenna, lvs, power (142.3 mW at TT),
+corners, parasitics, slack, clocks, sdc, constrained, exceptions and goals,
+and wrote ``runs/signoff.csv``. Its verdict was FAIL only because the
+pending rows it started with no longer had anything failing under them.
+Four checks failed, each now in ``signoff/pending``::
 
+    rtl         registers: 5280 of 13062 registers' next states differ from the RTL
+                macros: 1264 of 2734 macro inputs differ from the RTL
+                103 registers of the RTL and 53 of the final netlist have no partner
     ir          drop/VDD 8.352 % (at most 3), 58.5 mV at u_collector.u_retry_bank0.u_macro
                 drop/VSS 7.0791 % (at most 3), 49.6 mV at u_req_fifo.u_fifo_ram2.u_macro
     drc         rule/M6.W.2 139 markers, rule/V7.M7.EN.1 35 markers (79 of 392 windows)
@@ -95,8 +100,9 @@ constrained and exceptions. It failed three checks, each now in
 The DRC markers sit where the M5 straps cross the M8 straps (x = 2.46 +
 5.4 k um, y = 4.16 + 21.6 k um), so they come from the grid's via stacks.
 The slew pins are the loads of one TIEHI cell from synthesis with 168 buffer
-inputs. Its RTL-to-netlist proof and its bench runs on the final netlist had
-not ended when these records were written.
+inputs. The rtl failure is not diagnosed yet. ``equiv`` proves the final
+netlist equal to the synthesized one, and the unpaired netlist registers are
+unnamed flops of synthesis, so register matching is the first suspect.
 
 Worst paths, from the sign-off reports:
 

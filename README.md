@@ -15,14 +15,15 @@ clocks (core_clk, ring_clk, tb_clk).
 ## Status
 
 The block is routed to GDS at full size and has had its first whole sign-off
-run. It is **not signed off**: IR drop, DRC and slew on one tie net miss, and
-the RTL-to-netlist proof had not ended when this was committed, so the run
-had not yet written its verdict or `runs/signoff.csv`. Every check that ended
-passed apart from those three. The figures below come from RTL `2fd3284`
-and the flow of commit `f32cc75`, built with `make final views THREADS=8`.
-The sign-off command was run on that build with `--record`, and the
-project's own checks with the make targets that `make signoff` calls. What
-stands open is listed in `signoff/pending` and below.
+run. It is **not signed off**. The run ended `SIGNOFF FAIL`, but apart from
+pending rows that it showed to be stale, and which are now removed, every
+failing item is one of four open checks: the RTL-to-netlist proof, IR drop,
+DRC and slew on one tie net. The figures below come from RTL `2fd3284` and
+the flow of commit `f32cc75`, built with `make final views THREADS=8`. The
+sign-off command was run on that build with `--record`, which wrote
+`runs/signoff.csv`, and the project's own checks with the make targets that
+`make signoff` calls. What stands open is listed in `signoff/pending` and
+below.
 
 **RTL freeze.** The RTL is frozen at `2fd3284`. From here on an RTL change
 needs a reason from a report, a review or a failing test. The frozen netlist
@@ -39,10 +40,10 @@ synthesized, 11,072.5 um2 with every flop counted at its scan twin, and
 | last acknowledgement to completion | <= 8 cycles | 4 | bench `test=workload` |
 | mutants | >= 85% of 30, >= 70% of 20 in control | pass, 3 survivors (below) | sign-off `mutants` |
 | coverage | >= 90% of lines and branches | pass | sign-off `coverage` (also in CI) |
-| bench on netlists | passes on the synthesized and final netlists | pass: 12 runs on the synthesized netlist; on the final netlist in the run before the last ECO fix, whose Verilog is identical | sign-off `gatesim` |
+| bench on netlists | passes on the synthesized and final netlists | pass, 12 runs on each netlist | sign-off `gatesim` |
 | synthesized size | <= 75,000 logic cells (cells = 50,000) | 76,254 cells, 13,089 flops, 10,121.5 um2 | sign-off `size`, `make synth` |
 | equivalence, structure, crossings | proved, none unlisted | pass (func, scan_en = 0) | sign-off `equiv`, `structure`, `crossings` |
-| RTL against the final netlist | proved | not finished (below) | sign-off `rtl` |
+| RTL against the final netlist | proved | fails: 5,280 of 13,062 registers differ (below) | sign-off `rtl` |
 | starting utilization | 52% | 52.00%, core 271.296 x 133.920 um | `make layout-checks` (utilization_start) |
 | final utilization | <= 70% (room for ECO) | 55.27% | `make layout-checks` (utilization_final) |
 | placed cells | about 50,000 (requirements) | 83,290 after routing (74,790 placed before the tree) | flow `final`, `place` (see Open) |
@@ -61,7 +62,7 @@ synthesized, 11,072.5 um2 with every flop counted at its scan twin, and
 | routing, antennas | no marker, no open or short | pass, 0 router markers; the kit has no antenna rules | sign-off `routing`, `antenna` |
 | DRC | no class of error beyond a stock block's | 139 M6.W.2 and 35 V7.M7.EN.1 markers in the grid's via stacks (below) | sign-off `drc` |
 | LVS | every pin on its net | pass (traced; the kit has no LVS deck) | sign-off `lvs` |
-| power | reported | about 104 mW at TT over `test=workload`, 85 mW of it in the SRAMs' typical-only views (an estimate) | sign-off `power` |
+| power | reported | 142.3 mW at TT over `test=workload`, with the SRAMs at their Liberty power plus 2 mW each (an estimate) | sign-off `power` |
 | static IR drop | <= 3% | 8.35% on VDD, 7.08% on VSS (below) | sign-off `ir` |
 | scan shift | every chain shifts its pattern | 18 of 18 chains; fault case fails | `make scan-sim`, `make scan-sim-fault` |
 | outputs after reset, four-state | no control output unknown | pass; fault case fails | `make xprop-sim`, `make xprop-sim-fault` |
@@ -87,10 +88,13 @@ the final layout, and each fails on its fault case.
 
 Open:
 
-- The whole sign-off run of 09:26 had not ended when this was committed: its
-  RTL-to-netlist proof (`rtl`) and its bench runs on the final netlist were
-  still going, so it had written neither its verdict nor `runs/signoff.csv`
-  (`record`). The bench passed on the same final netlist in the run before.
+- RTL against the final netlist: the proof finds 5,280 of 13,062 registers
+  and 1,264 of 2,734 SRAM inputs different from the RTL, and leaves 103 RTL
+  registers (the timeout unit's `finish_last_tag` among them) and 53 netlist
+  registers (`_135951_` and others) without a partner. Equivalence with the
+  synthesized netlist passes, so the flops that synthesis leaves unnamed are
+  the first suspect. Not yet diagnosed; keeping register names in synthesis
+  would need a new synthesis and layout.
 - Static IR drop: 8.35% on VDD and 7.08% on VSS against 3%, worst at the
   SRAMs (`u_collector.u_retry_bank0`, `u_req_fifo.u_fifo_ram2`). The grid
   reaches the SRAMs only through the M5 straps over them (0.12 um every
