@@ -92,7 +92,7 @@ extra stages are safe.
 
 The supply pins, VDD and VSS, are the block's main straps on M8 and M9.
 Connect the chip grid to them along their length. Signals inside the block
-route on M1 to M7. The block keeps its static IR drop under 3% of the supply
+route on M2 to M7. The block keeps its static IR drop under 3% of the supply
 measured from its own pins. The drops of the chip grid and the block add, so
 the chip budget must leave that 3% to the block.
 

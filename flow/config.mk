@@ -56,15 +56,32 @@ export FP_CLOCK_LAYERS := M4 M7
 export PDN_TAP_CELL := TAPCELL_ASAP7_75t_R
 export PDN_TAP_DISTANCE := 25
 export PDN_RAIL_PITCH := 0.54
+# Straps: M5 over rows and SRAMs, M6 and M7 to carry the SRAMs' current to M8, M8 and M9 as supply pins.
+# A design-time drop estimate on the first routed layout gave 46 mV with M5 alone up to M8 (0.12 um every 5.4 um),
+# and 6.9 mV with this mesh (M8 every 10.8 um); M8 carries no signals, so it runs every 5.4 um.
 export PDN_M5_WIDTH := 0.12
 export PDN_M5_SPACING := 0.072
-export PDN_M5_PITCH := 5.4
-export PDN_TOP_WIDTH := 1.6
-export PDN_TOP_SPACING := 1.6
-export PDN_TOP_PITCH := 21.6
-# Default via arrays break V6 spacing on the M5 to M8 stack and the wires check between M8 and M9
-export PDN_STACK_CUT_PITCH := 0.078
-export PDN_TOP_CUT_PITCH := 0.114
+export PDN_M5_PITCH := 2.16
+export PDN_M5_OFFSET := 0.3
+export PDN_M6_WIDTH := 0.288
+export PDN_M6_SPACING := 0.096
+export PDN_M6_PITCH := 4.32
+export PDN_M6_OFFSET := 0.3
+export PDN_M7_WIDTH := 0.544
+export PDN_M7_SPACING := 0.096
+export PDN_M7_PITCH := 5.4
+export PDN_M7_OFFSET := 1.0
+export PDN_M8_WIDTH := 1.6
+export PDN_M8_SPACING := 1.1
+export PDN_M8_PITCH := 5.4
+export PDN_M8_OFFSET := 2.0
+export PDN_M9_WIDTH := 1.6
+export PDN_M9_SPACING := 1.6
+export PDN_M9_PITCH := 21.6
+export PDN_M9_OFFSET := 2.0
+# Default via arrays break V6 spacing between M6 and M7, and the wires check between M8 and M9
+export PDN_V6_CUT_PITCH := 0.078
+export PDN_V8_CUT_PITCH := 0.114
 
 # Placement
 export PLACE_DENSITY := 0.60

@@ -217,6 +217,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# One tie cell for each constant input: synthesis maps every constant to a single TIEHI and a single TIELO, whose nets would reach across the die
+foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
+  lassign $tie cell port
+  repair_tie_fanout [get_lib_pins */$cell/$port]
+}
+# It puts the ties of SRAM inputs on the SRAMs' pins: leave every tie to global placement
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list [lindex $::env(TIE_HI) 0] [lindex $::env(TIE_LO) 0]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
 set file [open $::env(STAGE_DIR)/floorplan.rpt w]
 puts $file [format "cell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_width_um %.3f\ncore_height_um %.3f\nutilization %.4f" \

@@ -14,24 +14,26 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: M1 and M2 rails, M5 straps over rows and SRAMs, M8 and M9 straps as the block's supply pins
+# Core grid, every connection between neighbouring layers so that no via stack lands a pad wider than a layer allows:
+# M1 and M2 rails, M5 straps over rows and SRAMs, M6 and M7 straps to carry the SRAMs' current sideways and up,
+# and M8 and M9 straps as the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $::env(PDN_RAIL_PITCH) -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $::env(PDN_RAIL_PITCH) -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
-  -pitch $::env(PDN_M5_PITCH) -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width $::env(PDN_TOP_WIDTH) -spacing $::env(PDN_TOP_SPACING) \
-  -pitch $::env(PDN_TOP_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $::env(PDN_TOP_WIDTH) -spacing $::env(PDN_TOP_SPACING) \
-  -pitch $::env(PDN_TOP_PITCH) -offset 2.0
+foreach layer {M5 M6 M7 M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $::env(PDN_${layer}_WIDTH) -spacing $::env(PDN_${layer}_SPACING) \
+    -pitch $::env(PDN_${layer}_PITCH) -offset $::env(PDN_${layer}_OFFSET)
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays break V6 spacing between M6 and M7, and the wires check between M8 and M9
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $::env(PDN_V6_CUT_PITCH) $::env(PDN_V6_CUT_PITCH)]
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $::env(PDN_V8_CUT_PITCH) $::env(PDN_V8_CUT_PITCH)]
 
-# The stack from M5 to M8 passes V6, whose default arrays break the cut spacing; M8 to M9 needs a wider pitch too.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $::env(PDN_STACK_CUT_PITCH) $::env(PDN_STACK_CUT_PITCH)]
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $::env(PDN_TOP_CUT_PITCH) $::env(PDN_TOP_CUT_PITCH)]
-
-# SRAM supply pins on M4 join the M5 straps
+# SRAM supply pins on M4 join the core grid's M5 straps. Straps of the SRAMs' own at half the pitch gained
+# under a tenth of the drop, and cut the rails in the SRAMs' halos off the grid.
 set masters [lsort -unique [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]

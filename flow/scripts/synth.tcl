@@ -17,12 +17,45 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
 
-# Map generic logic, with fast adders
-set extra_map {}
-if {$::env(SYNTH_EXTRA_MAP) ne ""} {
-  set extra_map [list -extra-map $::env(SYNTH_EXTRA_MAP)]
-}
-synth -top $top -flatten -noabc {*}$extra_map
+# Map generic logic, with fast adders (SYNTH_EXTRA_MAP)
+# Keep every register of the RTL as its own flop, under its own name, so that the final netlist pairs
+# register by register with the RTL (sign-off's rtl check). The steps of synth, written out with:
+# - no FSM recoding, which renumbers state registers under their old names;
+# - no merging of equal registers (keep on every flop, set again wherever new flops appear): a merged
+#   flop takes the name of a port wire, such as log_entry for u_timeout.finish_last_tag;
+# - -keepdc, so that a register loaded only with constants stays a register;
+# - memory -nordff -nowiden: merging a read address register into its memory made a second, unnamed
+#   copy of it after mapping (u_regs.log_head), and widening joined the ring node's two refusal
+#   entries into one word, named refusal_addr[0][0..31].
+set keep_flops {yosys "setattr -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce t:\$dffsr t:\$dffsre t:\$aldff t:\$aldffe t:\$_*DFF*"}
+eval $keep_flops
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff -nowiden
+opt_clean
+eval $keep_flops
+opt -fast -full -keepdc
+memory_map
+eval $keep_flops
+opt -full -keepdc
+techmap -map +/techmap.v {*}[concat {*}[lmap map $::env(SYNTH_EXTRA_MAP) {list -map $map}]]
+eval $keep_flops
+opt -fast -keepdc
+hierarchy -check
+stat
+check
 
 # Check that every SRAM of the design is there, as a black box from its Liberty
 foreach macro $::env(MACROS) {
@@ -31,11 +64,12 @@ foreach macro $::env(MACROS) {
   }
 }
 chformal -remove
-opt -purge
+opt -purge -keepdc
 
 # Name each flop after its output wire
 splitnets
 yosys rename -wire {t:$_*DFF*}
+yosys "setattr -unset keep t:\$_*DFF*"
 
 # Map flops to cells that have a scan twin
 set dont_use {}
