@@ -8,6 +8,7 @@ include flow/config.mk
 -include model/model.mk
 include tests/gatesim/gatesim.mk
 include tests/layout/layout.mk
+include tests/formal/formal.mk
 
 export THREADS FLOW_DIR
 export SDC_FUNC := flow/sdc/func.sdc

@@ -14,11 +14,19 @@ of the model findings are in *Protocol models*, section Findings.
 
 Testbench runs are named by their plusarg, and ``make model`` runs the two
 Murphi models. A row stays open until the run that covers it passes. The
-bench results are those of all twelve runs on the current RTL. Three mutants
-of the sign-off draw still survive the bench, namely the done decode of the
-timeout unit (``u_timeout.done_hit``), the timed-out flag of the sixth
-held-write entry (``u_collector.u_pending``) and a redundant guard in the
-timeout unit's pass end (``u_timeout.finish``).
+bench results are those of all twelve runs on the current RTL. One mutant of
+the sign-off draw survives the bench: the timed-out flag of the sixth
+held-write entry (``u_collector.u_pending``), which no input sequence can
+reach. ``make proofs`` proves that slot 5 is never written, from two
+facts: the timeout unit offers no operation in the three cycles after the
+collector accepts one (proved on ``rtl/timeout.sv`` alone), and the
+scoreboard allocates only with ``init_ready`` high (assumed, from
+``rtl/scoreboard.sv``). With only the next cycle kept free, the same proof
+fails and slot 5 fills, as it must. The two other survivors of the first
+draw, the done decode of the timeout unit (``u_timeout.done_hit``) and the
+tag guard of an abandoned pass (``u_timeout.finish``), are now caught by
+``test=timeout`` (check ``stale tags``) and ``test=exhaust`` (check
+``R3-5``).
 
 Review of the plan
 ------------------

@@ -28,6 +28,9 @@ step() {
 # Run the sign-off command's function checks on the sources
 step function signoff run $CONFIG --only $CHECKS -j $THREADS --out build/signoff/ci_function
 
+# Prove that the held-write buffer never fills its last slot
+step proofs make proofs
+
 # Run the flow through global and detailed placement
 step flow make ci-flow THREADS=$THREADS
 

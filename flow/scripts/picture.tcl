@@ -10,6 +10,7 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)} {
   gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 }

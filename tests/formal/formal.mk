@@ -1,0 +1,16 @@
+# Proofs behind the mutant of held-write entry 5
+
+FORMAL_DIR ?= $(FLOW_DIR)/formal
+
+.PHONY: proofs
+
+# Prove the spacing and the bound, reach five entries, and see the bound fail with the looser spacing
+proofs:
+	@mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/spacing tests/formal/timeout_op_spacing.sby prove
+	sby -f -d $(FORMAL_DIR)/entry5 tests/formal/pending_entry5.sby prove
+	sby -f -d $(FORMAL_DIR)/entry5_cover tests/formal/pending_entry5.sby cover
+	@if sby -f -d $(FORMAL_DIR)/entry5_loose tests/formal/pending_entry5.sby loose > $(FORMAL_DIR)/loose.log 2>&1; then \
+	  echo "proofs: slot 5 stayed empty with the looser spacing"; exit 1; fi
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/loose.log || { echo "proofs: the looser run did not end in FAIL"; tail -5 $(FORMAL_DIR)/loose.log; exit 1; }
+	@echo "proofs: slot 5 is written with the looser spacing, as it must be"
