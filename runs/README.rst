@@ -179,6 +179,40 @@ utilization counts cells, taps and SRAMs over the core.
      - 12,112
      - 55.3%
 
+   * - second route: names kept, ties, mesh grid
+     - 2fd3284, flow a919027
+     - placement
+     - -12.1
+     - -0.012
+     - n/a
+     - n/a
+     - n/a
+     - 76,266
+     - 11,283
+     - 53.0%
+   * - same run
+     - 2fd3284, flow a919027
+     - global route
+     - -12.7
+     - -0.165
+     - +9.0
+     - none
+     - n/a
+     - 85,037
+     - 12,213
+     - 55.5%
+   * - same run, routed, ECO of 32 threshold swaps
+     - 2fd3284, flow a919027
+     - final, extracted
+     - +5.8
+     - 0
+     - +5.7
+     - none
+     - 0 (router); deck: see second_route.rst
+     - 85,037
+     - 12,213
+     - 55.5%
+
 The records:
 
 - ``trial_synthesis.rst``: the size of the two-window netlist, which set
@@ -194,7 +228,10 @@ The records:
   clock pins are hung back at their offsets.
 - ``first_route.rst``: the first routed layout, its ECO and the first whole
   sign-off run.
+- ``second_route.rst``: the register names kept through synthesis, the tie
+  cells, the mesh power grid, and the second routed layout with its sign-off
+  run.
 
-``placed.png`` shows the placement of 1003d9d, standard cells in grey and the
-SRAMs filled in green. ``routed.png`` shows the cells and SRAMs of the routed layout of the last row
-(wires are not drawn).
+``placed.png`` shows the placement of the second route's run, standard cells
+in grey and the SRAMs filled in green. ``routed.png`` shows the routed layout
+of the last row with its signal and clock wires (power and ground left out).

@@ -14,23 +14,25 @@ clocks (core_clk, ring_clk, tb_clk).
 
 ## Status
 
-The block is routed to GDS at full size and has had its first whole sign-off
-run. It is **not signed off**. The run ended `SIGNOFF FAIL`, but apart from
-pending rows that it showed to be stale, and which are now removed, every
-failing item is one of four open checks: the RTL-to-netlist proof, IR drop,
-DRC and slew on one tie net. The figures below come from RTL `2fd3284` and
-the flow of commit `f32cc75`, built with `make final views THREADS=8`. The
-sign-off command was run on that build with `--record`, which wrote
-`runs/signoff.csv`, and the project's own checks with the make targets that
-`make signoff` calls. What stands open is listed in `signoff/pending` and
-below.
+The block is routed to GDS at full size and has had its second whole sign-off
+run. It is **not signed off**. The run ended `SIGNOFF FAIL`: the four checks
+that the first run left open (the RTL-to-netlist proof, IR drop, DRC and the
+tie net's slew) now pass, and their pending rows are removed. Two new misses
+stay open in `signoff/pending`: slew on nine signal pins at SS (up to
+335.1 ps against 320) and on ten clock pins at TT (up to 65.8 ps against
+60). The figures below come from RTL `2fd3284` and the flow of commit
+`4051ea2`, built with `make final views THREADS=8` on a clean build folder.
+The sign-off command was run on that build with `--record`, which wrote
+`runs/signoff.csv`, and the project's own checks with `tests/signoff.sh`, as
+`make signoff` runs them (`runs/second_route.rst`).
 
 **RTL freeze.** The RTL is frozen at `2fd3284`. From here on an RTL change
-needs a reason from a report, a review or a failing test. The frozen netlist
-has 76,254 cells (13,089 flops) and 10,121.5 um2 of standard cells as
-synthesized, 11,072.5 um2 with every flop counted at its scan twin, and
+needs a reason from a report, a review or a failing test. Synthesis now keeps
+every register under its RTL name (`runs/second_route.rst`). The frozen
+netlist has 76,435 cells (13,145 flops) and 10,114.5 um2 of standard cells as
+synthesized, 11,075.9 um2 with every flop counted at its scan twin, and
 7,819.3 um2 of SRAM macros. At 52% starting utilization the core is
-271.296 x 133.920 um and the die 275.616 x 138.240 um.
+271.350 x 133.920 um and the die 275.670 x 138.240 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,32 +40,32 @@ synthesized, 11,072.5 um2 with every flop counted at its scan twin, and
 | issue rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload` |
 | retire rate | >= 1000 per 1000 cycles | 1000 | bench `test=workload` |
 | last acknowledgement to completion | <= 8 cycles | 4 | bench `test=workload` |
-| mutants | >= 85% of 30, >= 70% of 20 in control | pass, 3 survivors (below) | sign-off `mutants` |
+| mutants | >= 85% of 30, >= 70% of 20 in control | 29 of 30, 20 of 20; the one survivor is unreachable (`make proofs`, below) | sign-off `mutants` |
 | coverage | >= 90% of lines and branches | pass | sign-off `coverage` (also in CI) |
 | bench on netlists | passes on the synthesized and final netlists | pass, 12 runs on each netlist | sign-off `gatesim` |
-| synthesized size | <= 75,000 logic cells (cells = 50,000) | 76,254 cells, 13,089 flops, 10,121.5 um2 | sign-off `size`, `make synth` |
+| synthesized size | <= 75,000 logic cells (cells = 50,000) | 76,416 cells as sign-off counts them; 76,435 cells, 13,145 flops, 10,114.5 um2 from synthesis | sign-off `size`, `make synth` |
 | equivalence, structure, crossings | proved, none unlisted | pass (func, scan_en = 0) | sign-off `equiv`, `structure`, `crossings` |
-| RTL against the final netlist | proved | fails: 5,280 of 13,062 registers differ (below) | sign-off `rtl` |
-| starting utilization | 52% | 52.00%, core 271.296 x 133.920 um | `make layout-checks` (utilization_start) |
-| final utilization | <= 70% (room for ECO) | 55.27% | `make layout-checks` (utilization_final) |
-| placed cells | about 50,000 (requirements) | 83,290 after routing (74,790 placed before the tree) | flow `final`, `place` (see Open) |
-| setup, every mode and corner | >= 0 | func: SS +5.1 ps, TT +226 ps, FF +316 ps; shift: SS +811 ps | sign-off `slack` |
-| hold, every mode and corner | >= 0 | both modes: SS +39.1 ps, TT +21.5 ps, FF +7.8 ps | sign-off `slack` |
-| core_clk insertion delay | <= 350 ps | 291.5 ps at SS (181.1 at FF) | `make layout-checks` (clock_tree) |
-| skew among unscheduled flops | <= 80 ps | 52.1 ps at SS (37.1 at FF) | `make layout-checks` (clock_tree) |
-| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | worst 16.8 ps from plan, largest 91.0 ps ([doc/clock_offsets.rst](doc/clock_offsets.rst)) | `make layout-checks` (clock_offsets) |
-| Gray count bus skew | < 1111 ps | 34.9 ps | `make layout-checks` (gray_skew) |
-| SLVT share | <= 28% of cells | 13.06% | `make layout-checks` (slvt_share) |
-| hold buffers | < 10% of standard-cell area | 3.77% (6,268 BUFx2, 456.9 um2) | `make layout-checks` (hold_buffer_area) |
-| clocks at port registers, clock slew | sign-off limits | pass | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits | 109 pins over the slew limit on one tie net (below) | sign-off `electrical` |
+| RTL against the final netlist | proved | pass | sign-off `rtl` |
+| starting utilization | 52% | 52.09%, core 271.350 x 133.920 um | `make layout-checks` (utilization_start) |
+| final utilization | <= 70% (room for ECO) | 55.54% | `make layout-checks` (utilization_final) |
+| placed cells | about 50,000 (requirements) | 85,037 after routing (76,266 placed before the tree) | flow `final`, `place` (see Open) |
+| setup, every mode and corner | >= 0 | func: SS +5.8 ps, TT +248.9 ps, FF +311.0 ps; shift: SS +814.0 ps | sign-off `slack` |
+| hold, every mode and corner | >= 0 | both modes: SS +23.5 ps, TT +13.6 ps, FF +5.6 ps | sign-off `slack` |
+| core_clk insertion delay | <= 350 ps | 306.9 ps at SS (192.7 at FF) | `make layout-checks` (clock_tree) |
+| skew among unscheduled flops | <= 80 ps | 59.2 ps at SS (40.2 at FF) | `make layout-checks` (clock_tree) |
+| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | worst 15.6 ps from plan, largest 95.6 ps ([doc/clock_offsets.rst](doc/clock_offsets.rst)) | `make layout-checks` (clock_offsets) |
+| Gray count bus skew | < 1111 ps | 45.2 ps | `make layout-checks` (gray_skew) |
+| SLVT share | <= 28% of cells | 13.80% | `make layout-checks` (slvt_share) |
+| hold buffers | < 10% of standard-cell area | 3.90% (6,535 BUFx2, 476.4 um2) | `make layout-checks` (hold_buffer_area) |
+| clocks at port registers, clock slew | sign-off limits | port registers pass; 10 clock pins over 60 ps at TT, up to 65.8 ps (below) | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits | 9 pins over the 320 ps slew limit at SS, up to 335.1 ps (below) | sign-off `electrical` |
 | constraints, exceptions | sign-off rules | pass | sign-off `sdc`, `constrained`, `exceptions` |
 | placement, macros, grid | legal, on the grid | pass | sign-off `placement`, `macros`, `grid` |
 | routing, antennas | no marker, no open or short | pass, 0 router markers; the kit has no antenna rules | sign-off `routing`, `antenna` |
-| DRC | no class of error beyond a stock block's | 139 M6.W.2 and 35 V7.M7.EN.1 markers in the grid's via stacks (below) | sign-off `drc` |
+| DRC | no class of error beyond a stock block's | pass, no judged marker in 79 of 392 windows | sign-off `drc` |
 | LVS | every pin on its net | pass (traced; the kit has no LVS deck) | sign-off `lvs` |
-| power | reported | 142.3 mW at TT over `test=workload`, with the SRAMs at their Liberty power plus 2 mW each (an estimate) | sign-off `power` |
-| static IR drop | <= 3% | 8.35% on VDD, 7.08% on VSS (below) | sign-off `ir` |
+| power | reported | 142.6 mW at TT over `test=workload`, with the SRAMs at their Liberty power plus 2 mW each (an estimate) | sign-off `power` |
+| static IR drop | <= 3% | 1.32% on VDD, 1.57% on VSS (an estimate: typical-only SRAM power) | sign-off `ir` |
 | scan shift | every chain shifts its pattern | 18 of 18 chains; fault case fails | `make scan-sim`, `make scan-sim-fault` |
 | outputs after reset, four-state | no control output unknown | pass; fault case fails | `make xprop-sim`, `make xprop-sim-fault` |
 | floorplan and scan targets | project check passes | 87 passed; fault case rejected | `make check-floorplan` (CI) |
@@ -88,30 +90,24 @@ the final layout, and each fails on its fault case.
 
 Open:
 
-- RTL against the final netlist: the proof finds 5,280 of 13,062 registers
-  and 1,264 of 2,734 SRAM inputs different from the RTL, and leaves 103 RTL
-  registers (the timeout unit's `finish_last_tag` among them) and 53 netlist
-  registers (`_135951_` and others) without a partner. Equivalence with the
-  synthesized netlist passes, so the flops that synthesis leaves unnamed are
-  the first suspect. Not yet diagnosed; keeping register names in synthesis
-  would need a new synthesis and layout.
-- Static IR drop: 8.35% on VDD and 7.08% on VSS against 3%, worst at the
-  SRAMs (`u_collector.u_retry_bank0`, `u_req_fifo.u_fifo_ram2`). The grid
-  reaches the SRAMs only through the M5 straps over them (0.12 um every
-  5.4 um). A new grid means a new placement and route.
-- DRC: 139 markers of M6.W.2 and 35 of V7.M7.EN.1, all in the via stacks from
-  the M5 straps up to the M8 straps. They need other via arrays or M6 and M7
-  straps in the grid. The deck ran on 79 of the die's 392 windows.
-- Electrical: one TIEHI cell from synthesis drives 168 buffer inputs, and 109
-  of them see a 2.97 ns slew against 320 ps. `repair_tie_fanout` after the
-  floorplan is the fix, with a new placement.
-- Size: about 83,000 cells after routing against the planned 50,000, with
+- Slew at SS (`electrical`): nine pins over the 320 ps limit, up to
+  335.1 ps, on three nets whose drivers are RVT cells
+  (`u_collector.init_write_word[10]` and `[5]`, `_102906_`).
+- Clock-pin slew at TT (`clocks`): ten pins over the 60 ps limit, up to
+  65.8 ps. The 21 `empty_requester_id` and `empty_host_itag` registers by
+  the east edge hang about 60 um from their four leaf buffers on the gated
+  clock `u_scoreboard.head_clock`.
+- Size: about 85,000 cells after routing against the planned 50,000, with
   `WINDOWS_PER_PORT` at its minimum of 1 (R3-4 in the review table). The
   size check (75,000 logic cells) passes.
-- Three mutants survive: the done decode of one tag nibble in
-  `rtl/timeout.sv` (line 137), entry 5 of `rtl/collector_pending.sv`, which
-  cannot be reached since at most five entries are held, and a redundant
-  guard in the timeout unit's pass end (line 246). Entry 3 is now caught.
+- One mutant of the sign-off draw survives: the timed-out flag of entry 5
+  of the held-write buffer (`rtl/collector_pending.sv`). `make proofs` (in
+  CI) proves with sby that slot 5 is never written, assuming from
+  `rtl/scoreboard.sv` that the scoreboard allocates only with `init_ready`
+  high; that assumption is read from the RTL, not proved. The bench's
+  check `stale tags` (`test=timeout`) catches the done decode of tag 109
+  only, the line that the sign-off draw picked; other decode lines rest on
+  the random runs.
 - The ECO only swaps threshold flavours. Misses that need sizing or buffers
   would need an incremental reroute, which the stage does not do yet.
 - In functional mode each `scan_out` carries the last flop of its chain, so
@@ -120,7 +116,8 @@ Open:
 - The 64x64 banks stand 0.032 um below the core's top edge so that their pins
   land on M4 tracks; the floorplan check counts a gap under one row as flush.
 - The flow's own timer reports functional mode only; sign-off times both.
-- `runs/routed.png` shows cells and SRAMs but not the wires.
+- Detailed routing takes two hours at 8 threads, twice the first run's,
+  since the denser straps on M5 to M7 leave fewer tracks.
 
 ## Documents
 
@@ -152,21 +149,22 @@ The test command, which `.ci/run` calls on every landing:
     make ci THREADS=8
 
 It runs `signoff run signoff/hollandite_inv.toml --only
-lock,design,bench,mutants,coverage`, the flow through synthesis, floorplan,
+lock,design,bench,mutants,coverage`, the proofs of `make proofs`, the flow
+through synthesis, floorplan,
 power grid, scan stitching and placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, the
 project's floorplan and scan check with its fault case, and the scan shift
 and four-state reset simulations on the placed netlist with their fault
 cases. It ends with a line `ci: N passed, N failed` and takes about
-35 minutes on 8 threads.
+30 minutes on 8 threads.
 
 The whole sign-off, outside CI:
 
     make signoff THREADS=8
 
-It rebuilds everything from a clean checkout (about two hours and 31 GB for
-detailed routing on 8 threads), runs `signoff run ... --record`, which
+It rebuilds everything from a clean checkout (about three and a half hours,
+two of them and 34 GB in detailed routing on 8 threads), runs `signoff run ... --record`, which
 renews `runs/signoff.csv`, and then `tests/signoff.sh` runs the project's own
 checks and their fault cases. An own check that fails is open only if
 `signoff/pending` lists it under `own:NAME`. Keep `THREADS=8`: the placer
@@ -182,6 +180,7 @@ Other targets:
 | `make scan-sim`, `make xprop-sim` (and `-fault`) | gate-level scan shift and four-state reset runs (NETLIST, default the final netlist) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model` | runs the two Murphi models (outside CI) |
+| `make proofs` | proves with sby that entry 5 of the held-write buffer is never written, and shows the proof failing under a looser spacing (in CI) |
 
 `make picture` draws `runs/placed.png` and `runs/routed.png` with OpenROAD
 under `xvfb-run` and ImageMagick's `convert`.
