@@ -19,7 +19,7 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_NAME).synth.v
 SCRIPTS := flow/scripts
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place cts resize groute droute eco final views signoff run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
+.PHONY: all synth floorplan pdn place cts resize groute droute eco slew-eco final views signoff run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -149,6 +149,21 @@ $(ECO_ODB): $(FLOW_DIR)/eco/inputs.sha
 	$(call timed,eco apply,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco_apply.log $(SCRIPTS)/eco_apply.tcl > /dev/null)
 
 eco: $(ECO_ODB)
+
+# Slew repairs with an incremental route: flavour swaps of slow drivers and buffers by far clock sinks
+# Not yet part of the chain to final: its first run stopped in detailed routing on an untouched pin (DRT-1231).
+SLEW_ECO_ODB := $(FLOW_DIR)/slew_eco/$(DESIGN_NAME).odb
+SLEW_ECO_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS TT_LIBS MACRO_LIBS SETRC_TCL SCAN_ENABLE FP_SIGNAL_LAYERS FP_CLOCK_LAYERS \
+  GRT_ADJUSTMENTS DRT_END_ITERATION $(sort $(filter SLEW_ECO_%,$(.VARIABLES)))
+$(FLOW_DIR)/slew_eco/inputs.sha: FORCE | $(ECO_ODB)
+	$(call stamp,$(ECO_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl slew_eco.tcl slew_eco_apply.tcl),$(SLEW_ECO_SETTINGS))
+
+$(SLEW_ECO_ODB): $(FLOW_DIR)/slew_eco/inputs.sha
+	$(call timed,slew eco,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/slew_eco.log $(SCRIPTS)/slew_eco.tcl > /dev/null)
+	@cat $(@D)/slew_eco.txt
+	$(call timed,slew eco apply,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/slew_eco_apply.log $(SCRIPTS)/slew_eco_apply.tcl > /dev/null)
+
+slew-eco: $(SLEW_ECO_ODB)
 
 # Fill, final database, netlists, parasitics and GDS
 FINAL_ODB := $(FLOW_DIR)/final/$(DESIGN_NAME).odb

@@ -15,6 +15,7 @@ export SS_LIBS := $(foreach vt,$(VT_FLAVOURS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 export FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+export TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -126,3 +127,7 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Timing ECO on the routed layout
 export ECO_SETUP_MARGIN := 5
+
+# Slew targets of the routed slew ECO, under the limits of 320 ps (Liberty, slow corner) and 60 ps (clock pins, typical)
+export SLEW_ECO_SIGNAL_PS := 300
+export SLEW_ECO_CLOCK_PS := 55

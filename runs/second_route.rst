@@ -239,3 +239,29 @@ skew 45.2 ps, scan shift through 18 of 18 chains, no unknown control output
 after reset. Each fault case failed as it must. Power at TT over
 ``test=workload`` read 142.6 mW, with the SRAMs at their Liberty power plus
 2 mW each (an estimate).
+
+Slew ECO (first try)
+--------------------
+
+``make slew-eco`` starts from the ECO database. A first session extracts it,
+reads the slow, fast and typical views, and lists the changes: each driver
+of a pin over 300 ps at SS goes to its SLVT flavour (seven cells, the three
+RVT drivers above among them), and each leaf net with clock pins over 55 ps
+at TT gets a buffer of the driver's master at the centre of those pins. It
+found four nets of ``u_scoreboard.head_clock`` and gave their 21 far sinks
+four SLVT BUFx8 at x = 208.8 to 210.5 um, y = 81.5 to 86.9 um. A second
+session makes the changes on a fresh copy, since extraction drops the
+router's patches, legalizes the new buffers alone, unroutes the changed
+nets and routes them with ``global_route -end_incremental`` and
+``detailed_route``.
+
+The first run (development, 17:00) placed the buffers and routed for 28
+minutes, then stopped::
+
+    Completing 90% with 683 violations.
+    [ERROR DRT-1231] Pin u_timeout.age\[3\]$_SDFFE_PP0P_/SE does not have access point
+
+The pin lies far from every change. The stage now unroutes the net of such a
+pin and routes again, up to four times; that has not run yet. Until it
+passes, ``make final`` does not include the stage, and the two slew misses
+stay open.

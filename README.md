@@ -97,6 +97,12 @@ Open:
   65.8 ps. The 21 `empty_requester_id` and `empty_host_itag` registers by
   the east edge hang about 60 um from their four leaf buffers on the gated
   clock `u_scoreboard.head_clock`.
+- The fix for both, `make slew-eco` (flavour swaps of the slow drivers and a
+  buffer by the far clock sinks of each leaf net, then an incremental
+  route), stopped in its first run after 28 minutes of detailed routing on
+  a pin that it had not touched (DRT-1231). It now unroutes such a net and
+  routes again, which has not run yet, and it is not yet part of
+  `make final` (`runs/second_route.rst`).
 - Size: about 85,000 cells after routing against the planned 50,000, with
   `WINDOWS_PER_PORT` at its minimum of 1 (R3-4 in the review table). The
   size check (75,000 logic cells) passes.
@@ -175,6 +181,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth floorplan pdn place cts resize groute droute eco final` | the flow stages, each saving a database under `build/flow/`; a stage reruns only when the content of its inputs changes |
+| `make slew-eco` | slew repairs on the ECO database with an incremental route, under `build/flow/slew_eco/` (not yet part of `make final`) |
 | `make views` | the abstract (LEF) and the SS and FF timing models under `build/flow/views/` |
 | `make layout-checks`, `make layout-checks-fault` | SLVT share, hold-buffer area, utilization, insertion delay and skew, the offset table and the Gray bus skew of the final layout, and their fault cases |
 | `make scan-sim`, `make xprop-sim` (and `-fault`) | gate-level scan shift and four-state reset runs (NETLIST, default the final netlist) |
