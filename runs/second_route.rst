@@ -262,6 +262,14 @@ minutes, then stopped::
     [ERROR DRT-1231] Pin u_timeout.age\[3\]$_SDFFE_PP0P_/SE does not have access point
 
 The pin lies far from every change. The stage now unroutes the net of such a
-pin and routes again, up to four times; that has not run yet. Until it
-passes, ``make final`` does not include the stage, and the two slew misses
+pin and routes again, up to four times. In its second run (development,
+17:30, ``make slew-eco THREADS=8`` on 7 cores) the same stop came after
+33 minutes, and the stage unrouted that pin's net (``net2315``) and started
+routing again::
+
+    ECO: u_timeout.age\[3\]$_SDFFE_PP0P_/SE has no access point, unrouting net2315
+
+That attempt was stopped unfinished. Each attempt rereads every pin's access
+and passes over the whole die, so it costs about half an hour. Until the
+stage passes, ``make final`` does not include it, and the two slew misses
 stay open.

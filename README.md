@@ -101,8 +101,9 @@ Open:
   buffer by the far clock sinks of each leaf net, then an incremental
   route), stopped in its first run after 28 minutes of detailed routing on
   a pin that it had not touched (DRT-1231). It now unroutes such a net and
-  routes again, which has not run yet, and it is not yet part of
-  `make final` (`runs/second_route.rst`).
+  routes again; in its second run it did so once, and that attempt was
+  stopped unfinished. It is not yet part of `make final`
+  (`runs/second_route.rst`).
 - Size: about 85,000 cells after routing against the planned 50,000, with
   `WINDOWS_PER_PORT` at its minimum of 1 (R3-4 in the review table). The
   size check (75,000 logic cells) passes.
