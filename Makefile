@@ -19,7 +19,7 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_NAME).synth.v
 SCRIPTS := flow/scripts
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place cts resize groute droute eco slew-eco final views signoff run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
+.PHONY: all synth floorplan pdn place cts resize groute droute eco final views signoff run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -36,6 +36,11 @@ FORCE:
 define timed
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); $(2) && echo "$(1): done in $$(($$(date +%s) - start)) s"
+endef
+
+# Add shift-mode slacks to a stage's summary, from the parasitics that the stage wrote (%c stands for the corner)
+define shift_report
+$(call timed,shift report,STAGE_DIR=$(1) SHIFT_SPEF=$(2) $(OPENROAD) -log $(1)/shift.log $(SCRIPTS)/report_shift.tcl > /dev/null)
 endef
 
 # Synthesis
@@ -77,7 +82,7 @@ pdn: $(PDN_ODB)
 # Placement
 PLACE_ODB := $(FLOW_DIR)/place/$(DESIGN_NAME).odb
 # The gate-level benches' own SCAN_ settings do not touch placement
-PLACE_SETTINGS := DESIGN_NAME SS_LIBS MACRO_LIBS SETRC_TCL \
+PLACE_SETTINGS := DESIGN_NAME SS_LIBS MACRO_LIBS SETRC_TCL REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
   $(sort $(filter-out SCAN_CHAINS SCAN_FAULT_% SCAN_VERILATOR,$(filter PLACE_% SCAN_%,$(.VARIABLES))))
 $(FLOW_DIR)/place/inputs.sha: FORCE | $(PDN_ODB)
 	$(call stamp,$(PDN_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl scan.tcl place.tcl report.tcl),$(PLACE_SETTINGS))
@@ -90,25 +95,26 @@ place: $(PLACE_ODB)
 
 # Clock trees, with the SRAM clock pins hung back at their scheduled offsets
 CTS_ODB := $(FLOW_DIR)/cts/$(DESIGN_NAME).odb
-CTS_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE $(sort $(filter CTS_%,$(.VARIABLES)))
+CTS_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS TT_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE $(sort $(filter CTS_%,$(.VARIABLES)))
 $(FLOW_DIR)/cts/inputs.sha: FORCE | $(PLACE_ODB)
-	$(call stamp,$(PLACE_ODB) $(SDC_FUNC) $(CTS_OFFSETS) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl cts.tcl offsets.tcl),$(CTS_SETTINGS))
+	$(call stamp,$(PLACE_ODB) $(SDC_FUNC) $(CTS_OFFSETS) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl clock_leaves.tcl cts.tcl offsets.tcl),$(CTS_SETTINGS))
 
 $(CTS_ODB): $(FLOW_DIR)/cts/inputs.sha
 	$(call timed,cts,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/cts.log $(SCRIPTS)/cts.tcl > /dev/null)
-	@cat $(@D)/offsets.rpt
+	@cat $(@D)/offsets.rpt $(@D)/clock.rpt
 
 cts: $(CTS_ODB)
 
 # Timing and hold repair at both corners
 RESIZE_ODB := $(FLOW_DIR)/resize/$(DESIGN_NAME).odb
-RESIZE_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER \
+RESIZE_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
   $(sort $(filter RESIZE_%,$(.VARIABLES)))
 $(FLOW_DIR)/resize/inputs.sha: FORCE | $(CTS_ODB)
-	$(call stamp,$(CTS_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl resize.tcl report_corners.tcl),$(RESIZE_SETTINGS))
+	$(call stamp,$(CTS_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl resize.tcl report_corners.tcl report_shift.tcl),$(RESIZE_SETTINGS))
 
 $(RESIZE_ODB): $(FLOW_DIR)/resize/inputs.sha
 	$(call timed,resize,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/resize.log $(SCRIPTS)/resize.tcl > /dev/null)
+	$(call shift_report,$(@D),$(@D)/estimate_%c.spef)
 	@cat $(@D)/summary.rpt
 
 resize: $(RESIZE_ODB)
@@ -117,10 +123,11 @@ resize: $(RESIZE_ODB)
 GROUTE_ODB := $(FLOW_DIR)/groute/$(DESIGN_NAME).odb
 GROUTE_SETTINGS := $(RESIZE_SETTINGS) FP_SIGNAL_LAYERS FP_CLOCK_LAYERS $(sort $(filter GRT_%,$(.VARIABLES)))
 $(FLOW_DIR)/groute/inputs.sha: FORCE | $(RESIZE_ODB)
-	$(call stamp,$(RESIZE_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl groute.tcl report_corners.tcl),$(GROUTE_SETTINGS))
+	$(call stamp,$(RESIZE_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl groute.tcl report_corners.tcl report_shift.tcl),$(GROUTE_SETTINGS))
 
 $(GROUTE_ODB): $(FLOW_DIR)/groute/inputs.sha
 	$(call timed,groute,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/groute.log $(SCRIPTS)/groute.tcl > /dev/null)
+	$(call shift_report,$(@D),$(@D)/estimate_%c.spef)
 	@cat $(@D)/summary.rpt
 
 groute: $(GROUTE_ODB)
@@ -150,30 +157,16 @@ $(ECO_ODB): $(FLOW_DIR)/eco/inputs.sha
 
 eco: $(ECO_ODB)
 
-# Slew repairs with an incremental route: flavour swaps of slow drivers and buffers by far clock sinks
-# Not yet part of the chain to final: its first run stopped in detailed routing on an untouched pin (DRT-1231).
-SLEW_ECO_ODB := $(FLOW_DIR)/slew_eco/$(DESIGN_NAME).odb
-SLEW_ECO_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS TT_LIBS MACRO_LIBS SETRC_TCL SCAN_ENABLE FP_SIGNAL_LAYERS FP_CLOCK_LAYERS \
-  GRT_ADJUSTMENTS DRT_END_ITERATION $(sort $(filter SLEW_ECO_%,$(.VARIABLES)))
-$(FLOW_DIR)/slew_eco/inputs.sha: FORCE | $(ECO_ODB)
-	$(call stamp,$(ECO_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl slew_eco.tcl slew_eco_apply.tcl),$(SLEW_ECO_SETTINGS))
-
-$(SLEW_ECO_ODB): $(FLOW_DIR)/slew_eco/inputs.sha
-	$(call timed,slew eco,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/slew_eco.log $(SCRIPTS)/slew_eco.tcl > /dev/null)
-	@cat $(@D)/slew_eco.txt
-	$(call timed,slew eco apply,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/slew_eco_apply.log $(SCRIPTS)/slew_eco_apply.tcl > /dev/null)
-
-slew-eco: $(SLEW_ECO_ODB)
-
 # Fill, final database, netlists, parasitics and GDS
 FINAL_ODB := $(FLOW_DIR)/final/$(DESIGN_NAME).odb
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN_NAME).gds
 FINAL_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL SCAN_ENABLE $(sort $(filter FINAL_%,$(.VARIABLES)))
 $(FLOW_DIR)/final/inputs.sha: FORCE | $(ECO_ODB)
-	$(call stamp,$(ECO_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl final.tcl report_corners.tcl),$(FINAL_SETTINGS))
+	$(call stamp,$(ECO_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl final.tcl report_corners.tcl report_shift.tcl),$(FINAL_SETTINGS))
 
 $(FINAL_ODB): $(FLOW_DIR)/final/inputs.sha
 	$(call timed,final,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/final.log $(SCRIPTS)/final.tcl > /dev/null)
+	$(call shift_report,$(@D),$(@D)/$(DESIGN_NAME).spef)
 	@cat $(@D)/summary.rpt
 
 # The technology file names its LEFs relative to the DEF's folder, so it is generated there
@@ -192,15 +185,10 @@ PLACED_NETLIST := $(FLOW_DIR)/place/$(DESIGN_NAME).v
 $(PLACED_NETLIST): $(PLACE_ODB) $(SCRIPTS)/netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) $(SCRIPTS)/netlist.tcl > /dev/null
 
-# Abstract and timing models, one corner a session
-VIEWS := $(FLOW_DIR)/views/$(DESIGN_NAME).lef $(FLOW_DIR)/views/$(DESIGN_NAME)_ss.lib $(FLOW_DIR)/views/$(DESIGN_NAME)_ff.lib
-$(FLOW_DIR)/views/$(DESIGN_NAME)_%.lib: $(FINAL_ODB) $(SDC_FUNC) $(SCRIPTS)/views.tcl
-	@mkdir -p $(@D)
-	$(call timed,views $*,VIEW_CORNER=$* STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/views_$*.log $(SCRIPTS)/views.tcl > /dev/null)
+# Hand-off views, among them the abstract and the timing models
+include flow/handoff.mk
 
-$(FLOW_DIR)/views/$(DESIGN_NAME).lef: $(FLOW_DIR)/views/$(DESIGN_NAME)_ss.lib
-
-views: $(VIEWS)
+views: handoff
 
 # Floorplan and scan check, and its fault case, which the check must reject
 check-floorplan: $(PLACE_ODB)
@@ -235,7 +223,7 @@ run-tcl:
 	STAGE_DIR=$(FLOW_DIR)/$(or $(STAGE),scratch) $(OPENROAD) $(SCRIPT)
 
 # Whole sign-off: the flow to GDS, the sign-off command with its record, and the project's own checks
-signoff: $(FINAL_GDS) $(VIEWS)
+signoff: $(FINAL_GDS) handoff
 	THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) bash tests/signoff.sh
 
 # Everything CI needs from the flow

@@ -9,80 +9,48 @@ answered and drained. The ports, packet formats and registers are given in
 *Hollandite-INV interface*, and the clocking and floorplan in
 *Hollandite-INV design*.
 
-Views
------
+Figures on this page come from the build of commit fa37530 (second whole
+sign-off run, ``runs/second_route.rst``). Where a table says so, its figures
+were made by ``make handoff`` or ``make handoff-check`` on a copy of that
+build's final folder.
 
-``make views`` builds the hand-off views from a clean checkout into
-``build/views/``. They are built, not kept in the repository.
+Placement and pins
+------------------
 
-.. list-table::
+The block is 275.67 x 138.24 um, and its south edge faces the switch core.
+Every signal pin is 0.4 um deep from the edge, and the pins alternate
+between M5 and M7.
+
+.. list-table:: Signal pins in the abstract written by ``make handoff``
    :header-rows: 1
-   :widths: 24 76
 
-   * - view
+   * - edge
+     - pins
+     - M5
+     - M7
      - contents
-   * - GDS
-     - the layout, with the 19 SRAM macros of the kit
-   * - LEF
-     - outline, pins and obstructions, with the supply pins on M8 and M9
-   * - Liberty timing model
-     - the block's port timing at the sign-off corners. Arcs through SRAMs
-       rest on the kit's typical-only SRAM views and are estimates
-   * - netlist
-     - the final Verilog netlist, with scan stitched
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC, func and shift
-     - the block's constraints for each mode, as used for its sign-off
+   * - south
+     - 1,295
+     - 648
+     - 647
+     - ``req_in``, ``inv_out``, ``pd_count``, ``core_clk``, ``core_rst_n``,
+       ``cpl_in`` and ``cpl_out``
+   * - north
+     - 59
+     - 30
+     - 29
+     - the ring, timebase and scan pins
+   * - east, west
+     - none
+     -
+     -
+     -
 
-Clocks
-------
-
-Provide three clocks. They are asynchronous to each other, and the block
-needs no phase relation between them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - pin
-     - func
-     - shift
-     - notes
-   * - ``core_clk``
-     - 900 MHz from the switch core tree
-     - 10 ns scan clock
-     - enters at the middle of the south edge. The block's own insertion
-       delay is at most 350 ps, and the Liberty model gives its value
-   * - ``ring_clk``
-     - 125 MHz, the register ring's clock
-     - 10 ns scan clock
-     - the ring ports take 3.6 ns outside the block
-   * - ``tb_clk``
-     - 50 MHz, the chip timebase
-     - 10 ns scan clock
-     - feed all four copies from the same timebase, so that their timeouts agree
-
-The port budgets of the south edge count from the mean clock arrival at the
-block's port registers, so the switch core should balance its own registers
-to that arrival.
-
-Resets
-------
-
-``core_rst_n``, ``ring_rst_n`` and ``tb_rst_n`` are active low and may be
-asserted and released at any time, alone or together. Each is synchronized
-inside the block. Hold each one low for at least its minimum length, given in
-*Hollandite-INV interface*, section Clocks and resets, with its clock
-running. All registers in the block have a synchronous reset, so a reset
-applied while its clock is stopped clears nothing.
-
-Pins and supplies
------------------
-
-The wide interfaces are on the south edge, on M5 and M7, in the pin order of
-*Hollandite-INV interface*, section Ports. Route the switch core's side in
-the same order, so that no bus crosses another. The ring, timebase and scan
-pins are on the north edge.
+The pins follow the order of *Hollandite-INV interface*, section Ports, and
+a bus runs from bit 0 in the west to its highest bit in the east. Route the
+switch core's side in the same order, so that no bus crosses another. The
+abstract blocks M1 to M9 over the whole core, so chip wires route around the
+block and reach it only at its pins.
 
 ``pd_count`` comes from the port blocks across the die, and it is captured in
 a register at the pin with 610 ps of the cycle allowed outside. If the route
@@ -90,45 +58,194 @@ is longer than that budget allows, pipeline it on the way. A late
 ``pd_count`` only makes acknowledgements wait longer for their drain, so the
 extra stages are safe.
 
-The supply pins, VDD and VSS, are the block's main straps on M8 and M9.
-Connect the chip grid to them along their length. Signals inside the block
-route on M2 to M7. The block keeps its static IR drop under 3% of the supply
-measured from its own pins. The drops of the chip grid and the block add, so
-the chip budget must leave that 3% to the block.
+Supplies
+--------
 
-Scan
-----
+The supply pins VDD and VSS are the block's top straps. Connect the chip
+grid to them along their length. Signals inside the block route on M2 to M7.
 
-All flops are scan flops, on 18 chains. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``.
+.. list-table:: Supply pins in the abstract written by ``make handoff``
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of each net
+     - straps (VDD / VSS)
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 5.4 um
+     - 24 / 25
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - 13 / 13
+
+The block must keep its static IR drop under 3% of the supply, 21 mV at the
+typical 0.70 V, measured from its own pins. The drops of the chip grid and
+the block add, so the chip budget must leave that 3% to the block. The
+sign-off of the build read 1.32% on VDD (9.2 mV) and 1.57% on VSS
+(11.0 mV), both worst at the request FIFO SRAMs (``u_req_fifo``). Power at
+TT over the ``test=workload`` run read 142.6 mW, of which 122.8 mW is in the
+SRAMs. The SRAMs are counted at their Liberty power plus 2 mW each, so the
+power and the drop are estimates.
+
+Clocks
+------
+
+Provide three clocks. They are asynchronous to each other, and the block
+needs no phase relation between them. Each clock enters at one pin and is
+buffered inside the block.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - pin
+     - func
+     - shift
+     - pin position
+     - mean arrival SS / TT / FF
+   * - ``core_clk``
+     - 900 MHz (1.111 ns)
+     - 10 ns
+     - south, x = 137.7 um, M5
+     - 267.5 / 204.9 / 172.2 ps
+   * - ``ring_clk``
+     - 125 MHz (8 ns)
+     - 10 ns
+     - north, x = 18.3 um, M5
+     - 90.1 / 68.0 / 56.9 ps
+   * - ``tb_clk``
+     - 50 MHz (20 ns)
+     - 10 ns
+     - north, x = 100.8 um, M5
+     - 64.7 / 48.7 / 40.9 ps
+
+The mean arrival is the clock's latency from its pin, averaged over the
+block's registers with the SRAM clock pins left out, each taken midway
+between its early and late arrival. It was measured by the sign-off of the
+build, with the inputs driven by BUFx4_ASAP7_75t_R and the derates of the
+constraints. ``core_clk`` reached its latest unscheduled flop after 306.9 ps
+at SS, with 59.2 ps of skew (``make layout-checks`` on the build). Feed all
+four copies from the same timebase, so that their timeouts agree.
+
+The Liberty models give the insertion delay of each clock as its clock-tree
+arcs. They are taken without a driver and without derates, and they include
+the SRAM clock pins, which are scheduled early.
+
+.. list-table:: Clock-tree arcs of the models, min to max over rise and fall, from ``make handoff``
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 155.0 to 282.2 ps
+     - 129.0 to 221.9 ps
+     - 111.5 to 193.0 ps
+   * - ``ring_clk``
+     - 68.2 to 83.5 ps
+     - 53.9 to 67.2 ps
+     - 46.1 to 59.0 ps
+   * - ``tb_clk``
+     - 40.8 to 51.8 ps
+     - 33.6 to 42.9 ps
+     - 29.7 to 38.5 ps
+
+Port budgets
+------------
+
+The budgets are the delays allowed outside the block. They count from the
+mean clock arrival of the port's clock, so the block's insertion delay does
+not eat into them, and the switch core should balance its own registers to
+that arrival. For an input the budget runs from that arrival at the
+launching edge to the pin, and for an output from the pin to that arrival at
+the capturing edge. Every minimum is 0, counted from the same arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
      - clock
-     - length in the trial placement
-   * - 0 to 15
+     - func
+     - shift
+   * - ``req_in_*``
+     - in, ready out
      - ``core_clk``
-     - 786 or 787 flops each
-   * - 16
+     - 500 ps
+     - 2.0 ns
+   * - ``inv_out_*``
+     - out, ready in
+     - ``core_clk``
+     - 445 ps
+     - 2.0 ns
+   * - ``pd_count``
+     - in
+     - ``core_clk``
+     - 610 ps
+     - 2.0 ns
+   * - ``cpl_in_*``
+     - in, ready out
+     - ``core_clk``
+     - 445 ps
+     - 2.0 ns
+   * - ``cpl_out_*``
+     - out, ready in
+     - ``core_clk``
+     - 555 ps
+     - 2.0 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - in, out
      - ``ring_clk``
-     - 435 flops
-   * - 17
-     - ``tb_clk``
-     - 19 flops
+     - 3.6 ns
+     - 2.0 ns
+   * - ``scan_en``, ``scan_in``
+     - in
+     - the chain's clock, ``core_clk`` for ``scan_en``
+     - 610 ps
+     - 2.0 ns
+   * - ``scan_out``
+     - out
+     - the chain's clock
+     - 555 ps
+     - 2.0 ns
 
-The lengths and the order of each chain are set again at every placement,
-so take them from the netlist of the hand-off.
+The block was signed off with its inputs driven by BUFx4_ASAP7_75t_R and its
+outputs loaded with 10 fF.
 
-Drive ``scan_en`` high to shift and tie it low, or drive it low, in functional
-operation. In shift, run all three clock pins at 10 ns. No chain crosses a
-clock domain, so the chains can shift together. The scan ports are timed to
-2.0 ns on both sides in shift. The ASAP7 scan flop has only an inverting
-output, so a chain inverts its data at each flop. A pattern comes out of a
-chain inverted when the chain's length is odd. While ``scan_en`` is high the
-SRAM write enables are held off, so shifting leaves the memories as they
-were.
+Resets
+------
+
+``core_rst_n``, ``ring_rst_n`` and ``tb_rst_n`` are active low and may be
+asserted and released at any time, alone or together. Each enters a
+synchronizer of its own domain, and all other registers in the block have a
+synchronous reset, so a reset applied while its clock is stopped clears
+nothing. Hold each reset low for at least its minimum length with its clock
+running. The path from each reset pin is bounded to one period of its domain,
+or to the 10 ns shift clock where that is shorter, and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - path bound, func / shift
+   * - ``core_rst_n``
+     - 32 ns (four ring_clk periods)
+     - 1,111 ps / 1,111 ps
+   * - ``ring_rst_n``
+     - 32 ns (four ring_clk periods)
+     - 8 ns / 8 ns
+   * - ``tb_rst_n``
+     - 80 ns (four tb_clk periods)
+     - 20 ns / 10 ns
+
+What each reset clears is given in *Hollandite-INV interface*, section Clocks
+and resets, and what to check afterwards in the section After a reset below.
 
 Programming
 -----------
@@ -226,3 +343,175 @@ After a reset
    * - ``tb_rst_n``
      - ``STATUS[1]`` is set during the reset and clears after it. Timeouts
        run late by the time spent in reset, and nothing needs to be done.
+
+Scan
+----
+
+All flops are scan flops, on 18 chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``.
+
+.. list-table:: Chains of the build's placement
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 15
+     - ``core_clk``
+     - 793 each, but 792 on chains 0, 5 and 10
+   * - 16
+     - ``ring_clk``
+     - 441
+   * - 17
+     - ``tb_clk``
+     - 19
+
+The chains are stitched again at every placement, so take their lengths and
+order from the netlist of the hand-off.
+
+Drive ``scan_en`` high to shift, and tie it low or drive it low in functional
+operation. In shift, run all three clock pins at 10 ns. No chain crosses a
+clock domain, so the chains can shift together. The ASAP7 scan flop has only
+an inverting output, so a chain inverts its data at each flop, and a pattern
+comes out inverted when the chain's length is odd. While ``scan_en`` is high
+the SRAM write enables are held off, so shifting leaves the memories as they
+were.
+
+Views
+-----
+
+``make handoff`` builds the hand-off views into ``build/flow/handoff/`` from
+the final stage's database, running the flow first where the final stage is
+out of date. ``HANDOFF_DIR`` names another folder for the views, and
+``HANDOFF_FROM`` another build's final folder. A final folder without the
+flow's stage stamp, such as a copy, is taken as it is and starts no stage of
+the flow. The views are built, not kept in the repository, and
+``manifest.txt`` beside them lists their checksums and the commit they were
+built from.
+
+.. list-table:: Views, with their sizes from ``make handoff`` on the build
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - file
+     - contents
+     - size
+   * - ``hollandite_inv.gds``
+     - the layout with the filler cells of the final stage, streamed with the
+       kit's layer map (``asap7_fromAPR.layermap``). The kit has no layout
+       for its SRAM macros, so the 19 SRAMs are empty cells of the macro
+       names. The kit sets no metal density rule, so no metal fill is added
+     - 161 MB
+   * - ``hollandite_inv.lef``
+     - outline, pins and obstructions, with the supply pins on M8 and M9
+     - 213 kB
+   * - ``hollandite_inv_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models at each corner, in functional mode
+     - 642 kB each
+   * - ``hollandite_inv.v``
+     - the final netlist, with scan stitched
+     - 31 MB
+   * - ``hollandite_inv.pg.v``
+     - the same netlist with supply pins
+     - 45 MB
+   * - ``hollandite_inv.spef``
+     - parasitics extracted from the routed layout
+     - 167 MB
+   * - ``hollandite_inv_func.sdc``, ``_shift.sdc``
+     - the constraints of each mode, as the block's sign-off reads them
+     - 5 kB each
+
+Each model is written in an OpenROAD session of its own, with only that
+corner's cells and the typical SRAM views loaded. The session reads the
+final layout with its extracted parasitics and the functional constraints
+(``scan_en`` held at 0). Every input is given a 10 ps transition, and the
+constraints' driving cell and output load are left out, because
+``write_timing_model`` would count them into the arcs. The models carry no
+derate and no clock uncertainty, so the chip applies its own. The block's
+sign-off used 5% on cells and nets and 10% on the SRAMs.
+
+The SDC files source the sign-off tool's ``sdc.tcl`` (installed in
+``/opt/signoff``), which finds the register nearest the mean clock arrival
+for each budget. They are for timing the block flat, and chip-level timing
+uses the Liberty models.
+
+Model against the block
+-----------------------
+
+``make handoff-check`` compares the SS model with the block's own timing at
+the ports that matter most for integration. The block's figures come from
+OpenSTA on the final database and its parasitics at SS with the functional
+constraints, under the model's conditions: 10 ps on the inputs in place of
+the driving cell, 10 fF on the outputs and no derates. They are taken in the
+model's terms. Setup is the data delay from the pin less the capture clock's
+latency plus the register's setup time, hold is the latency less the data
+delay plus the hold time, and clock-to-output is the arrival at the pin after
+the ``core_clk`` edge. The model's clock-to-output tables are read at 10 fF.
+``req_in_data[229]`` has the largest setup of the 130 ``req_in_data`` bits
+that reach a register, and ``pd_count[35]`` the largest hold of
+``pd_count``.
+
+A figure fails when model and block differ by more than 3 ps.
+
+.. list-table:: ``make handoff-check`` on the build
+   :header-rows: 1
+
+   * - figure
+     - edge
+     - model (ps)
+     - block (ps)
+     - difference (ps)
+   * - setup, ``req_in_data[229]``
+     - rise
+     - -67.7
+     - -67.7
+     - 0.0
+   * - setup, ``req_in_data[229]``
+     - fall
+     - -61.9
+     - -61.9
+     - 0.0
+   * - clock-to-output, ``inv_out_valid``
+     - rise
+     - 580.7
+     - 581.6
+     - -0.9
+   * - clock-to-output, ``inv_out_valid``
+     - fall
+     - 569.4
+     - 570.2
+     - -0.8
+   * - clock-to-output, ``cpl_in_ready``
+     - rise
+     - 472.0
+     - 473.3
+     - -1.3
+   * - clock-to-output, ``cpl_in_ready``
+     - fall
+     - 466.0
+     - 467.2
+     - -1.2
+   * - hold, ``pd_count[35]``
+     - rise
+     - 141.2
+     - 141.2
+     - 0.0
+   * - hold, ``pd_count[35]``
+     - fall
+     - 142.8
+     - 142.8
+     - 0.0
+
+The clock-to-output models run up to 1.3 ps fast, because they lump the
+wire between the port buffer and the pin into the load. ``make
+handoff-check-fault`` reads two bad models against the same block figures,
+and it passes only if the compare fails on both. The FF model differed by up
+to 245 ps, and an SS model written with the driving cell and load of
+``func.sdc`` by 18 to 45 ps.
+
+Estimates
+---------
+
+The kit's SRAM views are typical only, and every model reads them whatever
+its corner. Arcs that pass through an SRAM, the SRAM clock pins' share of the
+insertion delay, and the block's power and IR drop are therefore estimates.

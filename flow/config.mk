@@ -108,6 +108,17 @@ export CTS_SRAM_CLOCK_PINS := clk rclk wclk
 export CTS_TAP_BUFFER := BUFx8_ASAP7_75t_SL
 export CTS_SRAM_BUFFER := BUFx12f_ASAP7_75t_SL
 export CTS_OFFSETS := flow/clock_offsets.csv
+# Clock pins farther than CTS_LEAF_REACH from their leaf buffer get a copy of it, one for each group of CTS_LEAF_SPAN;
+# gaps of CTS_LEAF_GAP or more separate groups
+export CTS_LEAF_REACH := 35
+export CTS_LEAF_SPAN := 20
+export CTS_LEAF_GAP := 10
+
+# Slew and capacitance repair at placement, after the tree and at global route
+# On pins over 230 ps at global route, the extracted slew of the same net ran up to 1.22 times the estimate,
+# so slew repairs aim 20% under the 320 ps limit. Capacitance had no miss and keeps 10%.
+export REPAIR_SLEW_MARGIN := 20
+export REPAIR_CAP_MARGIN := 10
 
 # Timing repair after the tree
 export RESIZE_SETUP_MARGIN := 10
@@ -127,7 +138,3 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Timing ECO on the routed layout
 export ECO_SETUP_MARGIN := 5
-
-# Slew targets of the routed slew ECO, under the limits of 320 ps (Liberty, slow corner) and 60 ps (clock pins, typical)
-export SLEW_ECO_SIGNAL_PS := 300
-export SLEW_ECO_CLOCK_PS := 55

@@ -25,8 +25,15 @@ step() {
   fi
 }
 
-# Run the sign-off command's function checks on the sources
-step function signoff run $CONFIG --only $CHECKS -j $THREADS --out build/signoff/ci_function
+# Run the sign-off command's function checks on the sources, beside the flow
+# They use their own cores, so that the flow's thread count and its results stay as they are.
+FUNCTION_JOBS=${FUNCTION_JOBS:-6}
+mkdir -p build/signoff
+function_log=build/signoff/ci_function.log
+function_start=$(date +%s)
+echo "ci: step function (beside the flow, log in $function_log): signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS"
+signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS --out build/signoff/ci_function > $function_log 2>&1 &
+function_pid=$!
 
 # Prove that the held-write buffer never fills its last slot
 step proofs make proofs
@@ -51,6 +58,11 @@ step scan_fault make scan-sim-fault NETLIST=build/flow/place/hollandite_inv.v
 # Run the four-state reset simulation on the placed netlist, and show that an unreset valid fails
 step xprop make xprop-sim NETLIST=build/flow/place/hollandite_inv.v
 step xprop_fault make xprop-sim-fault NETLIST=build/flow/place/hollandite_inv.v
+
+# Collect the function checks
+step function wait $function_pid
+echo "ci: function checks took $(( $(date +%s) - function_start )) s in all"
+cat $function_log
 
 echo "ci: failed steps:${failed_steps:- none}"
 echo "ci: $passed passed, $failed failed"

@@ -50,10 +50,13 @@ for check in slvt_share hold_buffer_area utilization clock_tree clock_offsets gr
   grep -h "^\(PASS\|FAIL\) " "$LOG_DIR/$check.log" || true
 done
 
+own_check handoff_model make handoff-check THREADS="$THREADS"
+
 # Show that each own check fails on its fault case
 step scan_shift_fault make scan-sim-fault THREADS="$THREADS" || failed="$failed scan_shift_fault"
 step xprop_fault make xprop-sim-fault THREADS="$THREADS" || failed="$failed xprop_fault"
 step layout_fault make layout-checks-fault THREADS="$THREADS" || failed="$failed layout_fault"
+step handoff_model_fault make handoff-check-fault THREADS="$THREADS" || failed="$failed handoff_model_fault"
 
 echo "signoff: failed:${failed:- none}"
 [ -z "$failed" ]

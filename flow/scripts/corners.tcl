@@ -1,19 +1,19 @@
 # Corner views for the stages after placement
 # Read the slow and fast corners for timing and hold repair; the SRAMs have only a typical view, read at both
-proc read_corner_views {} {
+proc read_corner_views {{corners {slow fast}}} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner fast $lib
+  define_corners {*}$corners
+  set libraries {slow SS_LIBS fast FF_LIBS typical TT_LIBS}
+  foreach corner $corners {
+    foreach lib [concat $::env([dict get $libraries $corner]) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
 # Open the database of an earlier stage at both corners, with the clock tree built if the stage has one
-proc load_stage_corners {stage {tree_built 1}} {
-  read_corner_views
+proc load_stage_corners {stage {tree_built 1} {corners {slow fast}}} {
+  read_corner_views $corners
   read_db $::env(FLOW_DIR)/$stage/$::env(DESIGN_NAME).odb
   set ::clock_tree_built $tree_built
   read_constraints $::env(SDC_FUNC)

@@ -1,7 +1,8 @@
 # Clock trees
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
-load_stage_corners place 0
+source [file dirname [info script]]/clock_leaves.tcl
+load_stage_corners place 0 {slow fast typical}
 set block [ord::get_db_block]
 set_dont_use $::env(PLACE_DONT_USE)
 free_scan_enable
@@ -35,6 +36,9 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # Build the trees of all three clocks
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable -repair_clock_nets {*}$::env(CTS_OPTIONS)
+
+# Give distant groups of clock pins a buffer of their own
+split_clock_leaves $::env(CTS_LEAF_REACH) $::env(CTS_LEAF_SPAN)
 detailed_placement
 write_db $::env(STAGE_DIR)/tree.odb
 
@@ -53,5 +57,6 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_offsets $::env(STAGE_DIR)/offsets.rpt
+report_clock_nets $::env(STAGE_DIR)/clock.rpt {slow typical fast}
 
 write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb

@@ -18,7 +18,7 @@ global_route -guide_file $::env(STAGE_DIR)/route.guide -congestion_iterations 50
 
 # Repair with global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(RESIZE_HOLD_MARGIN) -max_buffer_percent $::env(RESIZE_MAX_HOLD_PERCENT)
 
@@ -27,6 +27,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide \
   -congestion_report_file $::env(STAGE_DIR)/congestion_incremental.rpt
+
+# Swap threshold flavours on what legalization and rerouting took back
+# Legalizing the repairs lost up to 28 ps of setup. A flavour swap keeps every footprint, so no cell or route moves.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -match_cell_footprint \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 
 # Repair antennas; the kit's LEF has no antenna rules, so this is expected to find nothing
 repair_antennas -iterations 3
@@ -38,6 +44,6 @@ write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
 
 # Report in functional mode
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $::env(STAGE_DIR)/estimate.spef
 source [file dirname [info script]]/report_corners.tcl
 

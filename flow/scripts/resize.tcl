@@ -7,6 +7,9 @@ free_scan_enable
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
+# Repair slew and capacitance with the tree's loads in place
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+
 # Repair setup at the slow corner, then hold at both; the scan enable stays free, so shift paths get hold buffers too
 repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(RESIZE_HOLD_MARGIN) -max_buffer_percent $::env(RESIZE_MAX_HOLD_PERCENT)
@@ -21,6 +24,6 @@ write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
 
 # Report in functional mode
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-estimate_parasitics -placement
+estimate_parasitics -placement -spef_file $::env(STAGE_DIR)/estimate.spef
 source [file dirname [info script]]/report_corners.tcl
 

@@ -30,73 +30,58 @@ foreach entry $plan {
   }
 }
 
-# Return the worst slack of the paths into and out of some cells, or "none"
-proc worst_slack {cells delay scene} {
+# Return the worst slack of the paths into or out of a cell, or "none"
+proc worst_slack {cell direction delay scene} {
   set worst none
-  foreach direction {-from -to} {
-    foreach path [find_timing_paths $direction $cells -path_delay $delay -scenes $scene -group_path_count 1] {
-      set slack [get_property $path slack]
-      if {[string is double -strict $slack] && ($worst eq "none" || $slack < $worst)} {
-        set worst $slack
-      }
+  foreach path [find_timing_paths $direction $cell -path_delay $delay -scenes $scene -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && ($worst eq "none" || $slack < $worst)} {
+      set worst $slack
     }
   }
-  return $worst
+  return [expr {$worst eq "none" ? "" : [format %.1f $worst]}]
 }
 
-# Measure each group: offset is the mean arrival less the pin's, so early is positive
+# Measure each SRAM: offset is the mean arrival less the pin's, so early is positive
+# The write side is the paths into the SRAM, the read side the paths out of it.
 set table_path $::env(LAYOUT_DIR)/clock_offsets.csv
 set pins_path $::env(LAYOUT_DIR)/clock_offsets.rpt
 set table [open $table_path w]
 set pin_list [open $pins_path w]
-puts $table "group,patterns,pins,planned_ps,measured_min_ps,measured_max_ps,setup_slack_ps,hold_slack_ps"
+puts $table "group,instance,pins,planned_ps,measured_min_ps,measured_max_ps,write_setup_ps,write_hold_ps,read_setup_ps,read_hold_ps"
 puts $pin_list "# Scheduled clock pins: group pin arrival_ss_ps offset_ps"
 set worst_deviation 0.0
 set largest 0.0
-set groups {}
 foreach entry $plan {
   lassign $entry group pattern planned
-  if {[dict exists $groups $group]} {
-    dict set groups $group patterns [concat [dict get $groups $group patterns] [list $pattern]]
-    if {[dict get $groups $group planned] != $planned} {
-      error "group $group has two planned offsets"
+  if {![dict exists $scheduled $group]} continue
+  set by_cell {}
+  foreach pin [dict get $scheduled $group] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[matches_pattern $name $pattern]} {
+      dict lappend by_cell $name $pin
     }
-  } else {
-    dict set groups $group [dict create patterns [list $pattern] planned $planned]
   }
-}
-dict for {group entry} $groups {
-  set planned [dict get $entry planned]
-  set patterns [dict get $entry patterns]
-  if {![dict exists $scheduled $group]} {
-    puts $table [format "%s,%s,0,%.1f,,,," $group [join $patterns " "] $planned]
-    continue
+  foreach name [lsort -dictionary [dict keys $by_cell]] {
+    set pins [dict get $by_cell $name]
+    set offsets {}
+    foreach pin $pins {
+      set arrival [clock_arrival $pin core_clk SS]
+      set offset [expr {$mean - $arrival}]
+      lappend offsets $offset
+      puts $pin_list [format "%s %s %.1f %.1f" $group [get_full_name $pin] $arrival $offset]
+      set worst_deviation [expr {max($worst_deviation, abs($offset - $planned))}]
+      set largest [expr {max($largest, abs($offset))}]
+    }
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    set cell [get_cells $name]
+    set slacks [list [worst_slack $cell -to max SS] [worst_slack $cell -to min FF] \
+      [worst_slack $cell -from max SS] [worst_slack $cell -from min FF]]
+    puts [format "clock_offsets: %s %s planned %.1f measured %.1f to %.1f ps, write setup %s hold %s, read setup %s hold %s ps" \
+      $group $name $planned $low $high {*}[lmap slack $slacks {expr {$slack eq "" ? "none" : $slack}}]]
+    puts $table [format "%s,%s,%d,%.1f,%.1f,%.1f,%s,%s,%s,%s" $group $name [llength $pins] $planned $low $high {*}$slacks]
   }
-  set pins [dict get $scheduled $group]
-  set offsets {}
-  foreach pin $pins {
-    set arrival [clock_arrival $pin core_clk SS]
-    set offset [expr {$mean - $arrival}]
-    lappend offsets $offset
-    puts $pin_list [format "%s %s %.1f %.1f" $group [get_full_name $pin] $arrival $offset]
-    set worst_deviation [expr {max($worst_deviation, abs($offset - $planned))}]
-    set largest [expr {max($largest, abs($offset))}]
-  }
-  set low [tcl::mathfunc::min {*}$offsets]
-  set high [tcl::mathfunc::max {*}$offsets]
-  set cells [get_cells -of_objects $pins]
-  set setup [worst_slack $cells max SS]
-  set hold [worst_slack $cells min FF]
-  if {$setup ne "none"} {
-    set setup [format %.1f $setup]
-  }
-  if {$hold ne "none"} {
-    set hold [format %.1f $hold]
-  }
-  puts [format "clock_offsets: %s %d pins planned %.1f measured %.1f to %.1f ps, setup slack %s at SS, hold slack %s at FF" \
-    $group [llength $pins] $planned $low $high $setup $hold]
-  puts $table [format "%s,%s,%d,%.1f,%.1f,%.1f,%s,%s" $group [join $patterns " "] [llength $pins] $planned $low $high \
-    [string map {none ""} $setup] [string map {none ""} $hold]]
 }
 close $table
 close $pin_list
