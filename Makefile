@@ -9,6 +9,7 @@ include flow/config.mk
 include tests/gatesim/gatesim.mk
 include tests/layout/layout.mk
 include tests/formal/formal.mk
+include tests/faults/faults.mk
 
 export THREADS FLOW_DIR
 export SDC_FUNC := flow/sdc/func.sdc

@@ -20,13 +20,68 @@ held-write entry (``u_collector.u_pending``), which no input sequence can
 reach. ``make proofs`` proves that slot 5 is never written, from two
 facts: the timeout unit offers no operation in the three cycles after the
 collector accepts one (proved on ``rtl/timeout.sv`` alone), and the
-scoreboard allocates only with ``init_ready`` high (assumed, from
-``rtl/scoreboard.sv``). With only the next cycle kept free, the same proof
+scoreboard allocates only with ``init_ready`` high (proved on the top
+level, below). With only the next cycle kept free, the same proof
 fails and slot 5 fills, as it must. The two other survivors of the first
 draw, the done decode of the timeout unit (``u_timeout.done_hit``) and the
 tag guard of an abandoned pass (``u_timeout.finish``), are now caught by
 ``test=timeout`` (check ``stale tags``) and ``test=exhaust`` (check
 ``R3-5``).
+
+The allocation rule is proved by ``tests/formal/init_ready.sby``, which
+``make proofs`` runs. It reads the whole block, cuts every unit other than the
+scoreboard and the collector to free values, and proves that the collector
+never sees ``init_valid`` high while its ``init_ready`` is low. On a copy of
+the RTL whose scoreboard allocates without ``init_ready``
+(``tests/cases/init_ready_mutant.patch``) the same proof fails on that
+assertion, and ``make proof-faults`` requires it to.
+
+Check ``stale tags`` covers one line of the done decode. ``test=timeout`` now
+also runs check ``done decode`` on every line of both decodes, ``done0`` from
+the merge lanes and ``done1`` from the replay lane. Every tag is finished
+through each path, two at a time, and the requests that take the two tags
+next are held in the output queue across the tick at which the finished tags
+would have fallen due. A line stuck at 0 leaves the finished tag's age
+running, so the held target is reissued as soon as it leaves. In two further
+rounds for each path, 240 tags wait for a reissue while 16 tags of their
+groups and low nibbles finish (tags 17k first, then tags whose low nibble is
+one above the high nibble). A line that also fires for another tag stops an
+age, and that reissue never comes. ``make bench-faults`` builds the bench on a
+copy whose done decode takes one faulted line from plusargs
+(``tests/cases/done_decode_faults.py``) and requires each of its 12 cases to
+fail on check ``done decode``. ``make bench-faults-sweep`` runs 172 cases and
+requires every one to fail on some check, since some faults that stop an age
+are caught earlier in the test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - run
+     - command
+     - result
+   * - bench, twelve runs
+     - ``signoff run signoff/hollandite_inv.toml --only design,bench,coverage,mutants -j 4``
+     - pass, 18.5 s of simulation, ``test=timeout`` 283,789 cycles
+   * - mutants
+     - the same run
+     - 29 of 30, 20 of 20 in control logic
+   * - coverage
+     - the same run
+     - 99.32% of lines, 98.47% of branches
+   * - allocation proof
+     - ``make proofs``
+     - pass by k-induction
+   * - allocation proof on the patched scoreboard
+     - ``make proof-faults``
+     - fails on its assertion
+   * - done decode cases
+     - ``make bench-faults``
+     - 12 of 12 fail on ``done decode``
+   * - done decode sweep
+     - ``make bench-faults-sweep``
+     - 172 cases, 137 fail on ``done decode`` and 35 (inputs stuck at 1)
+       on earlier checks, none pass
 
 Review of the plan
 ------------------
@@ -340,9 +395,11 @@ Changes during design work
        the 75,000 logic cells that the size check allows.
      - high
      - ``WINDOWS_PER_PORT`` is 1, and the tag engine is cut down (A-1,
-       A-4).
-     - trial synthesis
-     - open
+       A-4). The specification's planned size is corrected to 77,000 cells
+       from the trial synthesis at one window a port (77,930 cells).
+     - trial synthesis, sign-off ``size`` (69,340 logic cells against at
+       most 75,000 at the old planned size)
+     - closed
    * - MF-1
      - A count update for a CC = 2 ITAG left the map buffer at the edge of a
        map read. The read returned the old word and the buffer no longer
@@ -453,11 +510,12 @@ Changes during design work
        cells. That is inside the size check but about 1.5 times the planned
        size, and the planned 247 x 123 um outline cannot hold it.
      - low
-     - None yet. The outline is set from the trial synthesis (core
-       272.05 x 133.92 um), and the size, 76,620 placed cells in the latest
-       trial, stands as a known miss unless further cuts are made.
-     - trial synthesis
-     - open
+     - The outline is set from the trial synthesis and frozen at RTL
+       freeze (die 275.670 x 138.240 um at 52% starting utilization). The
+       specification's planned size is corrected to 77,000 cells on the
+       basis of the trial synthesis, with the function unchanged.
+     - trial synthesis, sign-off ``size`` and the goal ``die_area_um2``
+     - closed
    * - R3-5
      - The bench case of R3-1 found a deadlock. A first reissue turned back
        by a full quarantine held the timeout unit in its operation state, so

@@ -35,8 +35,11 @@ echo "ci: step function (beside the flow, log in $function_log): signoff run $CO
 signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS --out build/signoff/ci_function > $function_log 2>&1 &
 function_pid=$!
 
-# Prove that the held-write buffer never fills its last slot
+# Prove that the held-write buffer never fills its last slot and that allocation waits for init_ready
 step proofs make proofs
+
+# Show that the allocation proof and the done decode checks fail on their faulted copies
+step faults make faults THREADS=$THREADS
 
 # Run the flow through global and detailed placement
 step flow make ci-flow THREADS=$THREADS

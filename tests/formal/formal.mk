@@ -4,10 +4,11 @@ FORMAL_DIR ?= $(FLOW_DIR)/formal
 
 .PHONY: proofs
 
-# Prove the spacing and the bound, reach five entries, and see the bound fail with the looser spacing
+# Prove the spacing, the allocation rule and the bound, reach five entries, and see the bound fail with the looser spacing
 proofs:
 	@mkdir -p $(FORMAL_DIR)
 	sby -f -d $(FORMAL_DIR)/spacing tests/formal/timeout_op_spacing.sby prove
+	sby -f -d $(FORMAL_DIR)/init_ready tests/formal/init_ready.sby prove
 	sby -f -d $(FORMAL_DIR)/entry5 tests/formal/pending_entry5.sby prove
 	sby -f -d $(FORMAL_DIR)/entry5_cover tests/formal/pending_entry5.sby cover
 	@if sby -f -d $(FORMAL_DIR)/entry5_loose tests/formal/pending_entry5.sby loose > $(FORMAL_DIR)/loose.log 2>&1; then \

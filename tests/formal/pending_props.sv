@@ -26,7 +26,7 @@ module pending_room_assumptions (
     if (!started)
       assume (rst);
 
-  // The scoreboard allocates only when init_ready is high
+  // The scoreboard allocates only when init_ready is high, as init_ready.sby proves
   always_comb
     assume (!init_valid || init_ready);
 
