@@ -212,6 +212,40 @@ utilization counts cells, taps and SRAMs over the core.
      - 85,037
      - 12,213
      - 55.5%
+   * - leaf split, 20% slew margin, offsets re-planned (development, on the
+       second route's placement)
+     - 2fd3284, flow bc40365
+     - after the tree
+     - +10.4
+     - 0
+     - +9.5
+     - n/a
+     - n/a
+     - 84,705
+     - 12,190
+     - 55.5%
+   * - same, global route before the flavour-swap pass
+     - 2fd3284, flow bc40365
+     - global route
+     - -17.7
+     - -0.026
+     - +9.4
+     - none
+     - n/a
+     - 85,095
+     - 12,223
+     - 55.6%
+   * - same, with the flavour-swap pass
+     - 2fd3284, flow bc40365
+     - global route
+     - +10.2
+     - 0
+     - +9.4
+     - none
+     - n/a
+     - 85,095
+     - 12,223
+     - 55.6%
 
 The records:
 
@@ -231,6 +265,9 @@ The records:
 - ``second_route.rst``: the register names kept through synthesis, the tie
   cells, the mesh power grid, and the second routed layout with its sign-off
   run.
+- ``third_route.rst``: the clock leaves split by distance, the slew margins,
+  the re-planned offsets, where the router's first-pass markers sit, and the
+  third whole sign-off run from a clean checkout.
 
 ``placed.png`` shows the placement of the second route's run, standard cells
 in grey and the SRAMs filled in green. ``routed.png`` shows the routed layout

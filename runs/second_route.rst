@@ -273,3 +273,7 @@ That attempt was stopped unfinished. Each attempt rereads every pin's access
 and passes over the whole die, so it costs about half an hour. Until the
 stage passes, ``make final`` does not include it, and the two slew misses
 stay open.
+
+The ``slew-eco`` stage was removed in bc40365 without having passed. Its
+two classes are fixed where they arise instead, in the tree stage and in the
+repairs before routing (``third_route.rst``).

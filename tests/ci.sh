@@ -53,14 +53,10 @@ step floorplan make check-floorplan THREADS=$THREADS
 # Show that the floorplan check fails on a damaged database
 step floorplan_fault make check-floorplan-fault THREADS=$THREADS
 
-# Shift a pattern through every chain of the placed netlist, and show that a broken chain fails
+# Shift a pattern through every chain of the placed netlist and run the four-state reset simulation on it, side by side,
+# and show that a broken chain and an unreset valid fail
 step netlist make build/flow/place/hollandite_inv.v THREADS=$THREADS
-step scan make scan-sim NETLIST=build/flow/place/hollandite_inv.v
-step scan_fault make scan-sim-fault NETLIST=build/flow/place/hollandite_inv.v
-
-# Run the four-state reset simulation on the placed netlist, and show that an unreset valid fails
-step xprop make xprop-sim NETLIST=build/flow/place/hollandite_inv.v
-step xprop_fault make xprop-sim-fault NETLIST=build/flow/place/hollandite_inv.v
+step gatesim make -k -j 4 scan-sim scan-sim-fault xprop-sim xprop-sim-fault NETLIST=build/flow/place/hollandite_inv.v
 
 # Collect the function checks
 step function wait $function_pid

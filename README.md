@@ -156,8 +156,9 @@ The test command, which `.ci/run` calls on every landing:
     make ci THREADS=8
 
 It runs `signoff run signoff/hollandite_inv.toml --only
-lock,design,bench,mutants,coverage`, the proofs of `make proofs`, the flow
-through synthesis, floorplan,
+lock,design,bench,mutants,coverage` beside the flow, the proofs of
+`make proofs` and the fault cases of `make faults`, the flow through
+synthesis, floorplan,
 power grid, scan stitching and placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, the
@@ -182,13 +183,14 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth floorplan pdn place cts resize groute droute eco final` | the flow stages, each saving a database under `build/flow/`; a stage reruns only when the content of its inputs changes |
-| `make slew-eco` | slew repairs on the ECO database with an incremental route, under `build/flow/slew_eco/` (not yet part of `make final`) |
-| `make views` | the abstract (LEF) and the SS and FF timing models under `build/flow/views/` |
+| `make handoff` | the hand-off views under `build/flow/handoff/`: GDS streamed with the kit's layer map, LEF abstract, SS, TT and FF timing models (one corner a session), netlists with and without supply pins, SPEF and the SDCs of both modes (`doc/integration.rst`) |
+| `make handoff-check`, `make handoff-check-fault` | compares the SS model with the block's routed timing at four ports, and shows the compare failing on a wrong model |
 | `make layout-checks`, `make layout-checks-fault` | SLVT share, hold-buffer area, utilization, insertion delay and skew, the offset table and the Gray bus skew of the final layout, and their fault cases |
 | `make scan-sim`, `make xprop-sim` (and `-fault`) | gate-level scan shift and four-state reset runs (NETLIST, default the final netlist) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model` | runs the two Murphi models (outside CI) |
-| `make proofs` | proves with sby that entry 5 of the held-write buffer is never written, and shows the proof failing under a looser spacing (in CI) |
+| `make proofs` | proves with sby that entry 5 of the held-write buffer is never written and that the scoreboard allocates only with `init_ready` high, and shows the first proof failing under a looser spacing (in CI) |
+| `make faults` | the allocation proof on a scoreboard patched to ignore `init_ready`, and the bench on copies with one faulted done-decode line; each must fail (in CI) |
 
 `make picture` draws `runs/placed.png` and `runs/routed.png` with OpenROAD
 under `xvfb-run` and ImageMagick's `convert`.
