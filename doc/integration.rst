@@ -9,10 +9,10 @@ answered and drained. The ports, packet formats and registers are given in
 *Hollandite-INV interface*, and the clocking and floorplan in
 *Hollandite-INV design*.
 
-Figures on this page come from the build of commit fa37530 (second whole
-sign-off run, ``runs/second_route.rst``). Where a table says so, its figures
-were made by ``make handoff`` or ``make handoff-check`` on a copy of that
-build's final folder.
+Figures on this page come from the build of commit bc40365 (third whole
+sign-off run, ``runs/third_route.rst``). Where a table says so, its figures
+were made by the ``make handoff`` or ``make handoff-check`` step of that
+run, on the run's own final folder.
 
 Placement and pins
 ------------------
@@ -111,24 +111,24 @@ buffered inside the block.
      - 900 MHz (1.111 ns)
      - 10 ns
      - south, x = 137.7 um, M5
-     - 267.5 / 204.9 / 172.2 ps
+     - 267.5 / 204.8 / 172.0 ps
    * - ``ring_clk``
      - 125 MHz (8 ns)
      - 10 ns
      - north, x = 18.3 um, M5
-     - 90.1 / 68.0 / 56.9 ps
+     - 89.8 / 67.8 / 56.8 ps
    * - ``tb_clk``
      - 50 MHz (20 ns)
      - 10 ns
      - north, x = 100.8 um, M5
-     - 64.7 / 48.7 / 40.9 ps
+     - 67.0 / 50.5 / 42.4 ps
 
 The mean arrival is the clock's latency from its pin, averaged over the
 block's registers with the SRAM clock pins left out, each taken midway
 between its early and late arrival. It was measured by the sign-off of the
 build, with the inputs driven by BUFx4_ASAP7_75t_R and the derates of the
-constraints. ``core_clk`` reached its latest unscheduled flop after 306.9 ps
-at SS, with 59.2 ps of skew (``make layout-checks`` on the build). Feed all
+constraints. ``core_clk`` reached its latest unscheduled flop after 305.4 ps
+at SS, with 57.2 ps of skew (``make layout-checks`` on the build). Feed all
 four copies from the same timebase, so that their timeouts agree.
 
 The Liberty models give the insertion delay of each clock as its clock-tree
@@ -143,17 +143,17 @@ the SRAM clock pins, which are scheduled early.
      - TT
      - FF
    * - ``core_clk``
-     - 155.0 to 282.2 ps
-     - 129.0 to 221.9 ps
-     - 111.5 to 193.0 ps
+     - 140.7 to 281.0 ps
+     - 116.8 to 221.6 ps
+     - 103.9 to 192.4 ps
    * - ``ring_clk``
-     - 68.2 to 83.5 ps
-     - 53.9 to 67.2 ps
-     - 46.1 to 59.0 ps
+     - 68.5 to 84.3 ps
+     - 54.3 to 67.9 ps
+     - 46.5 to 59.6 ps
    * - ``tb_clk``
-     - 40.8 to 51.8 ps
-     - 33.6 to 42.9 ps
-     - 29.7 to 38.5 ps
+     - 42.7 to 54.9 ps
+     - 35.1 to 45.3 ps
+     - 31.0 to 40.5 ps
 
 Port budgets
 ------------
@@ -407,7 +407,7 @@ built from.
      - 213 kB
    * - ``hollandite_inv_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing models at each corner, in functional mode
-     - 642 kB each
+     - 642 to 643 kB each
    * - ``hollandite_inv.v``
      - the final netlist, with scan stitched
      - 31 MB
@@ -447,9 +447,11 @@ model's terms. Setup is the data delay from the pin less the capture clock's
 latency plus the register's setup time, hold is the latency less the data
 delay plus the hold time, and clock-to-output is the arrival at the pin after
 the ``core_clk`` edge. The model's clock-to-output tables are read at 10 fF.
-``req_in_data[229]`` has the largest setup of the 130 ``req_in_data`` bits
-that reach a register, and ``pd_count[35]`` the largest hold of
-``pd_count``.
+The compare reads ``req_in_data[229]`` for setup and ``pd_count[35]`` for
+hold. In the SS model of the build these are not the worst bits of their
+buses. ``req_in_data[169]`` has the largest setup of the 130 ``req_in_data``
+bits that reach a register, -57.8 ps, and ``pd_count[293]`` the largest hold
+of ``pd_count``, 137.1 ps.
 
 A figure fails when model and block differ by more than 3 ps.
 
@@ -463,50 +465,50 @@ A figure fails when model and block differ by more than 3 ps.
      - difference (ps)
    * - setup, ``req_in_data[229]``
      - rise
-     - -67.7
-     - -67.7
+     - -68.1
+     - -68.1
      - 0.0
    * - setup, ``req_in_data[229]``
      - fall
-     - -61.9
-     - -61.9
+     - -62.2
+     - -62.2
      - 0.0
    * - clock-to-output, ``inv_out_valid``
      - rise
-     - 580.7
-     - 581.6
+     - 575.7
+     - 576.6
      - -0.9
    * - clock-to-output, ``inv_out_valid``
      - fall
-     - 569.4
-     - 570.2
+     - 564.2
+     - 565.0
      - -0.8
    * - clock-to-output, ``cpl_in_ready``
      - rise
-     - 472.0
-     - 473.3
+     - 466.1
+     - 467.5
      - -1.3
    * - clock-to-output, ``cpl_in_ready``
      - fall
-     - 466.0
-     - 467.2
+     - 460.3
+     - 461.5
      - -1.2
    * - hold, ``pd_count[35]``
      - rise
-     - 141.2
-     - 141.2
+     - 110.2
+     - 110.2
      - 0.0
    * - hold, ``pd_count[35]``
      - fall
-     - 142.8
-     - 142.8
+     - 110.2
+     - 110.2
      - 0.0
 
 The clock-to-output models run up to 1.3 ps fast, because they lump the
 wire between the port buffer and the pin into the load. ``make
 handoff-check-fault`` reads two bad models against the same block figures,
 and it passes only if the compare fails on both. The FF model differed by up
-to 245 ps, and an SS model written with the driving cell and load of
+to 244 ps, and an SS model written with the driving cell and load of
 ``func.sdc`` by 18 to 45 ps.
 
 Estimates

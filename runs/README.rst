@@ -7,8 +7,10 @@ functional mode, with 5% derates (10% on the SRAMs) and the 35 ps setup
 uncertainty: with ideal clocks up to placement, and with the built tree after
 it. Hold is the worst hold slack at the fast corner (FF). Rows that reach
 global route use its parasitics, rows that reach the final stage use the
-extracted ones. Cells and area count standard cells without taps and fillers;
-utilization counts cells, taps and SRAMs over the core.
+extracted ones. Rows marked func / shift give both modes, from the stage
+reports up to global route and from sign-off for the final row. Cells and
+area count standard cells without taps and fillers; utilization counts
+cells, taps and SRAMs over the core.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +247,39 @@ utilization counts cells, taps and SRAMs over the core.
      - n/a
      - 85,095
      - 12,223
+     - 55.6%
+   * - third route, clean checkout (slack: func / shift)
+     - 2fd3284, flow bc40365
+     - after the tree
+     - +10.4 / +776.2
+     - 0
+     - +9.5 / +11.9
+     - n/a
+     - n/a
+     - 84,718
+     - 12,191
+     - 55.5%
+   * - same run
+     - 2fd3284, flow bc40365
+     - global route
+     - +10.3 / +768.0
+     - 0
+     - +8.3 / +8.2
+     - none
+     - n/a
+     - 85,142
+     - 12,228
+     - 55.6%
+   * - same run, routed, ECO of 52 threshold swaps (sign-off)
+     - 2fd3284, flow bc40365
+     - final, extracted
+     - +5.1 / +811.5
+     - 0
+     - -0.2 / -0.2
+     - none
+     - 0 (router), deck passes
+     - 85,142
+     - 12,228
      - 55.6%
 
 The records:
