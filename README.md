@@ -125,8 +125,9 @@ Open (`signoff/pending`, `runs/third_route.rst`):
   sit in the ITAG busy array, not under the power straps; higher M2 and M3
   adjustments move demand up without overflow at global route, untried in
   detailed routing.
-- CI took about 40 minutes on a clean clone of 1767e48 on 7 cores beside a
-  flow run; its time on a free machine is not measured.
+- The hand-off compare reads fixed bits (`req_in_data[229]`, `pd_count[35]`),
+  which are not the worst bits of this build (`[169]` and `[293]`).
+- The hand-off GDS has no metal fill; the kit gives no density rules.
 - In functional mode each `scan_out` carries the last flop of its chain, so
   13 of them are unknown until that flop is written. The four-state run
   lists them as INFO; gating them with `scan_en` would give 0.
@@ -174,8 +175,9 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, the
 project's floorplan and scan check with its fault case, and the scan shift
 and four-state reset simulations on the placed netlist with their fault
-cases. It ends with a line `ci: N passed, N failed`. On 7 cores shared with
-a flow run it took about 40 minutes.
+cases. It ends with a line `ci: N passed, N failed`. On a clean clone of
+62838bd it took 26.4 minutes (9 passed), 19 of them in the flow through
+placement.
 
 The whole sign-off, outside CI:
 
