@@ -32,7 +32,12 @@ mkdir -p build/signoff
 function_log=build/signoff/ci_function.log
 function_start=$(date +%s)
 echo "ci: step function (beside the flow, log in $function_log): signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS"
-signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS --out build/signoff/ci_function > $function_log 2>&1 &
+{
+  signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS --out build/signoff/ci_function
+  status=$?
+  echo "ci: function checks ended after $(( $(date +%s) - function_start )) s"
+  exit $status
+} > $function_log 2>&1 &
 function_pid=$!
 
 # Prove that the held-write buffer never fills its last slot and that allocation waits for init_ready
@@ -60,7 +65,6 @@ step gatesim make -k -j 4 scan-sim scan-sim-fault xprop-sim xprop-sim-fault NETL
 
 # Collect the function checks
 step function wait $function_pid
-echo "ci: function checks took $(( $(date +%s) - function_start )) s in all"
 cat $function_log
 
 echo "ci: failed steps:${failed_steps:- none}"
