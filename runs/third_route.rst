@@ -212,7 +212,7 @@ The whole run
 -------------
 
 The run was ``make signoff THREADS=8`` on a clean clone of bc40365 with an
-empty build folder, on cores 0 to 7 (20:26 to 00:00). The flow took 2 h 40 min
+empty build folder, on cores 0 to 7 (20:26 to 23:56). The flow took 2 h 40 min
 to the hand-off views, 106 minutes of it in detailed routing, against 123 for
 the second run on a busier machine::
 
