@@ -83,7 +83,7 @@ pdn: $(PDN_ODB)
 # Placement
 PLACE_ODB := $(FLOW_DIR)/place/$(DESIGN_NAME).odb
 # The gate-level benches' own SCAN_ settings do not touch placement
-PLACE_SETTINGS := DESIGN_NAME SS_LIBS MACRO_LIBS SETRC_TCL REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
+PLACE_SETTINGS := DESIGN_NAME SS_LIBS MACRO_LIBS SETRC_TCL REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_FANOUT \
   $(sort $(filter-out SCAN_CHAINS SCAN_FAULT_% SCAN_VERILATOR,$(filter PLACE_% SCAN_%,$(.VARIABLES))))
 $(FLOW_DIR)/place/inputs.sha: FORCE | $(PDN_ODB)
 	$(call stamp,$(PDN_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl scan.tcl place.tcl report.tcl),$(PLACE_SETTINGS))
@@ -108,7 +108,7 @@ cts: $(CTS_ODB)
 
 # Timing and hold repair at both corners
 RESIZE_ODB := $(FLOW_DIR)/resize/$(DESIGN_NAME).odb
-RESIZE_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
+RESIZE_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_FANOUT \
   $(sort $(filter RESIZE_%,$(.VARIABLES)))
 $(FLOW_DIR)/resize/inputs.sha: FORCE | $(CTS_ODB)
 	$(call stamp,$(CTS_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl resize.tcl report_corners.tcl report_shift.tcl),$(RESIZE_SETTINGS))
@@ -146,10 +146,10 @@ droute: $(DROUTE_ODB)
 
 # Metal-free timing ECO on the routed layout
 ECO_ODB := $(FLOW_DIR)/eco/$(DESIGN_NAME).odb
-ECO_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE FP_SIGNAL_LAYERS FP_CLOCK_LAYERS \
+ECO_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE FP_SIGNAL_LAYERS FP_CLOCK_LAYERS CTS_SRAM_CLOCK_PINS \
   GRT_ADJUSTMENTS $(sort $(filter ECO_%,$(.VARIABLES)))
 $(FLOW_DIR)/eco/inputs.sha: FORCE | $(DROUTE_ODB)
-	$(call stamp,$(DROUTE_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl eco.tcl eco_apply.tcl report_corners.tcl),$(ECO_SETTINGS))
+	$(call stamp,$(DROUTE_ODB) $(SDC_FUNC) $(CTS_OFFSETS) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl offsets.tcl eco.tcl eco_apply.tcl report_corners.tcl),$(ECO_SETTINGS))
 
 $(ECO_ODB): $(FLOW_DIR)/eco/inputs.sha
 	$(call timed,eco,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco.log $(SCRIPTS)/eco.tcl > /dev/null)

@@ -108,6 +108,10 @@ export CTS_SRAM_CLOCK_PINS := clk rclk wclk
 export CTS_TAP_BUFFER := BUFx8_ASAP7_75t_SL
 export CTS_SRAM_BUFFER := BUFx12f_ASAP7_75t_SL
 export CTS_OFFSETS := flow/clock_offsets.csv
+# The tree stage hangs each SRAM this much earlier than its plan; the routed ECO then slows its buffer pair by flavour
+# onto the plan. Flavours can only slow a pair that is already SLVT, and in the third run the routed offsets moved by
+# -21 to +19 ps from the tree stage's.
+export CTS_OFFSET_BIAS := 12
 # Clock pins farther than CTS_LEAF_REACH from their leaf buffer get a copy of it, one for each group of CTS_LEAF_SPAN;
 # gaps of CTS_LEAF_GAP or more separate groups
 export CTS_LEAF_REACH := 35
@@ -115,19 +119,29 @@ export CTS_LEAF_SPAN := 20
 export CTS_LEAF_GAP := 10
 
 # Slew and capacitance repair at placement, after the tree and at global route
-# On pins over 230 ps at global route, the extracted slew of the same net ran up to 1.22 times the estimate,
-# so slew repairs aim 20% under the 320 ps limit. Capacitance had no miss and keeps 10%.
-export REPAIR_SLEW_MARGIN := 20
+# On pins over 230 ps at global route, the extracted slew of the same net ran up to 1.22 times the estimate in the
+# second run and 1.27 times in the third (an AOI221x1 net at 324 ps with a 20% margin), so slew repairs aim 25% under
+# the 320 ps limit. Capacitance had no miss and keeps 10%.
+export REPAIR_SLEW_MARGIN := 25
 export REPAIR_CAP_MARGIN := 10
+# A BUFx10 net of 69 loads over 37 um read 204 ps at global route and 331 ps extracted (FF) in the third run, with the
+# same total wire resistance and capacitance: the routed tree puts more of both between the driver and its far loads.
+# Fanout is capped, so such nets are split before routing; 146 nets had more than 48 loads in that run.
+export REPAIR_MAX_FANOUT := 48
 
 # Timing repair after the tree
 export RESIZE_SETUP_MARGIN := 10
-export RESIZE_HOLD_MARGIN := 15
+export RESIZE_HOLD_MARGIN := 20
 export RESIZE_MAX_HOLD_PERCENT := 15
 
 # Routing
-# The stock adjustment of 0.25 on every routing layer
-export GRT_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# M2 and M3 keep more room: the first detailed-route pass of the third run left 8,522 M2 end-of-line and 3,094 M3
+# spacing markers among signal wires, crowded over the ITAG busy array; these adjustments took M2 demand at
+# global route from 294k to 229k with no overflow and setup at +10.1 ps, against the stock 0.25 everywhere
+export GRT_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Hold at global route aims 20 ps over the limit, as after the tree: in the third run, with 15 ps at both, a port path
+# lost 6.7 ps in global route's legalization and 8.5 ps more from the global-route estimate to sign-off.
+export GRT_HOLD_MARGIN := 20
 export DRT_END_ITERATION := 64
 
 # Finishing
@@ -138,3 +152,7 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Timing ECO on the routed layout
 export ECO_SETUP_MARGIN := 5
+# Swaps are undone on any path that they leave with less hold slack than this at the fast corner
+export ECO_HOLD_GUARD := 5
+# SRAM clock pairs whose extracted offset misses the plan by more than this are tuned by flavour before the swaps
+export ECO_OFFSET_TOLERANCE := 4

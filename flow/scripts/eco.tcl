@@ -1,6 +1,7 @@
 # Metal-free timing ECO on the routed layout
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/offsets.tcl
 load_stage_corners droute
 set block [ord::get_db_block]
 set_dont_use $::env(PLACE_DONT_USE)
@@ -29,9 +30,36 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [lmap iterm [$inst getITerms] {$iterm getNet}]]
 }
 
+# Tune the SRAM clock offsets with the extracted wires
+tune_offset_flavours $::env(ECO_OFFSET_TOLERANCE) ECO
+
 # Swap threshold flavours only: same footprint, same pins, same wires
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+# A faster flavour shortens the early paths through it too, and the flow must not trade hold for setup: after each
+# round, the swaps on every path left with less hold slack than the guard at the fast corner are undone and those
+# cells are kept out of the next round.
+for {set round 0} {$round < 4} {incr round} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+  set undone {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_GUARD) \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $before $name]} continue
+      set master [lindex [dict get $before $name] 0]
+      if {[$inst getMaster] ne $master} {
+        replace_cell $name [$master getName]
+        set_dont_touch [get_cells $name]
+        lappend undone $name
+      }
+    }
+  }
+  utl::report "ECO: round $round, the hold guard undid [llength $undone] swaps"
+  if {![llength $undone]} break
+}
 
 # Stop if anything moved or changed its wiring
 set swapped 0

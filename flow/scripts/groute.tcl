@@ -18,9 +18,10 @@ global_route -guide_file $::env(STAGE_DIR)/route.guide -congestion_iterations 50
 
 # Repair with global-route parasitics
 estimate_parasitics -global_routing
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(RESIZE_HOLD_MARGIN) -max_buffer_percent $::env(RESIZE_MAX_HOLD_PERCENT)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(RESIZE_MAX_HOLD_PERCENT)
 
 # Legalize the repairs and route their nets again
 global_route -start_incremental
@@ -33,6 +34,18 @@ global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide \
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -match_cell_footprint \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+
+# Repair slew and hold again on the legalized, rerouted layout, and legalize that second, small round
+# In the third run hold lost 6.7 ps in the legalization above and the faster flavours, and 8.5 ps more from here
+# to the extracted layout; the slew of one AOI221x1 net rose above the repair's aim after the first round.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(RESIZE_MAX_HOLD_PERCENT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide \
+  -congestion_report_file $::env(STAGE_DIR)/congestion_incremental2.rpt
+estimate_parasitics -global_routing
 
 # Repair antennas; the kit's LEF has no antenna rules, so this is expected to find nothing
 repair_antennas -iterations 3

@@ -121,7 +121,7 @@ proc hang_sram_clocks {} {
   for {set pass 0} {$pass < 5} {incr pass} {
     dict for {name pair} $pairs {
       lassign $pair tap_buffer sram_buffer pin_x pin_y
-      set target [expr {$mean - [lindex [planned_entry $plan $name] 2]}]
+      set target [expr {$mean - [lindex [planned_entry $plan $name] 2] - $::env(CTS_OFFSET_BIAS)}]
       set fixed [expr {40.0 + ([dict exists $correction $name] ? [dict get $correction $name] : 0.0)}]
       set best {}
       set best_cost 1e9
@@ -146,7 +146,7 @@ proc hang_sram_clocks {} {
     dict for {name iterms} $sram_pins {
       set pin "$name/[[[lindex $iterms 0] getMTerm] getName]"
       set arrival [clock_arrival $pin]
-      set error [expr {$arrival - ($mean - [lindex [planned_entry $plan $name] 2])}]
+      set error [expr {$arrival - ($mean - [lindex [planned_entry $plan $name] 2] - $::env(CTS_OFFSET_BIAS))}]
       lassign [dict get $pairs $name] tap_buffer sram_buffer pin_x pin_y
       lassign [dict get $chosen $name] net tap_arrival x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -220,4 +220,60 @@ proc report_offsets {file_name} {
     }
   }
   close $file
+}
+
+
+# Tune each SRAM's offset by the threshold flavours of its buffer pair, which keeps every footprint and wire
+# The tree stage places the pairs with placement estimates; in the third run the offsets then moved by up to 21 ps by
+# sign-off, while global-route estimates came within 10 ps of the extracted ones. Moving taps at global route was
+# tried and rejected: a link's delay grows faster than its length, and the worst error rose from 20 to 36 ps.
+# Each SRAM whose offset misses its plan by more than the tolerance tries the nine flavour pairs of its tap and SRAM
+# buffers, measured at the slow corner with the parasitics in hand, and keeps the closest.
+proc tune_offset_flavours {tolerance stage} {
+  set block [ord::get_db_block]
+  set plan [read_offset_plan]
+  set mean [mean_flop_arrival $plan]
+  set worst_before 0.0
+  set worst_after 0.0
+  set swapped 0
+  dict for {name iterms} [sram_clock_pins 1] {
+    set stem "clkoffset_[string map {. _} $name]"
+    set pair {}
+    foreach inst_name [list ${stem}_tap $stem] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 54 "$name has no clock buffer $inst_name"
+      }
+      lappend pair $inst
+    }
+    set pin "$name/[[[lindex $iterms 0] getMTerm] getName]"
+    set target [expr {$mean - [lindex [planned_entry $plan $name] 2]}]
+    set first [expr {[clock_arrival $pin] - $target}]
+    set best [list $first [lmap inst $pair {[$inst getMaster] getName}]]
+    if {abs($first) > $tolerance} {
+      foreach tap_flavour {SL L R} {
+        foreach sram_flavour {SL L R} {
+          set masters {}
+          foreach inst $pair flavour [list $tap_flavour $sram_flavour] {
+            set master [regsub {_(SL|L|R)$} [[$inst getMaster] getName] _$flavour]
+            replace_cell [$inst getName] $master
+            lappend masters $master
+          }
+          set error [expr {[clock_arrival $pin] - $target}]
+          if {abs($error) < abs([lindex $best 0])} {
+            set best [list $error $masters]
+          }
+        }
+      }
+      foreach inst $pair master [lindex $best 1] {
+        replace_cell [$inst getName] $master
+      }
+      incr swapped
+    }
+    lassign $best error masters
+    utl::report [format "%s: offset of %s, error %.1f ps, then %.1f ps with %s" $stage $name $first $error [join $masters " and "]]
+    set worst_before [expr {max($worst_before, abs($first))}]
+    set worst_after [expr {max($worst_after, abs($error))}]
+  }
+  utl::report [format "%s: tuned %d SRAM clock pairs; worst offset error %.1f ps, then %.1f ps" $stage $swapped $worst_before $worst_after]
 }

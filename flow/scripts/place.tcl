@@ -20,6 +20,7 @@ stitch_scan_chains
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs -buffer_cell $::env(PLACE_PORT_BUFFER)
 estimate_parasitics -placement
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # Legalize

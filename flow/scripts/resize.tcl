@@ -8,6 +8,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
 # Repair slew and capacitance with the tree's loads in place
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # Repair setup at the slow corner, then hold at both; the scan enable stays free, so shift paths get hold buffers too

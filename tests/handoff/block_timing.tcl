@@ -76,24 +76,50 @@ proc port_figure {check port edge} {
     }
   }
   if {$worst eq ""} {
-    error "no $clock $check path at $port ($edge)"
+    error "no $::clock $check path at $port ($edge)"
   }
   return $worst
 }
 
-# Time the integration ports
+# Time the integration ports; a pattern stands for the bit of its bus with the largest figure over both edges
 set figures {
-  setup req_in_data[229]
+  setup req_in_data*
   clock_to_output inv_out_valid
   clock_to_output cpl_in_ready
-  hold pd_count[35]
+  hold pd_count*
+}
+proc worst_port {check pattern} {
+  set ports [get_ports $pattern]
+  if {[llength $ports] == 1} {
+    return [get_full_name $ports]
+  }
+  set worst ""
+  set timed 0
+  foreach port [lmap port $ports {get_full_name $port}] {
+    foreach edge {rise fall} {
+      if {[catch {port_figure $check $port $edge} result]} {
+        if {[string match "no * path at *" $result]} continue
+        error $result
+      }
+      incr timed
+      if {$worst eq "" || [lindex $result 0] > [lindex $worst 0]} {
+        set worst [list [lindex $result 0] $port]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no $check path at any port of $pattern"
+  }
+  puts [format "block: %s %s: worst of %d timed port edges is %s at %.1f ps" $check $pattern $timed [lindex $worst 1] [lindex $worst 0]]
+  return [lindex $worst 1]
 }
 set file [open $::env(BLOCK_TIMING) w]
 puts $file "# $::env(DESIGN_NAME) at SS from $stem.odb, without derates: figure port edge ps path"
 puts $file "condition clock $clock"
 puts $file "condition input_transition_ps $::env(HANDOFF_TRANSITION_PS)"
 puts $file "condition load_ff $load"
-foreach {check port} $figures {
+foreach {check pattern} $figures {
+  set port [worst_port $check $pattern]
   foreach edge {rise fall} {
     lassign [port_figure $check $port $edge] figure path
     puts [format "block: %s %s %s %.1f ps (%s)" $check $port $edge $figure $path]
