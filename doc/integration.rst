@@ -9,8 +9,8 @@ answered and drained. The ports, packet formats and registers are given in
 *Hollandite-INV interface*, and the clocking and floorplan in
 *Hollandite-INV design*.
 
-Figures on this page come from the build of commit bc40365 (third whole
-sign-off run, ``runs/third_route.rst``). Where a table says so, its figures
+Figures on this page come from the build of commit 65d20d7 (fourth whole
+sign-off run, ``runs/fourth_route.rst``), which sign-off passed. Where a table says so, its figures
 were made by the ``make handoff`` or ``make handoff-check`` step of that
 run, on the run's own final folder.
 
@@ -88,7 +88,7 @@ typical 0.70 V, measured from its own pins. The drops of the chip grid and
 the block add, so the chip budget must leave that 3% to the block. The
 sign-off of the build read 1.32% on VDD (9.2 mV) and 1.57% on VSS
 (11.0 mV), both worst at the request FIFO SRAMs (``u_req_fifo``). Power at
-TT over the ``test=workload`` run read 142.6 mW, of which 122.8 mW is in the
+TT over the ``test=workload`` run read 142.7 mW, of which 122.8 mW is in the
 SRAMs. The SRAMs are counted at their Liberty power plus 2 mW each, so the
 power and the drop are estimates.
 
@@ -111,24 +111,24 @@ buffered inside the block.
      - 900 MHz (1.111 ns)
      - 10 ns
      - south, x = 137.7 um, M5
-     - 267.5 / 204.8 / 172.0 ps
+     - 270.3 / 206.9 / 173.8 ps
    * - ``ring_clk``
      - 125 MHz (8 ns)
      - 10 ns
      - north, x = 18.3 um, M5
-     - 89.8 / 67.8 / 56.8 ps
+     - 89.6 / 67.5 / 56.4 ps
    * - ``tb_clk``
      - 50 MHz (20 ns)
      - 10 ns
      - north, x = 100.8 um, M5
-     - 67.0 / 50.5 / 42.4 ps
+     - 65.6 / 49.2 / 41.0 ps
 
 The mean arrival is the clock's latency from its pin, averaged over the
 block's registers with the SRAM clock pins left out, each taken midway
 between its early and late arrival. It was measured by the sign-off of the
 build, with the inputs driven by BUFx4_ASAP7_75t_R and the derates of the
-constraints. ``core_clk`` reached its latest unscheduled flop after 305.4 ps
-at SS, with 57.2 ps of skew (``make layout-checks`` on the build). Feed all
+constraints. ``core_clk`` reached its latest unscheduled flop after 309.6 ps
+at SS, with 60.5 ps of skew (``make layout-checks`` on the build). Feed all
 four copies from the same timebase, so that their timeouts agree.
 
 The Liberty models give the insertion delay of each clock as its clock-tree
@@ -143,17 +143,17 @@ the SRAM clock pins, which are scheduled early.
      - TT
      - FF
    * - ``core_clk``
-     - 140.7 to 281.0 ps
-     - 116.8 to 221.6 ps
-     - 103.9 to 192.4 ps
+     - 161.1 to 284.4 ps
+     - 124.8 to 220.3 ps
+     - 105.1 to 190.3 ps
    * - ``ring_clk``
-     - 68.5 to 84.3 ps
-     - 54.3 to 67.9 ps
-     - 46.5 to 59.6 ps
+     - 68.5 to 83.3 ps
+     - 54.3 to 67.1 ps
+     - 46.5 to 58.8 ps
    * - ``tb_clk``
-     - 42.7 to 54.9 ps
-     - 35.1 to 45.3 ps
-     - 31.0 to 40.5 ps
+     - 42.4 to 54.3 ps
+     - 34.8 to 44.4 ps
+     - 30.6 to 39.2 ps
 
 Port budgets
 ------------
@@ -401,13 +401,13 @@ built from.
        kit's layer map (``asap7_fromAPR.layermap``). The kit has no layout
        for its SRAM macros, so the 19 SRAMs are empty cells of the macro
        names. The kit sets no metal density rule, so no metal fill is added
-     - 161 MB
+     - 159 MB
    * - ``hollandite_inv.lef``
      - outline, pins and obstructions, with the supply pins on M8 and M9
      - 213 kB
    * - ``hollandite_inv_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing models at each corner, in functional mode
-     - 642 to 643 kB each
+     - 641 to 643 kB each
    * - ``hollandite_inv.v``
      - the final netlist, with scan stitched
      - 31 MB
@@ -416,7 +416,7 @@ built from.
      - 45 MB
    * - ``hollandite_inv.spef``
      - parasitics extracted from the routed layout
-     - 167 MB
+     - 161 MB
    * - ``hollandite_inv_func.sdc``, ``_shift.sdc``
      - the constraints of each mode, as the block's sign-off reads them
      - 5 kB each
@@ -447,15 +447,14 @@ model's terms. Setup is the data delay from the pin less the capture clock's
 latency plus the register's setup time, hold is the latency less the data
 delay plus the hold time, and clock-to-output is the arrival at the pin after
 the ``core_clk`` edge. The model's clock-to-output tables are read at 10 fF.
-The compare reads ``req_in_data[229]`` for setup and ``pd_count[35]`` for
-hold. In the SS model of the build these are not the worst bits of their
-buses. ``req_in_data[169]`` has the largest setup of the 130 ``req_in_data``
-bits that reach a register, -57.8 ps, and ``pd_count[293]`` the largest hold
-of ``pd_count``, 137.1 ps.
+For a bus, the compare first times every bit that reaches a ``core_clk``
+register on both edges and takes the bit with the largest figure: the
+largest setup among the ``req_in_data`` bits and the largest hold among the
+``pd_count`` bits. It then compares that bit's two edges with the model.
 
 A figure fails when model and block differ by more than 3 ps.
 
-.. list-table:: ``make handoff-check`` on the build
+.. list-table:: ``make handoff-check`` on the build (worst bits: ``req_in_data[16]`` for setup, ``pd_count[31]`` for hold)
    :header-rows: 1
 
    * - figure
@@ -463,53 +462,53 @@ A figure fails when model and block differ by more than 3 ps.
      - model (ps)
      - block (ps)
      - difference (ps)
-   * - setup, ``req_in_data[229]``
+   * - setup, ``req_in_data[16]``
      - rise
-     - -68.1
-     - -68.1
+     - -48.3
+     - -48.3
      - 0.0
-   * - setup, ``req_in_data[229]``
+   * - setup, ``req_in_data[16]``
      - fall
-     - -62.2
-     - -62.2
+     - -40.1
+     - -40.1
      - 0.0
    * - clock-to-output, ``inv_out_valid``
      - rise
-     - 575.7
-     - 576.6
+     - 573.5
+     - 574.3
      - -0.9
    * - clock-to-output, ``inv_out_valid``
      - fall
-     - 564.2
-     - 565.0
+     - 561.7
+     - 562.5
      - -0.8
    * - clock-to-output, ``cpl_in_ready``
      - rise
-     - 466.1
-     - 467.5
-     - -1.3
+     - 470.5
+     - 472.0
+     - -1.5
    * - clock-to-output, ``cpl_in_ready``
      - fall
-     - 460.3
-     - 461.5
-     - -1.2
-   * - hold, ``pd_count[35]``
+     - 464.8
+     - 466.1
+     - -1.3
+   * - hold, ``pd_count[31]``
      - rise
-     - 110.2
-     - 110.2
+     - 125.7
+     - 125.7
      - 0.0
-   * - hold, ``pd_count[35]``
+   * - hold, ``pd_count[31]``
      - fall
-     - 110.2
-     - 110.2
+     - 124.1
+     - 124.1
      - 0.0
 
-The clock-to-output models run up to 1.3 ps fast, because they lump the
+The clock-to-output models run up to 1.5 ps fast, because they lump the
 wire between the port buffer and the pin into the load. ``make
 handoff-check-fault`` reads two bad models against the same block figures,
 and it passes only if the compare fails on both. The FF model differed by up
-to 244 ps, and an SS model written with the driving cell and load of
-``func.sdc`` by 18 to 45 ps.
+to 244.5 ps, and an SS model written with the driving cell and load of
+``func.sdc`` by 18.7 to 45.1 ps.
 
 Estimates
 ---------

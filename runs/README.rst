@@ -281,6 +281,50 @@ cells, taps and SRAMs over the core.
      - 85,142
      - 12,228
      - 55.6%
+   * - fourth route, clean checkout (slack: func / shift)
+     - 2fd3284, flow 65d20d7
+     - placement (ideal clocks)
+     - -115.7
+     - -13.4
+     - n/a
+     - n/a
+     - n/a
+     - 76,608
+     - 11,333
+     - 53.1%
+   * - same run
+     - 2fd3284, flow 65d20d7
+     - after the tree
+     - +11.6 / +776.2
+     - 0
+     - +13.8 / +17.5
+     - n/a
+     - n/a
+     - 87,506
+     - 12,421
+     - 56.1%
+   * - same run
+     - 2fd3284, flow 65d20d7
+     - global route
+     - +10.2 / +770.7
+     - 0
+     - +20.0 / +19.5
+     - none
+     - n/a
+     - 88,265
+     - 12,505
+     - 56.3%
+   * - same run, routed, ECO of 23 offset-pair swaps (sign-off, SIGNOFF PASS)
+     - 2fd3284, flow 65d20d7
+     - final, extracted
+     - +9.6 / +810.2
+     - 0
+     - +10.8 / +10.8
+     - none
+     - 0 (router), deck passes
+     - 88,265
+     - 12,505
+     - 56.3%
 
 The records:
 
@@ -303,7 +347,10 @@ The records:
 - ``third_route.rst``: the clock leaves split by distance, the slew margins,
   the re-planned offsets, where the router's first-pass markers sit, and the
   third whole sign-off run from a clean checkout.
+- ``fourth_route.rst``: the fanout cap, the second slew and hold round at
+  global route, the offsets tuned by flavour on the routed layout, and the
+  fourth whole sign-off run, which passed, with the release run.
 
-``placed.png`` shows the placement of the second route's run, standard cells
+``placed.png`` shows the placement of the fourth route's run, standard cells
 in grey and the SRAMs filled in green. ``routed.png`` shows the routed layout
 of the last row with its signal and clock wires (power and ground left out).

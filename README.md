@@ -14,24 +14,18 @@ clocks (core_clk, ring_clk, tb_clk).
 
 ## Status
 
-The block is routed to GDS at full size and has had its third whole sign-off
-run, the first from a clean checkout with every fix in the stages that
-`make final` runs. It is **not signed off**. The run, `make signoff
-THREADS=8` on a clean clone of commit `bc40365` with an empty build folder,
-ended `SIGNOFF FAIL` with 26 checks passed and two failed, and one of the
-project's own checks failed. Clock-pin slew now passes (49.1 ps at TT
-against 60). Three misses stay open in `signoff/pending`:
+The block is **signed off**. The fourth whole sign-off run, `make signoff
+THREADS=8` on a clean clone of commit `65d20d7` with an empty build folder,
+ended
 
-- signal slew on 17 pins, up to 330.9 ps at FF and 324.3 ps at SS against
-  320 ps,
-- hold at FF, 0.2 ps short on one scan input path in both modes,
-- the offset of one completion staging bank, 21.4 ps from plan against the
-  20 ps that the own check allows.
+    SIGNOFF PASS hollandite_inv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every figure below comes from that run (RTL `2fd3284`, flow `bc40365`),
-recorded in `runs/third_route.rst` and, by `--record`, in
-`runs/signoff.csv`. Later commits change only tests, CI and documents. No
-release has been made.
+and every one of the project's own checks and fault cases passed.
+`signoff/pending` is empty. The release run at this commit is not recorded yet.
+
+Every figure below comes from that run (RTL `2fd3284`, flow `65d20d7`),
+recorded in `runs/fourth_route.rst` and, by `--record`, in
+`runs/signoff.csv`. Later commits change only records and documents.
 
 **RTL freeze.** The RTL is frozen at `2fd3284`. From here on an RTL change
 needs a reason from a report, a review or a failing test. The frozen
@@ -57,28 +51,28 @@ any RTL (`doc/plan.rst`, Size).
 | equivalence, structure, crossings | proved, none unlisted | pass | sign-off `equiv`, `structure`, `crossings` |
 | RTL against the final netlist | proved | pass | sign-off `rtl` |
 | starting utilization | 52% | 52.09% | `make layout-checks` (utilization_start) |
-| final utilization | <= 70% (room for ECO) | 55.58% | `make layout-checks` (utilization_final) |
-| placed cells | about 77,000 | 76,287 placed before the tree, 85,142 after routing | flow `place`, `final` |
-| setup, every mode and corner | >= 0 | func: SS +5.1 ps, TT +235.9 ps, FF +302.2 ps; shift: SS +811.5 ps, TT +907.3 ps, FF +959.3 ps | sign-off `slack` |
-| hold, every mode and corner | >= 0 | both modes: SS +11.7 ps, TT +4.5 ps, **FF -0.2 ps** (one endpoint, open) | sign-off `slack` |
-| core_clk insertion delay | <= 350 ps | 305.4 ps at SS (194.1 at FF) | `make layout-checks` (clock_tree) |
-| skew among unscheduled flops | <= 80 ps | 57.2 ps at SS (40.6 at FF) | `make layout-checks` (clock_tree) |
-| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | **21.4 ps from plan** (open), largest 111.4 ps ([doc/clock_offsets.rst](doc/clock_offsets.rst)) | `make layout-checks` (clock_offsets) |
-| Gray count bus skew | < 1111 ps | 43.7 ps | `make layout-checks` (gray_skew) |
-| SLVT share | <= 28% of cells | 13.72% | `make layout-checks` (slvt_share) |
-| hold buffers | < 10% of standard-cell area | 3.89% | `make layout-checks` (hold_buffer_area) |
-| clocks at port registers, clock slew | sign-off limits | pass; clock-pin slew 49.1 ps at TT | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits | **17 pins over the 320 ps slew limit** (open): 3 at SS up to 324.3 ps, 14 at FF up to 330.9 ps | sign-off `electrical` |
+| final utilization | <= 70% (room for ECO) | 56.34% | `make layout-checks` (utilization_final) |
+| placed cells | about 77,000 | 76,608 placed before the tree, 88,265 after routing | flow `place`, `final` |
+| setup, every mode and corner | >= 0 | func: SS +9.6 ps, TT +235.9 ps, FF +307.2 ps; shift: SS +810.2 ps, TT +908.1 ps, FF +961.6 ps | sign-off `slack` |
+| hold, every mode and corner | >= 0 | both modes: SS +42.5 ps, TT +26.3 ps, FF +10.8 ps | sign-off `slack` |
+| core_clk insertion delay | <= 350 ps | 309.6 ps at SS (192.2 at FF) | `make layout-checks` (clock_tree) |
+| skew among unscheduled flops | <= 80 ps | 60.5 ps at SS (37.9 at FF) | `make layout-checks` (clock_tree) |
+| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | at most 3.6 ps from plan, largest 93.2 ps ([doc/clock_offsets.rst](doc/clock_offsets.rst)) | `make layout-checks` (clock_offsets) |
+| Gray count bus skew | < 1111 ps | 39.0 ps | `make layout-checks` (gray_skew) |
+| SLVT share | <= 28% of cells | 13.28% | `make layout-checks` (slvt_share) |
+| hold buffers | < 10% of standard-cell area | 5.30% | `make layout-checks` (hold_buffer_area) |
+| clocks at port registers, clock slew | sign-off limits | pass; clock-pin slew 41.0 ps at TT | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits | pass; worst signal slew 271.8 ps at SS against 320 | sign-off `electrical` |
 | constraints, exceptions | sign-off rules | pass | sign-off `sdc`, `constrained`, `exceptions` |
 | placement, macros, grid | legal, on the grid | pass | sign-off `placement`, `macros`, `grid` |
 | routing, antennas | no marker, no open or short | pass, 0 router markers; the kit has no antenna rules | sign-off `routing`, `antenna` |
 | DRC | no class of error beyond a stock block's | pass | sign-off `drc` |
 | LVS | every pin on its net | pass (traced; the kit has no LVS deck) | sign-off `lvs` |
-| power | reported | 142.6 mW at TT over `test=workload`, 122.8 mW of it in the SRAMs at their Liberty power plus 2 mW each (an estimate) | sign-off `power` |
+| power | reported | 142.7 mW at TT over `test=workload`, 122.8 mW of it in the SRAMs at their Liberty power plus 2 mW each (an estimate) | sign-off `power` |
 | static IR drop | <= 3% | 1.32% on VDD, 1.57% on VSS (an estimate: typical-only SRAM power) | sign-off `ir` |
 | scan shift | every chain shifts its pattern | 18 of 18 chains; fault case fails | `make scan-sim`, `make scan-sim-fault` |
 | outputs after reset, four-state | no control output unknown | pass; fault case fails | `make xprop-sim`, `make xprop-sim-fault` |
-| SS model against the block | within 3 ps at four ports | pass; fault cases fail (`doc/integration.rst`) | `make handoff-check`, `make handoff-check-fault` |
+| SS model against the block | within 3 ps at four ports | pass, within 1.5 ps at the worst bits; fault cases fail (`doc/integration.rst`) | `make handoff-check`, `make handoff-check-fault` |
 | floorplan and scan targets | project check passes | pass; fault case rejected | `make check-floorplan` (CI) |
 
 SRAM timing and power figures rest on the kit's typical-only SRAM views and
@@ -95,38 +89,25 @@ the two protocol models, the whole RTL at full size, the self-checking
 testbench, the constraints for both modes, and the flow from synthesis to
 GDS: scan stitched by placement, clock trees with long leaves split by
 distance and the SRAM clock pins hung back at their offsets, slew repair with
-a margin at placement, after the tree and at global route, timing and hold
-repair at SS and FF, a flavour-swap pass after global route, global and
-detailed routing with no violation, a metal-free timing ECO, fill, netlists,
-parasitics and GDS. Each stage that repairs reports both modes at SS and
-FF. `make handoff` builds the hand-off views, and the SS model matches the
-block. Clock-pin slew at TT passes. `make proofs` proves that the
-scoreboard allocates only with `init_ready` high, and `test=timeout` checks
-every line of both done decodes; `make faults` shows each failing on a
-faulted copy. The project's own post-route checks and the scan and reset
-simulations pass on the final layout, except the offset check, and each
-fails on its fault case.
+a 25% margin and a fanout cap of 48 at placement, after the tree and at
+global route, timing and hold repair at SS and FF with a 20 ps hold margin,
+a flavour-swap pass and a second slew and hold round at global route,
+global and detailed routing with no violation, a metal-free ECO that tunes
+the SRAM clock offsets by flavour on the extracted layout and keeps hold,
+fill, netlists, parasitics and GDS. Each stage that repairs reports both
+modes at SS and FF. The whole sign-off passes. `make handoff` builds the
+hand-off views, and the SS model matches the block at the worst bits of each
+bus. `make proofs` proves that the scoreboard allocates only with
+`init_ready` high, and `test=timeout` checks every line of both done
+decodes; `make faults` shows each failing on a faulted copy. The project's
+own post-route checks and the scan and reset simulations pass on the final
+layout, and each fails on its fault case.
 
-Open (`signoff/pending`, `runs/third_route.rst`):
+Open (none of them is a sign-off check):
 
-- Signal slew (`electrical`): 14 pins at FF on `net7324`, a BUFx10 with 69
-  loads over 37 um whose far loads see 331 ps while its output edge is
-  17 ps; the net needs its load split before routing. Three pins at SS on
-  an AOI221x1 (RVT) 31 um from its loads, whose extracted slew ran 27% over
-  the estimate, past the 20% repair margin.
-- Hold at FF (`slack`): `scan_in[2]` to the first flop of its chain, 0.2 ps
-  short in both modes. Hold repair at global route ended at +8.3 ps against
-  its 15 ps margin.
-- Offsets (own check `clock_offsets`): completion staging bank 0 came
-  111.4 ps early against a plan of 90; its write side is the worst setup
-  path (+5.1 ps).
-- Release 1.0 is not made; it needs a clean run with nothing open.
-- Detailed routing takes 106 minutes at 8 threads. Its first-pass markers
-  sit in the ITAG busy array, not under the power straps; higher M2 and M3
-  adjustments move demand up without overflow at global route, untried in
-  detailed routing.
-- The hand-off compare reads fixed bits (`req_in_data[229]`, `pd_count[35]`),
-  which are not the worst bits of this build (`[169]` and `[293]`).
+- Detailed routing takes 118 minutes at 8 threads (106 in the third run).
+  The M2 and M3 global-route adjustments of this run cut the first pass's
+  markers from 35,648 to 29,769, but not the time (`runs/fourth_route.rst`).
 - The hand-off GDS has no metal fill; the kit gives no density rules.
 - In functional mode each `scan_out` carries the last flop of its chain, so
   13 of them are unknown until that flop is written. The four-state run
@@ -136,6 +117,10 @@ Open (`signoff/pending`, `runs/third_route.rst`):
 - One mutant of the sign-off draw survives: the timed-out flag of entry 5
   of the held-write buffer (`rtl/collector_pending.sv`), which
   `make proofs` shows is never written.
+- The ECO's hold guard looks at the worst hold path of each endpoint (up to
+  10,000 a path group) at FF; a swap on a path that is not the worst of its
+  endpoint is not looked at. In this run the ECO made no setup swaps, so the
+  guard had nothing to undo.
 
 ## Documents
 
@@ -184,10 +169,11 @@ The whole sign-off, outside CI:
     make signoff THREADS=8
 
 It rebuilds everything from a clean checkout and builds the hand-off views
-(2 h 40 min on 8 threads, 106 minutes and 34 GB of them in detailed
+(3 h 04 min on 8 threads, 118 minutes and 34 GB of them in detailed
 routing), runs `signoff run ... --record`, which
-renews `runs/signoff.csv`, and then `tests/signoff.sh` runs the project's own
-checks and their fault cases (about 50 minutes together). An own check that fails is open only if
+renews `runs/signoff.csv` (34 minutes), and then `tests/signoff.sh` runs the
+project's own checks and their fault cases (31 minutes): 4 h 09 min in all on
+a clean clone of 65d20d7. An own check that fails is open only if
 `signoff/pending` lists it under `own:NAME`. Keep `THREADS=8`: the placer
 and the router give the recorded results only at that count.
 
