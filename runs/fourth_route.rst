@@ -154,9 +154,10 @@ What each fix did, from the stage logs:
    * - worst signal slew
      - 330.9 ps (FF), 17 pins over 320
      - 271.8 ps (SS), none over
-   * - clock-pin slew at TT
-     - 49.1 ps
-     - 41.0 ps
+   * - clock-pin slew SS / TT / FF (TT from sign-off; SS and FF from a
+       development session on the final layout and its extracted parasitics)
+     - 53.9 / 49.1 / 47.9 ps
+     - 46.4 / 41.0 / 39.9 ps
    * - insertion delay, skew at SS
      - 305.4 ps, 57.2 ps
      - 309.6 ps, 60.5 ps
@@ -191,4 +192,17 @@ Worst paths at sign-off:
 - hold, both modes: SS and TT ``scan_in[4]`` to ``tgt_req[84]/SI``; FF
   ``scan_in[15]`` to ``u_cpl_tx.g_queue[3].entry_stored[8]/SI``.
 
-The release run is not recorded yet.
+Release run
+-----------
+
+Right after the run, on the same clone and build folder:
+``signoff run signoff/hollandite_inv.toml --release -j 7``, 06:19 to 07:01
+(42 min 44 s), pinned to seven other cores while ``tests/signoff.sh``
+finished on the first eight. Its ``record`` check compared the run's
+figures with the ``runs/signoff.csv`` that the run above wrote: 18 of 18
+within 2%. The verdict::
+
+    SIGNOFF PASS hollandite_inv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the run's: setup 0.009587 ns, hold 0.010786 ns, power
+142.66 mW, 57,569 timed endpoints, 612,020 um of wire.

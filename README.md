@@ -21,7 +21,13 @@ ended
     SIGNOFF PASS hollandite_inv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 and every one of the project's own checks and fault cases passed.
-`signoff/pending` is empty. The release run at this commit is not recorded yet.
+`signoff/pending` is empty. The release run at the same commit,
+`signoff run signoff/hollandite_inv.toml --release`, ended `SIGNOFF PASS
+hollandite_inv: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, with its recorded figures within 2% of the run's.
+
+**Release 1.0** is commit `65d20d7` (tag `v1.0` in the local history), with
+the figures of the table below.
 
 Every figure below comes from that run (RTL `2fd3284`, flow `65d20d7`),
 recorded in `runs/fourth_route.rst` and, by `--record`, in
