@@ -185,8 +185,11 @@ What each fix did, from the stage logs:
 
 Worst paths at sign-off:
 
-- setup, func SS: ``u_issue.target_hot[23]`` to ``inv_out_data[34]``;
-  TT and FF: ``cpl_out_ready`` to ``u_cpl_tx.u_out_head_gate.u_icg/ENA``.
+- setup, func SS: ``u_issue.target_hot[23]`` to ``inv_out_data[34]``
+  (+9.6 ps). TT and FF: the output ``scan_out[0]`` from
+  ``u_window_array.g_window[9].limit[22]`` (+235.9 and +307.2 ps, the
+  figures of the table); to registers, ``cpl_out_ready`` to
+  ``u_cpl_tx.u_out_head_gate.u_icg/ENA`` (+253.5 and +315.9 ps).
 - setup, shift, every corner: ``u_timebase.tb_reset_status`` to
   ``u_timebase.u_tb_status_sync.sync_stage1``.
 - hold, both modes: SS and TT ``scan_in[4]`` to ``tgt_req[84]/SI``; FF

@@ -1,5 +1,6 @@
 #!/bin/bash
-# CI steps: sign-off function checks, flow through placement, early sign-off, floorplan check, gate-level scan and reset runs
+# CI steps: sign-off function checks, proofs and fault cases beside the flow through placement, then early sign-off,
+# floorplan check and gate-level scan and reset runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,32 +26,39 @@ step() {
   fi
 }
 
-# Run the sign-off command's function checks on the sources, beside the flow
+# Steps beside the flow: each runs in the background with its own log, and is collected at the end
+mkdir -p build/signoff
+background=""
+beside() {
+  local name=$1
+  shift
+  local log=build/signoff/ci_$name.log
+  echo "ci: step $name (beside the flow, log in $log): $*"
+  (
+    start=$(date +%s)
+    "$@" > $log 2>&1
+    status=$?
+    echo "ci: $name ended after $(( $(date +%s) - start )) s" >> $log
+    exit $status
+  ) &
+  background="$background $name:$!"
+}
+
+# The sign-off command's function checks on the sources
 # They use their own cores, so that the flow's thread count and its results stay as they are.
 FUNCTION_JOBS=${FUNCTION_JOBS:-6}
-mkdir -p build/signoff
-function_log=build/signoff/ci_function.log
-function_start=$(date +%s)
-echo "ci: step function (beside the flow, log in $function_log): signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS"
-{
-  signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS --out build/signoff/ci_function
-  status=$?
-  echo "ci: function checks ended after $(( $(date +%s) - function_start )) s"
-  exit $status
-} > $function_log 2>&1 &
-function_pid=$!
+beside function signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS --out build/signoff/ci_function
 
-# Prove that the held-write buffer never fills its last slot and that allocation waits for init_ready
-step proofs make proofs
-
-# Show that the allocation proof and the done decode checks fail on their faulted copies
-step faults make faults THREADS=$THREADS
+# Prove that the held-write buffer never fills its last slot and that allocation waits for init_ready, then show
+# that the allocation proof and the done decode checks fail on their faulted copies
+beside proofs make proofs
+beside faults make faults THREADS=4
 
 # Run the flow through global and detailed placement
 step flow make ci-flow THREADS=$THREADS
 
-# Hold the placed design's constraints and taps to the limits
-step early signoff run $CONFIG --early build/flow/place/hollandite_inv.odb -j $THREADS --out build/signoff/ci_early
+# Hold the placed design's constraints and taps to the limits, beside the checks below
+beside early signoff run $CONFIG --early build/flow/place/hollandite_inv.odb -j 4 --out build/signoff/ci_early
 
 # Hold the placement to the floorplan and scan targets
 step floorplan make check-floorplan THREADS=$THREADS
@@ -63,9 +71,12 @@ step floorplan_fault make check-floorplan-fault THREADS=$THREADS
 step netlist make build/flow/place/hollandite_inv.v THREADS=$THREADS
 step gatesim make -k -j 4 scan-sim scan-sim-fault xprop-sim xprop-sim-fault NETLIST=build/flow/place/hollandite_inv.v
 
-# Collect the function checks
-step function wait $function_pid
-cat $function_log
+# Collect the steps that ran beside the flow
+for entry in $background; do
+  name=${entry%%:*}
+  step $name wait ${entry##*:}
+  cat build/signoff/ci_$name.log
+done
 
 echo "ci: failed steps:${failed_steps:- none}"
 echo "ci: $passed passed, $failed failed"
