@@ -158,16 +158,16 @@ The test command, which `.ci/run` calls on every landing:
     make ci THREADS=8
 
 It runs `signoff run signoff/hollandite_inv.toml --only
-lock,design,bench,mutants,coverage` beside the flow, the proofs of
-`make proofs` and the fault cases of `make faults`, the flow through
-synthesis, floorplan,
+lock,design,bench,mutants,coverage`, the proofs of `make proofs` and the
+fault cases of `make faults` beside the flow through synthesis, floorplan,
 power grid, scan stitching and placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database, the
-project's floorplan and scan check with its fault case, and the scan shift
-and four-state reset simulations on the placed netlist with their fault
-cases. It ends with a line `ci: N passed, N failed`. On a clean clone of
-62838bd it took 26.4 minutes (9 passed), 19 of them in the flow through
+unconnected supply). Then `signoff run --early` on the placed database runs
+beside the project's floorplan and scan check with its fault case, and the
+scan shift and four-state reset simulations on the placed netlist with their
+fault cases. Each step beside the flow writes its own log under
+`build/signoff/`. It ends with a line `ci: N passed, N failed`. On a clean clone of
+b4d1df6 it took 25.0 minutes (9 passed), 21 of them in the flow through
 placement.
 
 The whole sign-off, outside CI:
