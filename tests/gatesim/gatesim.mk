@@ -6,8 +6,16 @@ SCAN_CHAINS ?= $(FLOW_DIR)/place/scan_chains.txt
 SCAN_FAULT_BYPASS := 9
 SCAN_FAULT_TIE := 16
 XPROP_FAULT_PORT := cpl_out_valid
+XPROP_SCAN_OUT ?=
+XPROP_SCAN_OUT_FAULT_CHAINS := 0 3 17
 
-.PHONY: scan-sim scan-sim-fault xprop-sim xprop-sim-fault gatesim-force
+# Scan outputs in the reset run: listed (empty) or held at 0 (low)
+ifneq ($(filter-out low,$(XPROP_SCAN_OUT)),)
+$(error XPROP_SCAN_OUT is '$(XPROP_SCAN_OUT)', not empty or low)
+endif
+XPROP_SCAN_OUT_ARGS := $(if $(XPROP_SCAN_OUT),+scan_out_low)
+
+.PHONY: scan-sim scan-sim-fault xprop-sim xprop-sim-fault xprop-sim-scan-out-fault gatesim-force
 gatesim-force:
 
 # Netlist stamp
@@ -90,7 +98,7 @@ endef
 
 define xprop_run
 	@start=$$(date +%s); \
-	  vvp -n $(2)/xprop.vvp +netlist=$(1) +chains=$(SCAN_CHAINS) +report=$(2)/report.txt 2>&1 \
+	  vvp -n $(2)/xprop.vvp +netlist=$(1) +chains=$(SCAN_CHAINS) +report=$(2)/report.txt $(3) 2>&1 \
 	    | tee $(2)/xprop.log | grep --line-buffered -v '^XPROP \(PASS\|FAIL\)'; \
 	  echo "xprop-sim: ran in $$(($$(date +%s) - start)) s, report in $(2)/report.txt"; \
 	  grep '^XPROP \(PASS\|FAIL\)' $(2)/xprop.log || echo "XPROP FAIL the bench stopped without a verdict"
@@ -99,9 +107,12 @@ endef
 $(GATESIM_DIR)/xprop/xprop.vvp: $(GATESIM_DIR)/netlist.sha tests/gatesim/xprop_tb.sv $(GATESIM_CELLS) $(MACRO_MODELS)
 	$(call xprop_build,$(NETLIST),$(GATESIM_DIR)/xprop)
 
+# A run that holds scan_out low must show a passing row for every chain
 xprop-sim: $(GATESIM_DIR)/xprop/xprop.vvp $(SCAN_CHAINS)
-	$(call xprop_run,$(NETLIST),$(GATESIM_DIR)/xprop)
+	$(call xprop_run,$(NETLIST),$(GATESIM_DIR)/xprop,$(XPROP_SCAN_OUT_ARGS))
 	@grep -qx 'XPROP PASS' $(GATESIM_DIR)/xprop/xprop.log
+	@test -z '$(XPROP_SCAN_OUT)' || test $$(grep -c '^scan_out\[[0-9]*\] .* PASS$$' $(GATESIM_DIR)/xprop/report.txt) -eq 18 || \
+	  { echo "xprop-sim: the report lacks a passing row for each of the 18 scan outputs"; exit 1; }
 
 # Reset fault case: cpl_out_valid from a flop with no reset
 $(GATESIM_DIR)/xprop_fault/netlist.v: $(GATESIM_DIR)/netlist.sha tests/cases/xprop_unreset_valid.py
@@ -113,10 +124,35 @@ $(GATESIM_DIR)/xprop_fault/xprop.vvp: $(GATESIM_DIR)/xprop_fault/netlist.v tests
 	$(call xprop_build,$<,$(GATESIM_DIR)/xprop_fault)
 
 xprop-sim-fault: $(GATESIM_DIR)/xprop_fault/xprop.vvp $(SCAN_CHAINS)
-	$(call xprop_run,$(GATESIM_DIR)/xprop_fault/netlist.v,$(GATESIM_DIR)/xprop_fault)
+	$(call xprop_run,$(GATESIM_DIR)/xprop_fault/netlist.v,$(GATESIM_DIR)/xprop_fault,$(XPROP_SCAN_OUT_ARGS))
 	@if grep -qx 'XPROP PASS' $(GATESIM_DIR)/xprop_fault/xprop.log; then \
 	  echo "xprop-sim-fault: the reset run passed $(XPROP_FAULT_PORT) with no reset"; exit 1; fi
 	@grep -Eq '^XPROP FAIL .* $(XPROP_FAULT_PORT)( |$$)' $(GATESIM_DIR)/xprop_fault/xprop.log && \
 	  grep -Eq '^$(XPROP_FAULT_PORT) .* FAIL$$' $(GATESIM_DIR)/xprop_fault/report.txt || \
 	  { echo "xprop-sim-fault: the reset run failed, but not on $(XPROP_FAULT_PORT)"; exit 1; }
 	@echo "xprop-sim-fault: the reset run failed on $(XPROP_FAULT_PORT), as it must"
+
+# Scan-out fault case: the scan_en gates of three chains bypassed, scan_out held low
+# Without its gate scan_out[0] is 1 from reset on, scan_out[3] stays unknown and scan_out[17] is 1 for two tb_clk
+# samples, so the case covers both kinds of miss in two domains. Keep the list in ascending order, as the report is.
+XPROP_SCAN_OUT_FAULT_PORTS := $(foreach chain,$(XPROP_SCAN_OUT_FAULT_CHAINS),scan_out[$(chain)])
+
+$(GATESIM_DIR)/xprop_scan_out_fault/netlist.v: $(GATESIM_DIR)/netlist.sha tests/cases/xprop_scan_out_bypass.py \
+  tests/gatesim/gatesim.mk
+	@mkdir -p $(@D)
+	python3 tests/cases/xprop_scan_out_bypass.py $(NETLIST) $@ $(XPROP_SCAN_OUT_FAULT_CHAINS)
+
+$(GATESIM_DIR)/xprop_scan_out_fault/xprop.vvp: $(GATESIM_DIR)/xprop_scan_out_fault/netlist.v tests/gatesim/xprop_tb.sv \
+  $(GATESIM_CELLS) $(MACRO_MODELS)
+	$(call xprop_build,$<,$(GATESIM_DIR)/xprop_scan_out_fault)
+
+# Only the bypassed chains may fail, and each of the 18 rows must be there
+xprop-sim-scan-out-fault: $(GATESIM_DIR)/xprop_scan_out_fault/xprop.vvp $(SCAN_CHAINS)
+	$(call xprop_run,$(GATESIM_DIR)/xprop_scan_out_fault/netlist.v,$(GATESIM_DIR)/xprop_scan_out_fault,+scan_out_low)
+	@if grep -qx 'XPROP PASS' $(GATESIM_DIR)/xprop_scan_out_fault/xprop.log; then \
+	  echo "xprop-sim-scan-out-fault: the reset run passed with the gates of $(XPROP_SCAN_OUT_FAULT_PORTS) bypassed"; exit 1; fi
+	@grep -qxF 'XPROP FAIL on $(XPROP_SCAN_OUT_FAULT_PORTS)' $(GATESIM_DIR)/xprop_scan_out_fault/xprop.log && \
+	  test "$$(awk '/^scan_out\[/ {rows++; if ($$NF == "FAIL") failed = failed " " $$1} END {print rows ":" failed}' \
+	    $(GATESIM_DIR)/xprop_scan_out_fault/report.txt)" = '18: $(XPROP_SCAN_OUT_FAULT_PORTS)' || \
+	  { echo "xprop-sim-scan-out-fault: the reset run failed, but not on exactly $(XPROP_SCAN_OUT_FAULT_PORTS)"; exit 1; }
+	@echo "xprop-sim-scan-out-fault: the reset run failed on exactly $(XPROP_SCAN_OUT_FAULT_PORTS), as it must"

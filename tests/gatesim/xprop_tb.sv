@@ -132,11 +132,16 @@ module xprop_tb;
     control_domain[4] = 1;
   end
 
-  // Scan outputs carry the last flop of each chain, so their unknowns are listed but not failed
+  // Scan outputs
+  // Without +scan_out_low each carries the last flop of its chain, so its unknowns are listed but not failed.
+  // With it each must be 0 at every sample, as it is once scan_en gates the chain's last flop.
+  bit      scan_out_low;
   int      scan_samples [CHAINS];
   int      scan_unknowns [CHAINS];
+  int      scan_nonzeros [CHAINS];
   bit      scan_unknown_now [CHAINS];
   realtime scan_last_unknown [CHAINS];
+  realtime scan_first_bad [CHAINS];
   string   last_flop [CHAINS];
 
   function automatic int chain_domain(int chain);
@@ -226,10 +231,14 @@ module xprop_tb;
         continue;
       scan_samples[chain]++;
       value = scan_out[chain];
+      if (value !== 1'b0 && scan_unknowns[chain] + scan_nonzeros[chain] == 0)
+        scan_first_bad[chain] = $realtime;
       scan_unknown_now[chain] = $isunknown(value);
       if (scan_unknown_now[chain]) begin
         scan_unknowns[chain]++;
         scan_last_unknown[chain] = $realtime;
+      end else if (value) begin
+        scan_nonzeros[chain]++;
       end
     end
     for (int index = 0; index < DATA; index++) begin
@@ -283,6 +292,7 @@ module xprop_tb;
     if (!$value$plusargs("chains=%s", chains_path))
       chains_path = "build/flow/place/scan_chains.txt";
     read_last_flops(chains_path);
+    scan_out_low = $test$plusargs("scan_out_low");
 
     note("Reset run with unknown values");
     note($sformatf("netlist  %s", netlist_path));
@@ -292,7 +302,10 @@ module xprop_tb;
     note("         req_in_data, cpl_in_data, ring_in_data and scan_in unknown");
     note("control  req_in_ready, inv_out_valid, cpl_in_ready, cpl_out_valid, ring_out_frame");
     note("data     inv_out_data and inv_out_port, cpl_out_data, ring_out_data, while their valid or frame is high");
-    note("scan     scan_out[17:0] carries the last flop of each chain, so its unknowns are listed as INFO");
+    if (scan_out_low)
+      note("scan     scan_out[17:0] must be 0 with scan_en low, from the end of its domain's reset (+scan_out_low)");
+    else
+      note("scan     scan_out[17:0] carries the last flop of each chain, so its unknowns are listed as INFO");
     note($sformatf("checks   every rising edge of each output's clock from the end of its reset to %0.1f ns", end_time));
 
     for (int step = 100; step < end_time; step += 100) begin
@@ -338,27 +351,48 @@ module xprop_tb;
       end
     end
 
-    // Scan outputs
+    // Scan outputs, held low or listed
     note("");
-    known = "";
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (scan_samples[chain] > 0 && scan_unknowns[chain] == 0) begin
-        known = {known, $sformatf(" %0d", chain)};
-      end else if (scan_unknown_now[chain]) begin
-        note($sformatf("INFO scan_out[%0d] unknown in %0d of %0d samples, to the end, chain %0d ends on %s", chain,
-                       scan_unknowns[chain], scan_samples[chain], chain, last_flop[chain]));
-      end else begin
-        note($sformatf("INFO scan_out[%0d] unknown in %0d of %0d samples, known after %0.3f ns, chain %0d ends on %s",
-                       chain, scan_unknowns[chain], scan_samples[chain], scan_last_unknown[chain], chain,
-                       last_flop[chain]));
+    if (scan_out_low) begin
+      note("scan output   clock     from (ns)  samples  unknown  nonzero  first bad (ns)  result");
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        logic  pass;
+        string name;
+
+        pass = scan_samples[chain] > 0 && scan_unknowns[chain] == 0 && scan_nonzeros[chain] == 0;
+        name = $sformatf("scan_out[%0d]", chain);
+        first = "-";
+        if (scan_unknowns[chain] + scan_nonzeros[chain] != 0)
+          first = $sformatf("%0.3f", scan_first_bad[chain]);
+        note($sformatf("%-12s  %-8s  %-9.1f  %-7d  %-7d  %-7d  %-14s  %s", name, domain_name[chain_domain(chain)],
+                       reset_end[chain_domain(chain)], scan_samples[chain], scan_unknowns[chain], scan_nonzeros[chain],
+                       first, pass ? "PASS" : "FAIL"));
+        if (!pass) begin
+          failures++;
+          failed = {failed, " ", name};
+        end
       end
+    end else begin
+      known = "";
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (scan_samples[chain] > 0 && scan_unknowns[chain] == 0) begin
+          known = {known, $sformatf(" %0d", chain)};
+        end else if (scan_unknown_now[chain]) begin
+          note($sformatf("INFO scan_out[%0d] unknown in %0d of %0d samples, to the end, chain %0d ends on %s", chain,
+                         scan_unknowns[chain], scan_samples[chain], chain, last_flop[chain]));
+        end else begin
+          note($sformatf("INFO scan_out[%0d] unknown in %0d of %0d samples, known after %0.3f ns, chain %0d ends on %s",
+                         chain, scan_unknowns[chain], scan_samples[chain], scan_last_unknown[chain], chain,
+                         last_flop[chain]));
+        end
+      end
+      note($sformatf("INFO scan_out known at every sample:%s", known));
     end
-    note($sformatf("INFO scan_out known at every sample:%s", known));
 
     if (failures == 0)
       note("XPROP PASS");
     else
-      note($sformatf("XPROP FAIL unknown on%s", failed));
+      note($sformatf("XPROP FAIL on%s", failed));
     if (report != 0)
       $fclose(report);
     $finish(0);
