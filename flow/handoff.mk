@@ -1,7 +1,7 @@
 # Hand-off views for chip integration
 
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
-HANDOFF_FROM ?= $(FLOW_DIR)/final
+HANDOFF_FROM ?= $(FLOW_DIR)/eco1
 HANDOFF_LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap
 HANDOFF_TOLERANCE_PS ?= 3
 HANDOFF_TRANSITION_PS ?= 10
@@ -12,15 +12,16 @@ HANDOFF_SOURCE := $(HANDOFF_FROM)/$(DESIGN_NAME)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_STEM),.gds .lef _ss.lib _tt.lib _ff.lib .v .pg.v .spef _func.sdc _shift.sdc)
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 
-.PHONY: handoff handoff-check handoff-check-fault
+.PHONY: handoff handoff-check handoff-check-fault handoff-sdc-check handoff-sdc-check-fault
 
-# Bring the flow's own final folder up to date first
-# A final folder with a database but no stage stamp was copied in. Its files are taken as they are, because the stamps would
-# otherwise start the whole flow in that folder.
+# Bring the flow's own final or ECO 1 folder up to date first
+# Release 1.1 is built from ECO 1 (the default); HANDOFF_FROM=$(FLOW_DIR)/final builds release 1.0. A folder with a
+# database but no stage stamp was copied in. Its files are taken as they are, because the stamps would otherwise start
+# the whole flow in that folder.
 HANDOFF_FINAL :=
-ifeq ($(abspath $(HANDOFF_FROM)),$(abspath $(FLOW_DIR)/final))
+ifneq ($(filter $(abspath $(HANDOFF_FROM)),$(abspath $(FLOW_DIR)/final $(FLOW_DIR)/eco1)),)
 ifneq ($(wildcard $(HANDOFF_FROM)/inputs.sha)$(if $(wildcard $(HANDOFF_SOURCE).odb),,none),)
-HANDOFF_FINAL := $(FLOW_DIR)/final/$(DESIGN_NAME).gds
+HANDOFF_FINAL := $(HANDOFF_FROM)/$(DESIGN_NAME).gds
 endif
 endif
 
@@ -54,14 +55,21 @@ $(addprefix $(HANDOFF_STEM),.v .pg.v .spef): $(HANDOFF_STEM)%: $(HANDOFF_SOURCE)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Constraints of both modes, as sign-off reads them
-$(HANDOFF_STEM)_func.sdc: $(SDC_FUNC)
+# Constraints of both modes as plain SDC, one mode a session, with the port budgets resolved on the final layout
+HANDOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
+HANDOFF_SDC_INPUTS := $(HANDOFF_SOURCE).spef $(HANDOFF_SDC_HELPER) $(SCRIPTS)/common.tcl $(SCRIPTS)/handoff_sdc.tcl $(HANDOFF_FINAL)
+define handoff_sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call timed,handoff sdc $(1),HANDOFF_MODE=$(1) HANDOFF_MODE_SDC=$(2) HANDOFF_SDC=$@ \
+	  $(OPENROAD) -log $(@D)/sdc_$(1).log $(SCRIPTS)/handoff_sdc.tcl > /dev/null)
+	@grep "^handoff sdc: $(1):" $(@D)/sdc_$(1).log
+endef
 
-$(HANDOFF_STEM)_shift.sdc: $(SDC_SHIFT)
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_STEM)_func.sdc: $(SDC_FUNC) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,func,$(SDC_FUNC))
+
+$(HANDOFF_STEM)_shift.sdc: $(SDC_SHIFT) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,shift,$(SDC_SHIFT))
 
 # List the views with their sizes and checksums
 handoff: $(HANDOFF_VIEWS)
@@ -95,3 +103,52 @@ endef
 handoff-check-fault: $(HANDOFF_STEM)_ff.lib $(HANDOFF_CHECK_DIR)/sdc_model_ss.lib $(HANDOFF_CHECK_DIR)/block_ss.txt
 	$(call handoff_fault,$(HANDOFF_STEM)_ff.lib)
 	$(call handoff_fault,$(HANDOFF_CHECK_DIR)/sdc_model_ss.lib)
+
+# Plain-SDC check: each mode's hand-off SDC read by OpenSTA alone against the flow's SDC in OpenROAD, port slacks at SS
+HANDOFF_SDC_TOLERANCE_PS ?= 1
+HANDOFF_STA ?= $(shell command -v sta)
+HANDOFF_STA_PATH ?= /usr/bin:/bin
+HANDOFF_MODE_SDC_func := $(SDC_FUNC)
+HANDOFF_MODE_SDC_shift := $(SDC_SHIFT)
+handoff_sdc_files = $(HANDOFF_STEM)_$(1).sdc $(HANDOFF_CHECK_DIR)/sdc_flow_$(1).txt $(HANDOFF_CHECK_DIR)/sdc_handoff_$(1).txt
+
+$(HANDOFF_CHECK_DIR)/sdc_flow_%.txt: $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_SOURCE).spef $(HANDOFF_SDC_HELPER) $(SCRIPTS)/common.tcl \
+  tests/handoff/sdc_slacks.tcl $(HANDOFF_FINAL)
+	@mkdir -p $(@D)
+	$(call timed,sdc check $* flow,SDC_CHECK_SIDE=flow SDC_CHECK_MODE=$* SDC_CHECK_FILE=$(HANDOFF_MODE_SDC_$*) SDC_CHECK_OUTPUT=$@ \
+	  $(OPENROAD) -log $(@D)/sdc_flow_$*.log tests/handoff/sdc_slacks.tcl > /dev/null)
+	@grep "^sdc-check:" $(@D)/sdc_flow_$*.log
+
+# The sign-off command is kept off the path, and sta is named by its full path
+define handoff_sta_slacks
+	@mkdir -p $(@D)
+	@if [ -z "$(HANDOFF_STA)" ]; then echo "sdc-check: no sta on the path"; exit 1; fi
+	$(call timed,sdc check $(1) handoff,PATH=$(HANDOFF_STA_PATH) SDC_CHECK_SIDE=handoff SDC_CHECK_MODE=$(1) SDC_CHECK_FILE=$< \
+	  SDC_CHECK_OUTPUT=$@ $(HANDOFF_STA) -no_init -no_splash -threads $(THREADS) -exit tests/handoff/sdc_slacks.tcl > $(basename $@).log 2>&1)
+	@grep "^sdc-check:" $(basename $@).log
+endef
+
+$(HANDOFF_CHECK_DIR)/sdc_handoff_%.txt: $(HANDOFF_STEM)_%.sdc $(HANDOFF_SOURCE).v $(HANDOFF_SOURCE).spef tests/handoff/sdc_slacks.tcl
+	$(call handoff_sta_slacks,$*)
+
+handoff-sdc-check: $(call handoff_sdc_files,func) $(call handoff_sdc_files,shift)
+	python3 tests/handoff/sdc_compare.py --tolerance $(HANDOFF_SDC_TOLERANCE_PS) --helper $(HANDOFF_SDC_HELPER) \
+	  --mode func $(call handoff_sdc_files,func) --mode shift $(call handoff_sdc_files,shift)
+
+# Fault cases, which the check must fail on the expected figures alone: damaged copies of the functional SDC
+HANDOFF_SDC_FAULTS := shifted dropped sourced
+$(HANDOFF_CHECK_DIR)/$(DESIGN_NAME)_func_%.sdc: $(HANDOFF_STEM)_func.sdc tests/cases/handoff_sdc_faults.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/handoff_sdc_faults.py write $* $< $@ --helper $(HANDOFF_SDC_HELPER)
+
+$(HANDOFF_CHECK_DIR)/sdc_fault_%.txt: $(HANDOFF_CHECK_DIR)/$(DESIGN_NAME)_func_%.sdc $(HANDOFF_SOURCE).v $(HANDOFF_SOURCE).spef \
+  tests/handoff/sdc_slacks.tcl
+	$(call handoff_sta_slacks,func)
+
+handoff-sdc-check-fault: $(HANDOFF_CHECK_DIR)/sdc_flow_func.txt \
+  $(foreach fault,$(HANDOFF_SDC_FAULTS),$(HANDOFF_CHECK_DIR)/$(DESIGN_NAME)_func_$(fault).sdc $(HANDOFF_CHECK_DIR)/sdc_fault_$(fault).txt)
+	@status=0; for fault in $(HANDOFF_SDC_FAULTS); do \
+	  python3 tests/cases/handoff_sdc_faults.py judge $$fault -- python3 tests/handoff/sdc_compare.py \
+	    --tolerance $(HANDOFF_SDC_TOLERANCE_PS) --helper $(HANDOFF_SDC_HELPER) --mode func \
+	    $(HANDOFF_CHECK_DIR)/$(DESIGN_NAME)_func_$$fault.sdc $(HANDOFF_CHECK_DIR)/sdc_flow_func.txt $(HANDOFF_CHECK_DIR)/sdc_fault_$$fault.txt \
+	    || status=1; done; exit $$status
