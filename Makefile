@@ -191,6 +191,9 @@ include flow/handoff.mk
 
 views: handoff
 
+# ECO 1 on the routed 1.0 database
+include eco/eco1.mk
+
 # Floorplan and scan check, and its fault case, which the check must reject
 check-floorplan: $(PLACE_ODB)
 	$(OPENROAD) tests/check_floorplan.tcl
@@ -223,8 +226,9 @@ picture: runs/placed.png runs/routed.png
 run-tcl:
 	STAGE_DIR=$(FLOW_DIR)/$(or $(STAGE),scratch) $(OPENROAD) $(SCRIPT)
 
-# Whole sign-off: the flow to GDS, the sign-off command with its record, and the project's own checks
-signoff: $(FINAL_GDS) handoff
+# Whole sign-off of release 1.0 and ECO 1: the flow to GDS, the sign-off command with its record, and the project's
+# own checks; the script builds ECO 1 and its views beside the 1.0 sign-off
+signoff: $(FINAL_GDS)
 	THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) bash tests/signoff.sh
 
 # Everything CI needs from the flow

@@ -472,7 +472,7 @@ nothing. Every register resets with core_rst_n.
    * - ``16'h0000``
      - ``ID``
      - RO
-     - ``32'h494e5601``
+     - see below
      - block identifier and version
    * - ``16'h0001``
      - ``CTRL``
@@ -596,6 +596,19 @@ nothing. Every register resets with core_rst_n.
      - [4:0] entries waiting (up to 16), [31:16] entries lost while full
 
 Counters are 32 bits and wrap.
+
+``ID`` holds the characters ``INV`` in ASCII in bits [31:8] and the revision
+in bits [7:0], so that software can tell the revisions apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+   * - release 1.0
+     - ``32'h494e5601``
+   * - release 1.1 (ECO 1)
+     - ``32'h494e5602``
 
 Clocks and resets
 -----------------

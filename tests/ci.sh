@@ -49,6 +49,10 @@ beside() {
 FUNCTION_JOBS=${FUNCTION_JOBS:-6}
 beside function signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS --out build/signoff/ci_function
 
+# Sign-off function checks of ECO 1 on the patched copy of the sources
+beside eco1_function bash -c "make eco1-source && signoff run signoff/hollandite_inv_eco1.toml --only lock,design,bench -j 2 \
+  --out build/signoff/ci_eco1_function"
+
 # Prove that the held-write buffer never fills its last slot and that allocation waits for init_ready, then show
 # that the allocation proof and the done decode checks fail on their faulted copies
 beside proofs make proofs

@@ -1,0 +1,421 @@
+# ECO 1 on the routed 1.0 database
+set flow_scripts [file normalize [file dirname [info script]]/../flow/scripts]
+source $flow_scripts/common.tcl
+source $flow_scripts/corners.tcl
+read_corner_views
+read_db $::env(ECO1_FROM)/$::env(DESIGN_NAME).odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+source $::env(SETRC_TCL)
+set block [ord::get_db_block]
+set stem $::env(STAGE_DIR)/$::env(DESIGN_NAME)
+
+# Note each cell's master, place and status, and each net's pins
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {list port [$bterm getName]}]
+  return [lsort $pins]
+}
+proc is_filler {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} continue
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# Note the cells that had no load before the change, such as the tree's dummy loads
+proc is_dead {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [is_filler $inst]} {
+    return 0
+  }
+  if {[regexp {^(SDF|DFF|ICG|TAP)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+      return 0
+    }
+  }
+  return 1
+}
+set dead_before {}
+foreach inst [$block getInsts] {
+  if {[is_dead $inst]} {
+    dict set dead_before [$inst getName] 1
+  }
+}
+utl::report "ECO 1: [dict size $cells_before] cells, [dict size $dead_before] of them without a load"
+
+# Take out the fill, which the new cells need room in
+remove_fillers
+
+# Start incremental global routing on the routed layout
+lassign $::env(FP_SIGNAL_LAYERS) bottom top
+lassign $::env(FP_CLOCK_LAYERS) clock_bottom clock_top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Apply the functional patch
+# Its cells compute, from registers of the 1.0 layout, where the new register inputs differ from the old ones, and an
+# XOR in front of each changed input flips it there. New nets are made as the patch first names them.
+proc find_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    # Names read from Verilog keep their bus brackets escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+proc patch_net {reference} {
+  set block [ord::get_db_block]
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+    register {
+      set inst [find_cell $name]
+      if {$inst eq "NULL" || [set net [[$inst findITerm $pin] getNet]] eq "NULL"} {
+        utl::error FLW 101 "the patch reads $name/$pin, which the database does not have"
+      }
+      return $net
+    }
+    port {
+      # Take the port's buffer output, where the core logic reads it
+      set net [[$block findBTerm $name] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      return $net
+    }
+  }
+  utl::error FLW 102 "the patch names a net of unknown kind: $reference"
+}
+proc patch_cell {name master_name pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 103 "no master $master_name for $name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach entry $pins {
+    lassign $entry pin reference
+    [$inst findITerm $pin] connect [patch_net $reference]
+  }
+  utl::report "ECO 1: added $name ($master_name)"
+  return $inst
+}
+proc patch_xor {name master_name end_name end_pin difference} {
+  set block [ord::get_db_block]
+  set end [find_cell $end_name]
+  if {$end eq "NULL"} {
+    utl::error FLW 104 "the patch ends on $end_name, which the database does not have"
+  }
+  set iterm [$end findITerm $end_pin]
+  set old [$iterm getNet]
+  set output "${name}_out"
+  set inst [patch_cell $name $master_name [list [list A [list register $end_name $end_pin]] [list B $difference] \
+    [list Y [list new $output]]]]
+  $iterm disconnect
+  $iterm connect [$block findNet $output]
+  utl::report "ECO 1: $end_name/$end_pin now reads [$old getName] through $name"
+}
+source $::env(ECO1_PATCH)
+
+# Remove the cells that the patch left without a load
+set removed {}
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $dead_before [$inst getName]] && [is_dead $inst]} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+    lappend removed [$inst getName]
+    utl::report "ECO 1: removed [$inst getName] ([[$inst getMaster] getName])"
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      if {$net ne "NULL" && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+# Walk the scan enable's buffer tree
+set scan_enable_nets {}
+set queue [list [[$block findBTerm $::env(SCAN_ENABLE)] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  lappend scan_enable_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+# Note where each net of the tree has its pins
+proc pin_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    lappend places [[$iterm getInst] getLocation]
+  }
+  return $places
+}
+set enable_places {}
+foreach net $scan_enable_nets {
+  dict set enable_places $net [pin_places $net]
+}
+
+# Gate each scan output with the scan enable
+# The gate sits at the port's buffer and takes the enable from the net of the tree with a pin nearest to it, at most
+# ECO1_ENABLE_GATES gates a net, so that no net of the tree grows much.
+set gate_master [[ord::get_db] findMaster $::env(ECO1_SCAN_OUT_GATE)]
+set gates_on {}
+for {set chain 0} {$chain < $::env(ECO1_SCAN_CHAINS)} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set buffer [lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    utl::error FLW 105 "scan_out\[$chain\] has no port buffer"
+  }
+  set buffer_input [$buffer findITerm A]
+  set chain_net [$buffer_input getNet]
+  lassign [$buffer getLocation] x y
+
+  set best ""
+  set best_distance inf
+  dict for {net places} $enable_places {
+    if {[dict exists $gates_on $net] && [dict get $gates_on $net] >= $::env(ECO1_ENABLE_GATES)} continue
+    if {[$net getITermCount] >= $::env(ECO1_ENABLE_FANOUT)} continue
+    foreach place $places {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 106 "no net of the scan enable's tree has room for another gate"
+  }
+  dict incr gates_on $best
+
+  set gate [odb::dbInst_create $block $gate_master "eco1_scan_out_gate_$chain"]
+  set gate_net [odb::dbNet_create $block "eco1_scan_out_$chain"]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $best
+  [$gate findITerm Y] connect $gate_net
+  $buffer_input disconnect
+  $buffer_input connect $gate_net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  utl::report [format "ECO 1: scan_out\[%d\] gated by [$gate getName] with %s, %.1f um from its nearest pin" \
+    $chain [$best getName] [to_um $best_distance]]
+}
+
+# Place each patch cell at the middle of its drivers and loads, once those are placed
+set unplaced [lmap inst [$block getInsts] {expr {[$inst isPlaced] ? [continue] : $inst}}]
+while {[llength $unplaced]} {
+  set waiting {}
+  foreach inst $unplaced {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+        if {[$iterm isInputSignal] != [$other isOutputSignal]} continue
+        lassign [$neighbour getLocation] neighbour_x neighbour_y
+        lappend xs $neighbour_x
+        lappend ys $neighbour_y
+      }
+    }
+    if {![llength $xs]} {
+      lappend waiting $inst
+      continue
+    }
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $waiting] == [llength $unplaced]} {
+    utl::error FLW 107 "[llength $waiting] new cells connect to no placed cell"
+  }
+  set unplaced $waiting
+}
+
+# Legalize the new cells with every old cell locked
+dict for {name entry} $cells_before {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {name entry} $cells_before {
+  [$block findInst $name] setPlacementStatus [lindex $entry 2]
+}
+check_placement -verbose
+
+# List the changed cells and nets
+set report [open $::env(STAGE_DIR)/changes.rpt w]
+set counts {added 0 removed 0 resized 0 moved 0 rerouted 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[is_filler $inst]} continue
+  if {![dict exists $cells_before $name]} {
+    puts $report "added $name [[$inst getMaster] getName]"
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $cells_before $name] master location
+  if {[[$inst getMaster] getName] ne $master} {
+    puts $report "resized $name $master [[$inst getMaster] getName]"
+    dict incr counts resized
+  }
+  if {[$inst getLocation] ne $location} {
+    puts $report "moved $name $location [$inst getLocation]"
+    dict incr counts moved
+  }
+}
+foreach name $removed {
+  puts $report "removed $name [lindex [dict get $cells_before $name] 0]"
+  dict incr counts removed
+}
+
+# Reroute each net whose pins changed
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
+  lappend rerouted $net
+  puts $report "rerouted $name"
+  dict incr counts rerouted
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+dict for {name pins} $nets_before {
+  if {[$block findNet $name] eq "NULL"} {
+    puts $report "deleted net $name"
+  }
+}
+if {[dict get $counts moved]} {
+  utl::error FLW 108 "[dict get $counts moved] cells of the 1.0 layout moved"
+}
+global_route -end_incremental
+
+# Hold every other routed net as it is
+# The router leaves special nets alone and treats their wires as fixed shapes, so for the routing every net that
+# keeps its wires is made special and cleared again afterwards. Without this the router visits and repairs the whole
+# layout, which took 46 minutes for its first pass at four threads.
+set reroute_names {}
+foreach net $rerouted {
+  dict set reroute_names [$net getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute_names [$net getName]]} continue
+  $net setSpecial
+  $net clearGuides
+  lappend held $net
+}
+utl::report "ECO 1: routing [dict size $reroute_names] nets, [llength $held] held"
+
+# Route the changed nets
+# The router can stop with DRT-1231 on a pin that a held net blocks: release that net, destroy its wires and route again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set stuck [lsort -unique [regexp -all -inline {DRT-1231[^\n]*} $log$message]]
+  if {$attempt >= 3 || ![llength $stuck]} {
+    utl::error FLW 109 "detailed routing stopped: $message"
+  }
+  foreach line $stuck {
+    if {[regexp {net\s+(\S+)} $line -> name] && [set net [$block findNet $name]] ne "NULL" && [$net isSpecial]} {
+      utl::report "ECO 1: releasing $name after: $line"
+      $net clearSpecial
+      odb::dbWire_destroy [$net getWire]
+      set held [lsearch -all -inline -not -exact $held $net]
+      puts $report "rerouted $name"
+      dict incr counts rerouted
+    }
+  }
+}
+foreach net $held {
+  $net clearSpecial
+}
+dict for {key value} $counts {
+  puts $report "cells_or_nets $key $value"
+  utl::report "ECO 1: $key $value"
+}
+close $report
+set violations [detailed_route_num_drvs]
+utl::report "ECO 1: detailed route left $violations violations"
+if {$violations > 0} {
+  utl::error FLW 110 "detailed routing left $violations violations, see drc.rpt"
+}
+
+# Fill the empty sites and connect every supply pin
+filler_placement $::env(FINAL_FILL_CELLS)
+global_connect
+check_placement -verbose
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 111 "[$inst getName] [[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+
+# Write the database, DEF and netlists before extraction, which drops the router's patches
+write_db $stem.odb
+write_def $stem.def
+write_verilog $stem.v
+write_verilog -include_pwr_gnd $stem.pg.v
+
+# Extract and time both corners in functional mode
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stem.spef
+if {![file exists $stem.spef]} {
+  utl::error FLW 112 "extraction wrote no parasitics"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $stem.spef
+}
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+source $flow_scripts/report_corners.tcl
