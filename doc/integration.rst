@@ -14,6 +14,25 @@ sign-off run, ``runs/fourth_route.rst``), which sign-off passed. Where a table s
 were made by the ``make handoff`` or ``make handoff-check`` step of that
 run, on the run's own final folder.
 
+Revisions
+---------
+
+Release 1.1 is release 1.0 with ECO 1, a change made on the routed 1.0
+layout. Its outline, pins, pin order, placement and clock tree are those of
+1.0, so a chip floorplan and routing made for 1.0 take 1.1 unchanged. Two
+things change for the chip:
+
+- ``scan_out`` reads 0 in functional operation (``scan_en`` low) and the
+  chain while shifting, as the RTL has always stated. In 1.0 it carries the
+  last flop of its chain in both modes.
+- ``ID`` reads ``32'h494e5602`` (``32'h494e5601`` in 1.0), so that software
+  can tell the revisions apart.
+
+Take every view from the 1.1 hand-off. The netlist, parasitics, timing models
+and GDS all differ from 1.0 in the cells that the ECO added (see Views). The
+block has no spare cells, so a later logic fix that needs more than a few
+gates will need new base layers, as ECO 1 did, and not a metal-only change.
+
 Placement and pins
 ------------------
 
@@ -370,7 +389,13 @@ The chains are stitched again at every placement, so take their lengths and
 order from the netlist of the hand-off.
 
 Drive ``scan_en`` high to shift, and tie it low or drive it low in functional
-operation. In shift, run all three clock pins at 10 ns. No chain crosses a
+operation. From release 1.1 each ``scan_out`` passes through an AND gate
+with ``scan_en``, so it reads 0 in functional operation and the chain's last
+flop while shifting. In release 1.0 it carries the last flop in both modes,
+and 13 of the 18 outputs are unknown after reset until that flop is written.
+A tester that captures with ``scan_en`` low sees the captured value of the
+last flop only once ``scan_en`` is high again, so strobe the first unload
+after it rises. In shift, run all three clock pins at 10 ns. No chain crosses a
 clock domain, so the chains can shift together. The ASAP7 scan flop has only
 an inverting output, so a chain inverts its data at each flop, and a pattern
 comes out inverted when the chain's length is odd. While ``scan_en`` is high
@@ -380,10 +405,12 @@ were.
 Views
 -----
 
-``make handoff`` builds the hand-off views into ``build/flow/handoff/`` from
-the final stage's database, running the flow first where the final stage is
-out of date. ``HANDOFF_DIR`` names another folder for the views, and
-``HANDOFF_FROM`` another build's final folder. A final folder without the
+``make handoff`` builds the hand-off views of release 1.1 into
+``build/flow/handoff/`` from the ECO 1 database (``build/flow/eco1``),
+running the flow and the ECO first where they are out of date. With
+``HANDOFF_FROM=build/flow/final`` it builds the views of release 1.0 from the
+final stage's database. ``HANDOFF_DIR`` names another folder for the views,
+and ``HANDOFF_FROM`` another build's final folder. A final folder without the
 flow's stage stamp, such as a copy, is taken as it is and starts no stage of
 the flow. The views are built, not kept in the repository, and
 ``manifest.txt`` beside them lists their checksums and the commit they were
@@ -418,8 +445,9 @@ built from.
      - parasitics extracted from the routed layout
      - 161 MB
    * - ``hollandite_inv_func.sdc``, ``_shift.sdc``
-     - the constraints of each mode, as the block's sign-off reads them
-     - 5 kB each
+     - the constraints of each mode as plain SDC, with every port budget
+       resolved against a register of the final layout
+     - 600 kB each
 
 Each model is written in an OpenROAD session of its own, with only that
 corner's cells and the typical SRAM views loaded. The session reads the
@@ -430,10 +458,17 @@ constraints' driving cell and output load are left out, because
 derate and no clock uncertainty, so the chip applies its own. The block's
 sign-off used 5% on cells and nets and 10% on the SRAMs.
 
-The SDC files source the sign-off tool's ``sdc.tcl`` (installed in
-``/opt/signoff``), which finds the register nearest the mean clock arrival
-for each budget. They are for timing the block flat, and chip-level timing
-uses the Liberty models.
+The flow's own constraints source the sign-off tool's ``sdc.tcl``, which
+finds the register nearest the mean clock arrival for each budget. The
+hand-off SDC files are written from them by ``write_sdc`` in an OpenROAD
+session of their own on the final layout at SS, so they source nothing and
+name that register in each budget's ``-reference_pin``. The reference is
+chosen at SS, so at TT and FF a budget can sit a few ps from the mean arrival
+there. ``make handoff-sdc-check`` reads each file in OpenSTA with the sign-off
+tool off the path and compares the worst setup and hold slack of every port
+with the flow's constraints at SS, in four groups (core inputs, core
+outputs, ring ports, scan ports). The files are for timing the block flat,
+and chip-level timing uses the Liberty models.
 
 Model against the block
 -----------------------

@@ -56,7 +56,14 @@ foreach inst [$block getInsts] {
 }
 utl::report "ECO 1: [dict size $cells_before] cells, [dict size $dead_before] of them without a load"
 
-# Take out the fill, which the new cells need room in
+# Take out the fill, which the new cells need room in, noting each filler to put it back where no new cell lands
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation] \
+      [$inst getPlacementStatus] [$inst getSourceType]]
+  }
+}
 remove_fillers
 
 # Start incremental global routing on the routed layout
@@ -350,7 +357,38 @@ foreach net [$block getNets] {
   $net clearGuides
   lappend held $net
 }
+
+# Keep a copy of each held net's wires, which the router drops when it writes back its result
+set held_wires {}
+foreach net $held {
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set held_wires $net $copy
+}
 utl::report "ECO 1: routing [dict size $reroute_names] nets, [llength $held] held"
+
+# Clear the stored pin access, so that the router computes it afresh for old and new cells alike
+# The router crashes when it writes back access points for a mix of stored ones and new cells without any.
+set masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPinAccessIdx] >= 16} {
+    utl::error FLW 113 "[$inst getName] has pin access index [$inst getPinAccessIdx], past the slots cleared here"
+  }
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  $inst setPinAccessIdx -1
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set index 0} {$index < 16} {incr index} {
+        $mpin clearPinAccess $index
+      }
+    }
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
 
 # Route the changed nets
 # The router can stop with DRT-1231 on a pin that a held net blocks: release that net, destroy its wires and route again.
@@ -371,14 +409,23 @@ for {set attempt 1} {1} {incr attempt} {
       $net clearSpecial
       odb::dbWire_destroy [$net getWire]
       set held [lsearch -all -inline -not -exact $held $net]
+      odb::dbWire_destroy [dict get $held_wires $net]
+      dict unset held_wires $net
       puts $report "rerouted $name"
       dict incr counts rerouted
     }
   }
 }
+set restored 0
 foreach net $held {
   $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [dict get $held_wires $net] attach $net
+  incr restored
 }
+utl::report "ECO 1: wires of $restored held nets put back"
 dict for {key value} $counts {
   puts $report "cells_or_nets $key $value"
   utl::report "ECO 1: $key $value"
@@ -391,7 +438,84 @@ if {$violations > 0} {
 }
 
 # Fill the empty sites and connect every supply pin
-filler_placement $::env(FINAL_FILL_CELLS)
+# Put back the fillers that no new cell overlaps, and fill the rest of the sites around the new cells
+# filler_placement would fill over the fillers put back, so the gaps are filled here, widest filler first.
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set gaps {}
+foreach filler $fillers {
+  lassign $filler name master_name orient location status source
+  set master [[ord::get_db] findMaster $master_name]
+  lassign $location x y
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set spans [list [list $x $x_max]]
+  foreach box $new_boxes {
+    lassign $box box_x box_y box_x_max box_y_max
+    if {$box_y >= $y_max || $y >= $box_y_max} continue
+    set cut {}
+    foreach span $spans {
+      lassign $span from to
+      if {$box_x_max <= $from || $to <= $box_x} {
+        lappend cut $span
+        continue
+      }
+      if {$from < $box_x} {
+        lappend cut [list $from $box_x]
+      }
+      if {$box_x_max < $to} {
+        lappend cut [list $box_x_max $to]
+      }
+    }
+    set spans $cut
+  }
+  if {$spans eq [list [list $x $x_max]]} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    $inst setSourceType $source
+    continue
+  }
+  foreach span $spans {
+    lappend gaps [list [lindex [split $master_name _] end] $orient $source $y {*}$span]
+  }
+}
+set filled 0
+foreach gap $gaps {
+  lassign $gap flavour orient source y from to
+  set masters [lsort -integer -decreasing -index 0 [lmap master_name $::env(FINAL_FILL_CELLS) {
+    if {![string match *_$flavour $master_name]} continue
+    set master [[ord::get_db] findMaster $master_name]
+    list [$master getWidth] $master
+  }]]
+  while {$from < $to} {
+    set fitting ""
+    foreach entry $masters {
+      if {[lindex $entry 0] <= $to - $from} {
+        set fitting $entry
+        break
+      }
+    }
+    if {$fitting eq ""} {
+      utl::error FLW 114 "no filler fits the [expr {$to - $from}] dbu left at $from $y"
+    }
+    lassign $fitting width master
+    set inst [odb::dbInst_create $block $master "ECO1_FILL_$filled"]
+    $inst setOrient $orient
+    $inst setLocation $from $y
+    $inst setPlacementStatus PLACED
+    $inst setSourceType $source
+    incr filled
+    set from [expr {$from + $width}]
+  }
+}
+utl::report "ECO 1: [llength $fillers] fillers before, [llength $gaps] gaps around new cells filled with $filled"
 global_connect
 check_placement -verbose
 foreach inst [$block getInsts] {

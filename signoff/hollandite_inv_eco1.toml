@@ -39,7 +39,9 @@ figure = "cells_moved"
 max = 0
 
 # Nets rerouted: the 27 outputs of the new cells, the 18 chain nets that now end on a gate, the 19 register outputs that
-# the ID decode reads, the two read-data nets that now enter an XOR and the scan-enable net that feeds the gates (67).
+# the ID decode reads, the two read-data nets that now enter an XOR, and the nets of the scan-enable tree that feed the
+# gates, at most one a gate (84). Which tree nets are nearest depends on the 1.0 layout; the development run on the
+# fourth sign-off build used eight.
 [[goal]]
 figure = "nets_rerouted"
-max = 67
+max = 84

@@ -1,0 +1,126 @@
+ECO 1: scan_out gated by scan_en, ID version 2
+===============================================
+
+ECO 1 changes release 1.0 (flow ``65d20d7``, RTL ``2fd3284``) on its routed
+database. Each ``scan_out`` now passes through an AND2 with ``scan_en``, so
+it reads 0 in functional mode, and the ``ID`` register reads
+``32'h494e5602``. The 1.0 RTL, constraints and flow scripts are unchanged:
+``make eco1`` copies the RTL and the testbench into the build, applies
+``eco/id_version.patch`` and ``eco/id_version_test.patch``, synthesizes the
+copy with the 1.0 synthesis script, and patches the 1.0 final database.
+
+The stage was developed on the final folder of the fourth whole sign-off run
+(``fourth_route.rst``, a clean build of ``65d20d7``), in a build folder of its
+own. Figures in this record come from that development run unless a section
+says otherwise.
+
+Functional patch
+----------------
+
+The patched RTL was synthesized with the 1.0 script and settings (``make
+eco1-synth``): 77,617 cells against 76,435, with the same 13,145 flops. ABC
+maps the whole flat design at once, so the two netlists differ far beyond the
+ID: 11,584 of the 29,843 register, macro and port inputs have cones that no
+longer match gate for gate.
+
+``eco/cone_patch.py`` therefore compares the two netlists functionally. It
+cuts both at registers, macros, ports and tie cells, writes one XOR of the
+old and the new cone for each input that differs structurally, and lets ABC's
+SAT sweeping reduce the XORs. 11,582 reduce to 0; two do not::
+
+    cone_patch: 18259 of 29843 endpoints match gate for gate
+    cone_patch: comparing 11584 endpoints in ABC, 62059 old and 63239 new gates
+    cone_patch: 11582 proved equal, 2 changed: ring_access_rdata[0]$_DFFE_PP_/D, ring_access_rdata[1]$_DFFE_PP_/D
+    cone_patch: 9 new cells (7 for the differences, 2 XOR), written to .../patch.tcl
+
+A first attempt proved each of the 11,584 inputs with Yosys's
+``equiv_simple``; it managed about 380 in 28 minutes and was stopped.
+
+Copying the new cones of the two read-data bits would have brought in the
+whole read multiplexer of both bits. Instead the patch XORs each changed
+input with the difference of its old and new cones. ABC collapses that
+difference to its BDD before mapping, so that only the inputs it really
+depends on remain: a read of address 0 in the access state, 16 address bits,
+two state bits and the write flag, mapped to one INV, four AND4, one AND5 and
+one AND3. The same difference feeds both XORs. The final netlist is then
+equal to the resynthesized one by construction, which sign-off's ``equiv``
+proves.
+
+scan_out gates
+--------------
+
+Each ``scan_out`` already had a BUFx4 port buffer. The gate
+(``eco1_scan_out_gate_<i>``, AND2x2) sits between the chain's last flop and
+that buffer, and takes ``scan_en`` from the net of its buffer tree with a pin
+nearest the port buffer, at most three gates a net (``ECO1_ENABLE_GATES``).
+The tree stays 17 to 33 um below the north edge where the ports are, so
+eight nets of it now reach up to the gates.
+
+Placement and routing
+---------------------
+
+The 27 new cells are placed at the middle of their drivers and loads and
+legalized with every 1.0 cell locked. 100 fillers under them were taken out,
+the other 486,124 put back under their own names, and the 21 gaps filled
+again. The largest move in legalization was 1.1 um.
+
+Routing took three tries.
+
+1. ``global_route -start_incremental``, the changed nets' wires destroyed,
+   ``global_route -end_incremental`` and ``detailed_route``. The router
+   loaded every net, took 32.9 GB and spent 46 minutes on its first pass at
+   four threads, ending it with 708 violations, so it would have re-routed
+   much of the block. It was stopped. Its memory also pushed the host out of
+   memory, and the kernel stopped the detailed routing of the release build
+   that ran beside it (``runs/README.rst``).
+2. Every net that keeps its wires (89,283) made special for the routing, so
+   that the router treats its wires as fixed shapes and routes only the 74
+   changed nets. Pin access took 1 min 39 s and the routing converged in four
+   passes (89, 21, 14, 0 violations) at 7.7 GB, but the router crashed
+   writing back access points (``dbITerm::setAccessPoint``): the 1.0 cells
+   carried stored access points and the new cells none. The stored pin
+   access is now cleared first, so that the router computes it for all
+   cells.
+3. The router then finished, but dropped the wires of the special nets when
+   it wrote back its result: the parasitics shrank from 161 to 15 MB. A copy
+   of each held net's wires is now kept before the routing and put back
+   after it.
+
+The third form took 599 s for the stage at four threads, including the
+incremental global route, and the router left 0 violations::
+
+    ECO 1: routing 74 nets, 89283 held
+    [INFO DRT-0199]   Number of violations = 89.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO 1: wires of 89283 held nets put back
+    ECO 1: added 27
+    ECO 1: removed 0
+    ECO 1: resized 0
+    ECO 1: moved 0
+    ECO 1: rerouted 74
+
+Timing
+------
+
+The stage times both modes at SS and FF on its own extraction. Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.0 final stage
+     - ECO 1 stage
+   * - func setup SS / FF
+     - +9.6 / +308.6
+     - +9.6 / +314.6
+   * - func hold SS / FF
+     - +45.1 / +11.6
+     - +45.1 / +11.6
+   * - shift setup SS / FF
+     - +810.2 / +961.6
+     - +810.2 / +961.6
+   * - shift hold SS / FF
+     - +45.1 / +14.8
+     - +45.1 / +14.8

@@ -14,9 +14,15 @@ clocks (core_clk, ring_clk, tb_clk).
 
 ## Status
 
-The block is **signed off**. The fourth whole sign-off run, `make signoff
-THREADS=8` on a clean clone of commit `65d20d7` with an empty build folder,
-ended
+Two releases stand in this repository. Release 1.0 is **signed off**.
+Release 1.1, which is 1.0 with ECO 1 made on the routed 1.0 database, is
+built and checked but **not yet signed off**: its whole `make signoff` run
+from a clean checkout has not ended (see Release 1.1 below).
+
+### Release 1.0
+
+The fourth whole sign-off run, `make signoff THREADS=8` on a clean clone of
+commit `65d20d7` with an empty build folder, ended
 
     SIGNOFF PASS hollandite_inv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -29,9 +35,16 @@ faults`, with its recorded figures within 2% of the run's.
 **Release 1.0** is commit `65d20d7` (tag `v1.0` in the local history), with
 the figures of the table below.
 
-Every figure below comes from that run (RTL `2fd3284`, flow `65d20d7`),
-recorded in `runs/fourth_route.rst` and, by `--record`, in
-`runs/signoff.csv`. Later commits change only records and documents.
+Every figure in that table comes from that run (RTL `2fd3284`, flow
+`65d20d7`), recorded in `runs/fourth_route.rst` and, by `--record`, in
+`runs/signoff.csv`. The commits after `65d20d7` leave the 1.0 RTL,
+constraints and flow scripts as they are, so that `make final` still
+rebuilds the 1.0 database. Up to `6f27583` they changed records, documents
+and CI (`b4d1df6` runs the proofs, the fault cases and the early sign-off
+beside the flow in `tests/ci.sh`). ECO 1 then added `eco/`, the ECO 1
+sign-off configuration, the hand-off SDC writer and its check, the
+`scan_out` check of the four-state run, and moved the sign-off settings both
+releases share into `signoff/hollandite_inv_common.toml`.
 
 **RTL freeze.** The RTL is frozen at `2fd3284`. From here on an RTL change
 needs a reason from a report, a review or a failing test. The frozen
@@ -86,6 +99,45 @@ are estimates.
 
 The block is hardened flat, so there is no hierarchy and no flat timing
 across levels to check.
+
+### Release 1.1 (ECO 1)
+
+ECO 1 makes two changes on the routed 1.0 database, and nothing else:
+
+- each `scan_out` passes through an AND2 with `scan_en`, so it reads 0 in
+  functional mode and the chain while shifting, as the RTL states;
+- the `ID` register reads `32'h494e5602` (`32'h494e5601` in 1.0), written
+  as `eco/id_version.patch`, which make applies to a copy of `rtl/`, with
+  the testbench's expected values in `eco/id_version_test.patch`.
+
+`make eco1` synthesizes the patched copy with the 1.0 script, derives the
+functional patch from the two netlists (`eco/cone_patch.py`: a read of
+address 0 decoded by seven gates, and an XOR on each of the two read-data
+bits that change), adds the 18 gates, places the new cells with every 1.0
+cell locked, routes only the changed nets, and times both modes at SS and
+FF. It is signed off by `signoff/hollandite_inv_eco1.toml`, with the same
+limits, a `[frozen]` table against the 1.0 database and its own targets
+(`runs/eco1.rst`).
+
+| ECO target | goal | development run |
+|---|---|---|
+| cells added | 27 (18 gates, 9 for the ID) | 27 |
+| cells removed, resized, moved | 0 | 0, 0, 0 |
+| nets rerouted | at most 84 | 74 |
+
+The development run applied the ECO to the final folder of the fourth
+sign-off run (`runs/eco1.rst`). On it the following passed: the sign-off
+command's `lock`, `design`, `bench` (17 of 17, with `ID` version 2), `size`,
+`structure`, `placement`, `equiv` (the patched netlist against the
+resynthesized one), `crossings` and `frozen` (6 of 6 items); the four-state
+run with every `scan_out` held at 0 and its fault case; the scan shift of all
+18 chains; the layout checks (SLVT 13.27%, hold buffers 5.30%,
+utilization 56.35%, insertion 309.6 ps, skew 60.5 ps, offsets within 6.0 ps,
+Gray skew 39.0 ps); and `make handoff-check` on the 1.1 views (8 of 8
+within 3 ps). The stage itself read setup +9.6 ps at SS and hold +11.6 ps
+at FF in functional mode, as 1.0 did. The whole sign-off of both releases
+from a clean checkout, the sign-off command's remaining checks on ECO 1 and
+the release run of 1.1 are open.
 
 ### Closed and open
 
