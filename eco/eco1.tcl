@@ -343,29 +343,104 @@ if {[dict get $counts moved]} {
 global_route -end_incremental
 
 # Hold every other routed net as it is
-# The router leaves special nets alone and treats their wires as fixed shapes, so for the routing every net that
-# keeps its wires is made special and cleared again afterwards. Without this the router visits and repairs the whole
-# layout, which took 46 minutes for its first pass at four threads.
+# The router routes no special net and takes its special wires as fixed shapes, but it ignores and then drops the
+# regular wires of a special net. For the routing each net that keeps its wires therefore becomes special, with its
+# wires copied shape by shape into a special wire, and a copy of the regular wires is kept to put back afterwards.
+# Without this the router visits and repairs the whole layout, which took 46 minutes for its first pass at four threads.
 set reroute_names {}
 foreach net $rerouted {
   dict set reroute_names [$net getName] 1
 }
+# A net whose wires on the lower layers cross a new cell's site would block that cell's pins, so it is released and
+# routed again with the changed nets.
+set new_areas {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]] && ![is_filler $inst]} {
+    set box [$inst getBBox]
+    lappend new_areas [list [expr {[$box xMin] - $::env(ECO1_CLEARANCE)}] [expr {[$box yMin] - $::env(ECO1_CLEARANCE)}] \
+      [expr {[$box xMax] + $::env(ECO1_CLEARANCE)}] [expr {[$box yMax] + $::env(ECO1_CLEARANCE)}]]
+  }
+}
+set area_bins {}
+foreach area $new_areas {
+  lassign $area x_min y_min x_max y_max
+  for {set bin_x [expr {$x_min / 10000}]} {$bin_x <= $x_max / 10000} {incr bin_x} {
+    for {set bin_y [expr {$y_min / 10000}]} {$bin_y <= $y_max / 10000} {incr bin_y} {
+      dict lappend area_bins "$bin_x,$bin_y" $area
+    }
+  }
+}
+proc crosses_new_cell {bins x_min y_min x_max y_max} {
+  for {set bin_x [expr {$x_min / 10000}]} {$bin_x <= $x_max / 10000} {incr bin_x} {
+    for {set bin_y [expr {$y_min / 10000}]} {$bin_y <= $y_max / 10000} {incr bin_y} {
+      if {![dict exists $bins "$bin_x,$bin_y"]} continue
+      foreach area [dict get $bins "$bin_x,$bin_y"] {
+        lassign $area area_x_min area_y_min area_x_max area_y_max
+        if {$x_min < $area_x_max && $area_x_min < $x_max && $y_min < $area_y_max && $area_y_min < $y_max} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 set held {}
+set held_wires {}
+set held_shapes 0
+set released 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute_names [$net getName]]} continue
+  set wire [$net getWire]
+  set boxes {}
+  set blocking 0
+  set paths [odb::new_dbWirePathItr]
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+        lappend boxes [list via $via {*}[$shape getViaXY]]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+        lappend boxes [list wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      if {!$blocking && $level <= $::env(ECO1_CLEAR_LEVELS) \
+          && [crosses_new_cell $area_bins [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set blocking 1
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  if {$blocking} {
+    odb::dbWire_destroy $wire
+    dict set reroute_names [$net getName] 1
+    puts $report "rerouted [$net getName] (crossed a new cell)"
+    dict incr counts rerouted
+    incr released
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  dict set held_wires $net $copy
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach entry $boxes {
+    odb::dbSBox_create $special {*}[lrange $entry 1 end] NONE
+  }
+  incr held_shapes [llength $boxes]
   $net setSpecial
   $net clearGuides
   lappend held $net
 }
-
-# Keep a copy of each held net's wires, which the router drops when it writes back its result
-set held_wires {}
-foreach net $held {
-  set copy [odb::dbWire_create $block]
-  $copy append [$net getWire]
-  dict set held_wires $net $copy
-}
-utl::report "ECO 1: routing [dict size $reroute_names] nets, [llength $held] held"
+utl::report "ECO 1: routing [dict size $reroute_names] nets, $released of them released from crossing a new cell,\
+ [llength $held] held with $held_shapes shapes"
 
 # Clear the stored pin access, so that the router computes it afresh for old and new cells alike
 # The router crashes when it writes back access points for a mix of stored ones and new cells without any.
@@ -391,33 +466,16 @@ foreach point [$block getAccessPoints] {
 }
 
 # Route the changed nets
-# The router can stop with DRT-1231 on a pin that a held net blocks: release that net, destroy its wires and route again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set stuck [lsort -unique [regexp -all -inline {DRT-1231[^\n]*} $log$message]]
-  if {$attempt >= 3 || ![llength $stuck]} {
-    utl::error FLW 109 "detailed routing stopped: $message"
-  }
-  foreach line $stuck {
-    if {[regexp {net\s+(\S+)} $line -> name] && [set net [$block findNet $name]] ne "NULL" && [$net isSpecial]} {
-      utl::report "ECO 1: releasing $name after: $line"
-      $net clearSpecial
-      odb::dbWire_destroy [$net getWire]
-      set held [lsearch -all -inline -not -exact $held $net]
-      odb::dbWire_destroy [dict get $held_wires $net]
-      dict unset held_wires $net
-      puts $report "rerouted $name"
-      dict incr counts rerouted
-    }
-  }
+if {[catch {
+  detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+} message]} {
+  utl::error FLW 109 "detailed routing stopped: $message"
 }
 set restored 0
 foreach net $held {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
   $net clearSpecial
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

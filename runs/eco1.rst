@@ -64,7 +64,7 @@ legalized with every 1.0 cell locked. 100 fillers under them were taken out,
 the other 486,124 put back under their own names, and the 21 gaps filled
 again. The largest move in legalization was 1.1 um.
 
-Routing took three tries.
+Routing took four tries.
 
 1. ``global_route -start_incremental``, the changed nets' wires destroyed,
    ``global_route -end_incremental`` and ``detailed_route``. The router
@@ -72,34 +72,25 @@ Routing took three tries.
    four threads, ending it with 708 violations, so it would have re-routed
    much of the block. It was stopped. Its memory also pushed the host out of
    memory, and the kernel stopped the detailed routing of the release build
-   that ran beside it (``runs/README.rst``).
+   that ran beside it.
 2. Every net that keeps its wires (89,283) made special for the routing, so
-   that the router treats its wires as fixed shapes and routes only the 74
-   changed nets. Pin access took 1 min 39 s and the routing converged in four
-   passes (89, 21, 14, 0 violations) at 7.7 GB, but the router crashed
-   writing back access points (``dbITerm::setAccessPoint``): the 1.0 cells
-   carried stored access points and the new cells none. The stored pin
-   access is now cleared first, so that the router computes it for all
-   cells.
+   that the router routes only the 74 changed nets. Pin access took 1 min
+   39 s and the routing converged in four passes (89, 21, 14, 0 violations)
+   at 7.7 GB, but the router crashed writing back access points
+   (``dbITerm::setAccessPoint``): the 1.0 cells carried stored access points
+   and the new cells none. The stored pin access is now cleared first, so
+   that the router computes it for all cells.
 3. The router then finished, but dropped the wires of the special nets when
    it wrote back its result: the parasitics shrank from 161 to 15 MB. A copy
-   of each held net's wires is now kept before the routing and put back
-   after it.
-
-The third form took 599 s for the stage at four threads, including the
-incremental global route, and the router left 0 violations::
-
-    ECO 1: routing 74 nets, 89283 held
-    [INFO DRT-0199]   Number of violations = 89.
-    [INFO DRT-0199]   Number of violations = 21.
-    [INFO DRT-0199]   Number of violations = 14.
-    [INFO DRT-0199]   Number of violations = 0.
-    ECO 1: wires of 89283 held nets put back
-    ECO 1: added 27
-    ECO 1: removed 0
-    ECO 1: resized 0
-    ECO 1: moved 0
-    ECO 1: rerouted 74
+   of each held net's wires was kept and put back after the routing. That
+   layout timed as 1.0 did, but sign-off's ``routing`` check found 349
+   markers on the rerouted nets in one tile alone, 276 of them shorts with
+   held nets: the router had not seen the regular wires of the special nets
+   at all.
+4. Each held net now also gets a special wire with one box for every shape of
+   its regular wires (from odb's wire path iterator), which the router takes
+   as fixed shapes. The special wires are removed after the routing, and the
+   copies of the regular wires put back.
 
 Timing
 ------
