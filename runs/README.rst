@@ -325,6 +325,17 @@ cells, taps and SRAMs over the core.
      - 88,265
      - 12,505
      - 56.3%
+   * - ECO 1 on the fourth route's final database (development run)
+     - 2fd3284 with ``eco/``, flow 35cc08f
+     - ECO 1 stage, extracted
+     - +9.6 / +810.2
+     - 0
+     - +11.6 / +14.8
+     - none
+     - 0 (router)
+     - 88,292
+     - 12,508
+     - 56.4%
 
 The records:
 
@@ -350,6 +361,9 @@ The records:
 - ``fourth_route.rst``: the fanout cap, the second slew and hold round at
   global route, the offsets tuned by flavour on the routed layout, and the
   fourth whole sign-off run, which passed, with the release run.
+- ``eco1.rst``: ECO 1 (``scan_out`` gated, ID version 2) on the routed 1.0
+  database: the functional patch from the two netlists, the five tries at
+  routing only the changed nets, and the checks run on it.
 
 ``placed.png`` shows the placement of the fourth route's run, standard cells
 in grey and the SRAMs filled in green. ``routed.png`` shows the routed layout

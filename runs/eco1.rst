@@ -64,7 +64,7 @@ legalized with every 1.0 cell locked. 100 fillers under them were taken out,
 the other 486,124 put back under their own names, and the 21 gaps filled
 again. The largest move in legalization was 1.1 um.
 
-Routing took four tries.
+Routing took six tries.
 
 1. ``global_route -start_incremental``, the changed nets' wires destroyed,
    ``global_route -end_incremental`` and ``detailed_route``. The router
@@ -87,10 +87,41 @@ Routing took four tries.
    markers on the rerouted nets in one tile alone, 276 of them shorts with
    held nets: the router had not seen the regular wires of the special nets
    at all.
-4. Each held net now also gets a special wire with one box for every shape of
-   its regular wires (from odb's wire path iterator), which the router takes
-   as fixed shapes. The special wires are removed after the routing, and the
-   copies of the regular wires put back.
+4. Each held net then also got a special wire with one box for every shape
+   of its regular wires (from odb's wire path iterator), which the router
+   takes as fixed shapes. The routing went from 132 violations to 3 in six
+   passes and then stayed at 3, which was read as held wires over the pins
+   of new cells placed where fillers had been. It was stopped.
+5. A net whose wires on M1 to M3 come within 0.1 um of a new cell
+   (``ECO1_CLEARANCE``, ``ECO1_CLEAR_LEVELS``) is now released and routed
+   again with the changed nets: 74 nets, for 148 routed in all. The special
+   wires are removed after the routing, and the copies of the regular wires
+   put back. The router ended with 0 violations, but sign-off's ``routing``
+   check failed: 10 corner-spacing markers on M2, 21 on M3 and 3 end-of-line
+   keep-outs on M4, each between a rerouted net and a held one. The router
+   keeps those rules among the nets it routes, not against fixed shapes.
+6. After the routing the stage now checks a box around each routed net
+   (2 um margin, overlapping boxes merged) with the router's checker,
+   ``drt::check_drc``. Each held net named in a marker that touches a
+   routed net is released, given guides by an incremental global route, and
+   routed in another round, for at most three rounds
+   (``ECO1_ROUTE_ROUNDS``). Markers that touch no routed net are left alone:
+   they stand in the 1.0 layout too, where sign-off passed.
+
+The fifth form took 1,028 s for the stage at four threads on a loaded host,
+including the incremental global route::
+
+    ECO 1: routing 148 nets, 74 of them released from crossing a new cell, 89209 held with 1733706 shapes
+    [INFO DRT-0199]   Number of violations = 270.
+    [INFO DRT-0199]   Number of violations = 32.
+    [INFO DRT-0199]   Number of violations = 19.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO 1: wires of 89209 held nets put back
+    ECO 1: added 27
+    ECO 1: removed 0
+    ECO 1: resized 0
+    ECO 1: moved 0
+    ECO 1: rerouted 148
 
 Timing
 ------
@@ -105,13 +136,13 @@ The stage times both modes at SS and FF on its own extraction. Slack in ps:
      - ECO 1 stage
    * - func setup SS / FF
      - +9.6 / +308.6
-     - +9.6 / +314.6
+     - +9.6 / +314.4
    * - func hold SS / FF
      - +45.1 / +11.6
-     - +45.1 / +11.6
+     - +45.2 / +11.6
    * - shift setup SS / FF
      - +810.2 / +961.6
      - +810.2 / +961.6
    * - shift hold SS / FF
      - +45.1 / +14.8
-     - +45.1 / +14.8
+     - +45.2 / +14.8

@@ -77,10 +77,10 @@ group_end() {
   fi
 }
 
-# Sign-off command on release 1.0, with its record
+# Sign-off command on release 1.0, held to its record
 release_signoff() {
   local missed=""
-  step signoff signoff run signoff/hollandite_inv.toml -j "$SIGNOFF_JOBS" --record || missed="$missed signoff"
+  step signoff signoff run signoff/hollandite_inv.toml -j "$SIGNOFF_JOBS" || missed="$missed signoff"
   tail -3 "$LOG_DIR/signoff.log"
   group_end "$missed"
 }
@@ -102,7 +102,7 @@ release_checks() {
   group_end "$missed"
 }
 
-# Sign-off command on ECO 1, with its record
+# Sign-off command on ECO 1, renewing its record
 eco1_signoff() {
   local missed=""
   step eco1_signoff signoff run signoff/hollandite_inv_eco1.toml -j "$SIGNOFF_JOBS" --record || missed="$missed eco1_signoff"
@@ -134,13 +134,19 @@ eco1_checks() {
 RELEASE_VIEWS="HANDOFF_FROM=$FLOW_DIR/final HANDOFF_DIR=$FLOW_DIR/handoff_1.0 HANDOFF_FINAL="
 
 # Start the 1.0 sign-off and checks, and build ECO 1 and its views beside them
-beside release_signoff release_signoff
-beside release_checks release_checks
-step eco1 make eco1 eco1-synth eco1-source handoff THREADS="$THREADS" || failed="$failed eco1"
+# SIGNOFF_PARTS=eco1 signs off ECO 1 alone, after a change that touches only ECO 1.
+SIGNOFF_PARTS=${SIGNOFF_PARTS:-release eco1}
+if [[ " $SIGNOFF_PARTS " == *" release "* ]]; then
+  beside release_signoff release_signoff
+  beside release_checks release_checks
+fi
+if [[ " $SIGNOFF_PARTS " == *" eco1 "* ]]; then
+  step eco1 make eco1 eco1-synth eco1-source handoff THREADS="$THREADS" || failed="$failed eco1"
+fi
 
-# Sign off ECO 1 once the 1.0 run has written its record
+# Sign off ECO 1 once the 1.0 run has read the record, which the ECO 1 run writes
 collect release_signoff
-if [[ " $failed " != *" eco1 "* ]]; then
+if [[ " $SIGNOFF_PARTS " == *" eco1 "* && " $failed " != *" eco1 "* ]]; then
   beside eco1_signoff eco1_signoff
   beside eco1_checks eco1_checks
 fi
