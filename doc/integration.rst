@@ -10,9 +10,11 @@ answered and drained. The ports, packet formats and registers are given in
 *Hollandite-INV design*.
 
 Figures on this page come from the build of commit 65d20d7 (fourth whole
-sign-off run, ``runs/fourth_route.rst``), which sign-off passed. Where a table says so, its figures
-were made by the ``make handoff`` or ``make handoff-check`` step of that
-run, on the run's own final folder.
+sign-off run, ``runs/fourth_route.rst``), which sign-off passed, that is
+from release 1.0. Where a table says so, its figures were made by the
+``make handoff`` or ``make handoff-check`` step of that run, on the run's own
+final folder. The sizes of the plain SDC files come from the ECO 1
+development run (``runs/eco1.rst``), and release 1.1 is not signed off yet.
 
 Revisions
 ---------

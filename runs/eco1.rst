@@ -64,7 +64,7 @@ legalized with every 1.0 cell locked. 100 fillers under them were taken out,
 the other 486,124 put back under their own names, and the 21 gaps filled
 again. The largest move in legalization was 1.1 um.
 
-Routing took six tries.
+Routing took six tries; the fifth form is the stage.
 
 1. ``global_route -start_incremental``, the changed nets' wires destroyed,
    ``global_route -end_incremental`` and ``detailed_route``. The router
@@ -100,13 +100,16 @@ Routing took six tries.
    check failed: 10 corner-spacing markers on M2, 21 on M3 and 3 end-of-line
    keep-outs on M4, each between a rerouted net and a held one. The router
    keeps those rules among the nets it routes, not against fixed shapes.
-6. After the routing the stage now checks a box around each routed net
-   (2 um margin, overlapping boxes merged) with the router's checker,
-   ``drt::check_drc``. Each held net named in a marker that touches a
-   routed net is released, given guides by an incremental global route, and
-   routed in another round, for at most three rounds
-   (``ECO1_ROUTE_ROUNDS``). Markers that touch no routed net are left alone:
-   they stand in the 1.0 layout too, where sign-off passed.
+6. After the routing the stage checked a box around each routed net (2 um
+   margin, overlapping boxes merged) with the router's checker,
+   ``drt::check_drc``, in the same session, to release each held net named
+   in a marker and route it again. The check found 4 markers on routed nets
+   (single-net end-of-line and spacing markers at one box's edge) and none
+   of the 34 that sign-off's check reports: in the session that routed,
+   the checker works on the router's own view, in which the held nets are
+   fixed shapes. This form was taken out again; the stage is the fifth
+   form, and the 34 markers stand in ``signoff/pending``. A check in a
+   session of its own, on the written database, is the next step.
 
 The fifth form took 1,028 s for the stage at four threads on a loaded host,
 including the incremental global route::
@@ -146,3 +149,73 @@ The stage times both modes at SS and FF on its own extraction. Slack in ps:
    * - shift hold SS / FF
      - +45.1 / +14.8
      - +45.2 / +14.8
+
+Release build
+-------------
+
+The release build started as ``make final THREADS=8`` on a clean clone of
+``6f27583`` with an empty build folder (11:52), pinned to eight cores. Its
+detailed routing was stopped by the kernel for lack of memory at 13:09, when
+the first ECO try ran beside it; make then resumed from that stage (13:46).
+Stage times: synthesis 135 s, floorplan 13, power grid 84, placement 970,
+tree 270, repair 477, global route 937, detailed route 6,665 (111 min), ECO
+168, final 175: 2 h 45 min in all, without the stopped routing.
+
+Placement and the tree repeated the fourth run exactly, but global route did
+not: 88,281 cells against 88,265, setup +10.5 against +10.2 ps at SS, and
+30,112 markers after the router's first pass against 29,769. The layout is
+therefore close to the fourth run's, not equal to it.
+
+``make signoff THREADS=8`` then ran on the same clone, moved to ``981dd39``
+(no input of the 1.0 stages changed, so make rebuilt none of them). Release
+1.0 passed again, 16:31::
+
+    SIGNOFF PASS hollandite_inv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+That run was started with ``--record``, so it wrote its figures rather than
+comparing them: setup at SS +6.4 ps (the fourth run read +9.6), hold at FF
++10.6 ps (+10.8), power 142.6 mW, wire length 611,793 um. Every 1.0 check of
+the project and every fault case passed as well (scan shift, four-state
+reset, the six layout checks, the model compare). ``tests/signoff.sh`` now
+holds 1.0 to its record instead.
+
+ECO 1 ran on this build as the fifth form, twice. The first time (from
+``981dd39``) its sign-off passed ``lock``, ``size``, ``structure``, ``equiv``,
+``design``, ``placement``, ``coverage``, ``frozen``, ``crossings``,
+``grid``, ``lvs``, ``electrical``, ``parasitics``, ``slack``, ``corners``,
+``bench``, ``rtl`` and ``power`` before it was stopped to free memory for the
+sixth try. The second time it ran with ``SIGNOFF_PARTS=eco1`` from
+``2e054fc``, 17:14: the ECO stage took 786 s at eight threads, with CI
+running beside it, and gave::
+
+    ECO 1: routing 150 nets, 76 of them released from crossing a new cell, 89223 held with 1731760 shapes
+    [INFO DRT-0199]   Number of violations = 264.
+    [INFO DRT-0199]   Number of violations = 27.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO 1: added 27
+    ECO 1: removed 0
+    ECO 1: resized 0
+    ECO 1: moved 0
+    ECO 1: rerouted 150
+
+Slack in ps from the stages' own reports on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.0 final stage
+     - ECO 1 stage
+   * - func setup SS / FF
+     - +6.4 / +305.4
+     - +6.4 / +315.9
+   * - func hold SS / FF
+     - +45.4 / +10.3
+     - +45.4 / +10.6
+   * - shift setup SS / FF
+     - +809.9 / +961.6
+     - +809.9 / +961.6
+   * - shift hold SS / FF
+     - +45.4 / +14.7
+     - +45.4 / +14.7

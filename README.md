@@ -198,8 +198,11 @@ The project needs the tools installed on an ASAP7 chip-design machine of
 this kind: Yosys (with read_slang built in), OpenROAD and OpenSTA, Verilator,
 Icarus Verilog, KLayout, and the ASAP7 platform under `$FLOW_HOME`. The
 sign-off is the machine's `signoff` command, configured in
-`signoff/hollandite_inv.toml`, which includes the specification's locked
-limits in `signoff/hollandite_inv.limits.toml`. Only `SIGNOFF PASS` from a
+`signoff/hollandite_inv.toml` for release 1.0 and
+`signoff/hollandite_inv_eco1.toml` for ECO 1, which include the
+specification's locked limits (`signoff/hollandite_inv.limits.toml`,
+`signoff/hollandite_inv_eco1.limits.toml`) and the settings they share
+(`signoff/hollandite_inv_common.toml`). Only `SIGNOFF PASS` from a
 whole run counts as signed off. The protocol models need Debian's `rumur`,
 which `.ci/run` installs.
 
@@ -210,7 +213,9 @@ The test command, which `.ci/run` calls on every landing:
     make ci THREADS=8
 
 It runs `signoff run signoff/hollandite_inv.toml --only
-lock,design,bench,mutants,coverage`, the proofs of `make proofs` and the
+lock,design,bench,mutants,coverage`, `signoff run
+signoff/hollandite_inv_eco1.toml --only lock,design,bench` on the patched
+copy of the sources that `make eco1-source` writes, the proofs of `make proofs` and the
 fault cases of `make faults` beside the flow through synthesis, floorplan,
 power grid, scan stitching and placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
@@ -226,24 +231,30 @@ The whole sign-off, outside CI:
 
     make signoff THREADS=8
 
-It rebuilds everything from a clean checkout and builds the hand-off views
-(3 h 04 min on 8 threads, 118 minutes and 34 GB of them in detailed
-routing), runs `signoff run ... --record`, which
-renews `runs/signoff.csv` (34 minutes), and then `tests/signoff.sh` runs the
-project's own checks and their fault cases (31 minutes): 4 h 09 min in all on
-a clean clone of 65d20d7. An own check that fails is open only if
-`signoff/pending` lists it under `own:NAME`. Keep `THREADS=8`: the placer
-and the router give the recorded results only at that count.
+It rebuilds release 1.0 from a clean checkout to GDS (2 h 45 min of stage
+time on 8 threads, 111 minutes and 34 GB of it in detailed routing), then
+`tests/signoff.sh` runs `signoff run signoff/hollandite_inv.toml`, held to
+the record in `runs/signoff.csv`, and the 1.0 checks of the project beside
+`make eco1` and the 1.1 views; once the 1.0 run has ended it runs `signoff
+run signoff/hollandite_inv_eco1.toml --record` and the checks of ECO 1.
+`SIGNOFF_PARTS=eco1` signs off ECO 1 alone, after a change that touches only
+ECO 1. An own check that fails is open only if `signoff/pending` lists it
+under `own:NAME`. Keep `THREADS=8`: the placer and the router give the
+recorded results only at that count, and even then the global route of the
+release build differed slightly from the fourth run's (`runs/eco1.rst`).
+Detailed routing takes up to 34 GB, so run nothing large beside it.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth floorplan pdn place cts resize groute droute eco final` | the flow stages, each saving a database under `build/flow/`; a stage reruns only when the content of its inputs changes |
-| `make handoff` | the hand-off views under `build/flow/handoff/`: GDS streamed with the kit's layer map, LEF abstract, SS, TT and FF timing models (one corner a session), netlists with and without supply pins, SPEF and the SDCs of both modes (`doc/integration.rst`) |
+| `make eco1` (`eco1-source`, `eco1-synth`) | ECO 1: the patched copy of the sources, its synthesis, and the ECO stage on the 1.0 final database, writing `build/flow/eco1/` (`runs/eco1.rst`) |
+| `make handoff` | the hand-off views of release 1.1 under `build/flow/handoff/` (with `HANDOFF_FROM=build/flow/final`, those of 1.0): GDS streamed with the kit's layer map, LEF abstract, SS, TT and FF timing models (one corner a session), netlists with and without supply pins, SPEF and the plain SDCs of both modes (`doc/integration.rst`) |
+| `make handoff-sdc-check`, `make handoff-sdc-check-fault` | reads each hand-off SDC in OpenSTA alone and compares the worst setup and hold slack of every port with the flow's constraints, and shows the check failing on three damaged copies |
 | `make handoff-check`, `make handoff-check-fault` | compares the SS model with the block's routed timing at four ports, and shows the compare failing on a wrong model |
 | `make layout-checks`, `make layout-checks-fault` | SLVT share, hold-buffer area, utilization, insertion delay and skew, the offset table and the Gray bus skew of the final layout, and their fault cases |
-| `make scan-sim`, `make xprop-sim` (and `-fault`) | gate-level scan shift and four-state reset runs (NETLIST, default the final netlist) |
+| `make scan-sim`, `make xprop-sim` (and `-fault`) | gate-level scan shift and four-state reset runs (NETLIST, default the final netlist); with `XPROP_SCAN_OUT=low` every `scan_out` must read 0 after reset, and `make xprop-sim-scan-out-fault` shows that failing with three gates bypassed |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make proofs` | proves with sby that entry 5 of the held-write buffer is never written and that the scoreboard allocates only with `init_ready` high, and shows the first proof failing under a looser spacing (in CI) |
