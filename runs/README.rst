@@ -336,6 +336,28 @@ cells, taps and SRAMs over the core.
      - 88,292
      - 12,508
      - 56.4%
+   * - release build, 1.0 signed off again (SIGNOFF PASS)
+     - 2fd3284, flow 65d20d7 (clone moved to 981dd39)
+     - final, extracted
+     - +6.4 / +809.9
+     - 0
+     - +10.6 / +10.6
+     - none
+     - 0 (router), deck passes
+     - 88,281
+     - 12,506
+     - 56.3%
+   * - same build, ECO 1 (sign-off FAIL: drc, routing)
+     - 2fd3284 with ``eco/``, flow 2e054fc
+     - ECO 1 stage, extracted
+     - +6.4 / +809.9
+     - 0
+     - +10.6 / +10.6
+     - none
+     - 41 corner-spacing markers; deck 14
+     - 88,308
+     - 12,508
+     - 56.4%
 
 The records:
 

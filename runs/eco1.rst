@@ -219,3 +219,50 @@ Slack in ps from the stages' own reports on this build:
    * - shift hold SS / FF
      - +45.4 / +14.7
      - +45.4 / +14.7
+
+Its sign-off ended::
+
+    SIGNOFF FAIL hollandite_inv_eco1 (not signed off): 27 passed; failed: drc; open: routing; not applicable: antenna, rebuilt, levels, faults, record
+
+``routing`` found 41 corner-spacing markers (12 on M2, 29 on M3), each between
+a rerouted net and a held one, and the deck found 14 corner-to-corner
+spacing errors (M2.S.6 4, M3.S.6 10) in the 79 windows it ran, at the same
+places. Only the routing row stood in ``signoff/pending`` during the run; the
+``drc`` row was added after it. Every other check passed: ``equiv``,
+``rtl``, ``frozen`` (27 cells added, none removed, resized or moved, 148 nets
+rerouted, against goals of 27, 0, 0, 0 and 184), ``bench`` 17 of 17,
+``gatesim``, ``mutants`` (96.7%, 100% in control), ``coverage`` (99.32% of
+lines, 98.47% of branches), ``slack``, ``electrical``, ``clocks``, ``lvs``,
+``power`` (142.6 mW) and ``ir`` (1.57%). Slack from sign-off, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.0, SS / TT / FF
+     - ECO 1, SS / TT / FF
+   * - func setup
+     - +6.4 / +234.6 / +306.5
+     - +6.4 / +250.9 / +314.6
+   * - func hold
+     - +42.5 / +27.5 / +10.6
+     - +43.7 / +26.1 / +10.6
+   * - shift setup
+     - +809.9 / +908.1 / +961.6
+     - +809.9 / +908.1 / +961.6
+   * - shift hold
+     - +42.5 / +27.5 / +10.6
+     - +43.7 / +26.1 / +10.6
+
+Every own check of ECO 1 passed: the scan shift of all 18 chains (300 s),
+the four-state run with every ``scan_out`` at 0 and its bypass fault case,
+the layout checks (SLVT 13.27%, hold buffers 5.31%, utilization 56.35%,
+insertion 309.5 ps, skew 59.8 ps, offsets within 5.4 ps of plan against 2.8
+for 1.0, Gray skew 39.8 ps), ``make handoff-check`` (8 of 8 within 3 ps) and
+``make handoff-sdc-check`` (20 of 20, every difference 0.00 ps) with its
+three fault cases. The ECO 1 part of ``make signoff`` took 1 h 09 min
+(17:14 to 18:23), of which 21 minutes for the ECO stage with its synthesis
+and views.
+
+The ECO 1 rows that ``--record`` wrote into ``runs/signoff.csv`` were not
+committed, since the run did not pass. The release run of 1.1 was not made.

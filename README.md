@@ -16,8 +16,9 @@ clocks (core_clk, ring_clk, tb_clk).
 
 Two releases stand in this repository. Release 1.0 is **signed off**.
 Release 1.1, which is 1.0 with ECO 1 made on the routed 1.0 database, is
-built and checked but **not yet signed off**: its whole `make signoff` run
-from a clean checkout has not ended (see Release 1.1 below).
+built and checked but **not signed off**: its sign-off fails `drc` and
+`routing` on corner spacing between rerouted and held nets (see Release 1.1
+below).
 
 ### Release 1.0
 
@@ -114,30 +115,55 @@ ECO 1 makes two changes on the routed 1.0 database, and nothing else:
 functional patch from the two netlists (`eco/cone_patch.py`: a read of
 address 0 decoded by seven gates, and an XOR on each of the two read-data
 bits that change), adds the 18 gates, places the new cells with every 1.0
-cell locked, routes only the changed nets, and times both modes at SS and
-FF. It is signed off by `signoff/hollandite_inv_eco1.toml`, with the same
+cell locked, routes only the changed nets and those that crossed a new
+cell's site, with every other net held, and times both modes at SS and FF.
+It is signed off by `signoff/hollandite_inv_eco1.toml`, with the same
 limits, a `[frozen]` table against the 1.0 database and its own targets
 (`runs/eco1.rst`).
 
-| ECO target | goal | development run |
+Release 1.1 is **not signed off**. On the release build (`make final` on a
+clean clone with an empty build folder, `make signoff` at `981dd39`, and
+`SIGNOFF_PARTS=eco1 make signoff` at `2e054fc` after the last change to the
+ECO stage) the sign-off of ECO 1 ended
+
+    SIGNOFF FAIL hollandite_inv_eco1 (not signed off): 27 passed; failed: drc; open: routing; not applicable: antenna, rebuilt, levels, faults, record
+
+Both misses have one cause. The router keeps corner spacing only among the
+nets it routes, not against the held nets, so 41 places where a rerouted net
+turns a corner too close to a held one remain (12 on M2, 29 on M3), and the
+kit's deck finds 14 of them in the windows it samples (M2.S.6, M3.S.6). Both
+stand in `signoff/pending`; the `drc` row was added after the run. The
+release run of 1.1 (`--release`) has not been made. The ECO 1 rows that this
+run wrote into `runs/signoff.csv` were not committed.
+
+| ECO target | goal | release build |
 |---|---|---|
 | cells added | 27 (18 gates, 9 for the ID) | 27 |
 | cells removed, resized, moved | 0 | 0, 0, 0 |
-| nets rerouted | at most 84 | 74 |
+| nets rerouted | at most 184 (84 changed, at most 100 crossing new cells) | 148 |
 
-The development run applied the ECO to the final folder of the fourth
-sign-off run (`runs/eco1.rst`). On it the following passed: the sign-off
-command's `lock`, `design`, `bench` (17 of 17, with `ID` version 2), `size`,
-`structure`, `placement`, `equiv` (the patched netlist against the
-resynthesized one), `crossings` and `frozen` (6 of 6 items); the four-state
-run with every `scan_out` held at 0 and its fault case; the scan shift of all
-18 chains; the layout checks (SLVT 13.27%, hold buffers 5.30%,
-utilization 56.35%, insertion 309.6 ps, skew 60.5 ps, offsets within 6.0 ps,
-Gray skew 39.0 ps); and `make handoff-check` on the 1.1 views (8 of 8
-within 3 ps). The stage itself read setup +9.6 ps at SS and hold +11.6 ps
-at FF in functional mode, as 1.0 did. The whole sign-off of both releases
-from a clean checkout, the sign-off command's remaining checks on ECO 1 and
-the release run of 1.1 are open.
+| figure (release build) | 1.0 | ECO 1 |
+|---|---|---|
+| setup func SS / TT / FF | +6.4 / +234.6 / +306.5 ps | +6.4 / +250.9 / +314.6 ps |
+| hold func SS / TT / FF | +42.5 / +27.5 / +10.6 ps | +43.7 / +26.1 / +10.6 ps |
+| setup shift SS / TT / FF | +809.9 / +908.1 / +961.6 ps | +809.9 / +908.1 / +961.6 ps |
+| hold shift SS / TT / FF | +42.5 / +27.5 / +10.6 ps | +43.7 / +26.1 / +10.6 ps |
+| SLVT, hold buffers | 13.28%, 5.32% | 13.27%, 5.31% |
+| insertion, skew at SS | 309.5 ps, 59.8 ps | 309.5 ps, 59.8 ps |
+| SRAM clock offsets | within 2.8 ps of plan | within 5.4 ps of plan |
+| Gray skew | 39.8 ps | 39.8 ps |
+| power, IR drop (estimates) | 142.6 mW, 1.57% | 142.6 mW, 1.57% |
+
+Every other check of the sign-off command passed on ECO 1, among them
+`equiv` (the patched netlist against the resynthesized one), `rtl`,
+`frozen`, `bench` (17 of 17 with `ID` version 2), `gatesim`, `mutants`,
+`coverage`, `slack`, `electrical`, `clocks`, `lvs`, `ir` and `goals`. So did
+every own check of ECO 1: the scan shift of all 18 chains, the four-state
+run with every `scan_out` held at 0 and its fault case, the six layout
+checks, `make handoff-check` (8 of 8) and `make handoff-sdc-check` (20 of 20,
+every difference 0.00 ps) on the 1.1 views, with their fault cases. The
+same build signed off release 1.0 again (`SIGNOFF PASS hollandite_inv: 28
+passed`), with every 1.0 own check and fault case passing.
 
 ### Closed and open
 
@@ -159,17 +185,31 @@ bus. `make proofs` proves that the scoreboard allocates only with
 `init_ready` high, and `test=timeout` checks every line of both done
 decodes; `make faults` shows each failing on a faulted copy. The project's
 own post-route checks and the scan and reset simulations pass on the final
-layout, and each fails on its fault case.
+layout, and each fails on its fault case. ECO 1: the patched sources, the
+functional patch proved by `equiv`, the scan_out gates, placement with the
+1.0 cells locked, routing of the changed nets alone, the plain hand-off SDC
+with its check, and every sign-off and own check but `drc` and `routing`.
 
-Open (none of them is a sign-off check):
+Open (for release 1.0 none of them is a sign-off check):
 
 - Detailed routing takes 118 minutes at 8 threads (106 in the third run).
   The M2 and M3 global-route adjustments of this run cut the first pass's
   markers from 35,648 to 29,769, but not the time (`runs/fourth_route.rst`).
 - The hand-off GDS has no metal fill; the kit gives no density rules.
-- In functional mode each `scan_out` carries the last flop of its chain, so
-  13 of them are unknown until that flop is written. The four-state run
-  lists them as INFO; gating them with `scan_en` would give 0.
+- In release 1.0, in functional mode each `scan_out` carries the last flop
+  of its chain, so 13 of them are unknown until that flop is written. ECO 1
+  gates them with `scan_en` (release 1.1, not signed off).
+- ECO 1: corner spacing between rerouted and held nets (`drc` and `routing`,
+  in `signoff/pending`). The next step is a check in a session of its own,
+  on the written database, that names the held nets too close to a
+  rerouted one, so that the stage releases them and routes again; a check in
+  the routing session itself sees the held nets as fixed shapes and found
+  none of the markers (`runs/eco1.rst`). Then the whole `make signoff` and
+  the release run of 1.1.
+- `make signoff` on the release build ran in three parts (the 1.0 flow,
+  interrupted once by the host running out of memory; both sign-offs; ECO 1
+  again after its last change), and its 1.0 part wrote the record instead
+  of comparing it. A single uninterrupted run is still to be made.
 - The 64x64 banks stand 0.032 um below the core's top edge so that their pins
   land on M4 tracks; the floorplan check counts a gap under one row as flush.
 - One mutant of the sign-off draw survives: the timed-out flag of entry 5
