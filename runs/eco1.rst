@@ -64,7 +64,7 @@ legalized with every 1.0 cell locked. 100 fillers under them were taken out,
 the other 486,124 put back under their own names, and the 21 gaps filled
 again. The largest move in legalization was 1.1 um.
 
-Routing took six tries; the fifth form is the stage.
+Routing took seven tries; the seventh form is the stage.
 
 1. ``global_route -start_incremental``, the changed nets' wires destroyed,
    ``global_route -end_incremental`` and ``detailed_route``. The router
@@ -107,9 +107,17 @@ Routing took six tries; the fifth form is the stage.
    (single-net end-of-line and spacing markers at one box's edge) and none
    of the 34 that sign-off's check reports: in the session that routed,
    the checker works on the router's own view, in which the held nets are
-   fixed shapes. This form was taken out again; the stage is the fifth
-   form, and the 34 markers stand in ``signoff/pending``. A check in a
-   session of its own, on the written database, is the next step.
+   fixed shapes. This form was taken out again.
+7. The stage now writes the routed database and runs the same check in an
+   OpenROAD session of its own (``eco/eco1_check.tcl``), where every net
+   is a regular net again. On the development build the first round's
+   check found 42 markers on routed nets, naming 32 held nets. These were
+   released and routed in a second round (180 nets in all, 0 router
+   violations), whose check named no held net. It left 8 single-net
+   markers on two routed nets at one spot (61.7 and 62.7 um, 67.85 um),
+   which the in-session check had reported too and sign-off's ``routing``
+   check had not counted on the fifth form. The stage took 1,466 s at eight
+   threads, with the same slack as before.
 
 The fifth form took 1,028 s for the stage at four threads on a loaded host,
 including the incremental global route::

@@ -136,6 +136,12 @@ stand in `signoff/pending`; the `drc` row was added after the run. The
 release run of 1.1 (`--release`) has not been made. The ECO 1 rows that this
 run wrote into `runs/signoff.csv` were not committed.
 
+Since that run the ECO stage checks the routed nets with the router's
+checker in a session of its own, releases the held nets it names and routes
+again (`runs/eco1.rst`, seventh form). On the development build the second
+round's check named no held net. That form has not been signed off on the
+release build yet, so the pending rows stay.
+
 | ECO target | goal | release build |
 |---|---|---|
 | cells added | 27 (18 gates, 9 for the ID) | 27 |
@@ -200,11 +206,10 @@ Open (for release 1.0 none of them is a sign-off check):
   of its chain, so 13 of them are unknown until that flop is written. ECO 1
   gates them with `scan_en` (release 1.1, not signed off).
 - ECO 1: corner spacing between rerouted and held nets (`drc` and `routing`,
-  in `signoff/pending`). The next step is a check in a session of its own,
-  on the written database, that names the held nets too close to a
-  rerouted one, so that the stage releases them and routes again; a check in
-  the routing session itself sees the held nets as fixed shapes and found
-  none of the markers (`runs/eco1.rst`). Then the whole `make signoff` and
+  in `signoff/pending`). The stage now checks in a session of its own,
+  releases the held nets that the check names and routes again; on the
+  development build that left no marker naming a held net. It is still to
+  be signed off on the release build, by a whole `make signoff`, and then
   the release run of 1.1.
 - `make signoff` on the release build ran in three parts (the 1.0 flow,
   interrupted once by the host running out of memory; both sign-offs; ECO 1
