@@ -146,7 +146,7 @@ release build yet, so the pending rows stay.
 |---|---|---|
 | cells added | 27 (18 gates, 9 for the ID) | 27 |
 | cells removed, resized, moved | 0 | 0, 0, 0 |
-| nets rerouted | at most 184 (84 changed, at most 100 crossing new cells) | 148 |
+| nets rerouted | at most 184 when the run was made (84 changed, at most 100 crossing new cells), now 244 (at most 60 named by the new check) | 148 |
 
 | figure (release build) | 1.0 | ECO 1 |
 |---|---|---|
