@@ -123,8 +123,9 @@ limits, a `[frozen]` table against the 1.0 database and its own targets
 
 Release 1.1 is **not signed off**. On the release build (`make final` on a
 clean clone with an empty build folder, `make signoff` at `981dd39`, and
-`SIGNOFF_PARTS=eco1 make signoff` at `2e054fc` after the last change to the
-ECO stage) the sign-off of ECO 1 ended
+`SIGNOFF_PARTS=eco1 make signoff` at `2e054fc`, with the fifth form of the
+ECO stage; every 1.1 figure below comes from that run) the sign-off of ECO 1
+ended
 
     SIGNOFF FAIL hollandite_inv_eco1 (not signed off): 27 passed; failed: drc; open: routing; not applicable: antenna, rebuilt, levels, faults, record
 
