@@ -1,6 +1,5 @@
 # ECO 1 on the routed 1.0 database
-set eco_dir [file normalize [file dirname [info script]]]
-set flow_scripts [file normalize $eco_dir/../flow/scripts]
+set flow_scripts [file normalize [file dirname [info script]]/../flow/scripts]
 source $flow_scripts/common.tcl
 source $flow_scripts/corners.tcl
 read_corner_views
@@ -387,252 +386,114 @@ proc crosses_new_cell {bins x_min y_min x_max y_max} {
 }
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
-
-# List the shapes of a net's wires, as {via VIA X Y} or {wire LAYER X1 Y1 X2 Y2} with the routing level
-proc wire_shapes {wire} {
-  global path path_shape
-  set shapes {}
+set held {}
+set held_wires {}
+set held_shapes 0
+set released 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute_names [$net getName]]} continue
+  set wire [$net getWire]
+  set boxes {}
+  set blocking 0
   set paths [odb::new_dbWirePathItr]
   odb::dbWirePathItr_begin $paths $wire
   while {[odb::dbWirePathItr_getNextPath $paths $path]} {
     while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       set box [$shape getBox]
-      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        lappend shapes [list [[$via getBottomLayer] getRoutingLevel] $corners via $via {*}[$shape getViaXY]]
+        set level [[$via getBottomLayer] getRoutingLevel]
+        lappend boxes [list via $via {*}[$shape getViaXY]]
       } else {
-        lappend shapes [list [[$shape getTechLayer] getRoutingLevel] $corners wire [$shape getTechLayer] {*}$corners]
+        set level [[$shape getTechLayer] getRoutingLevel]
+        lappend boxes [list wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      if {!$blocking && $level <= $::env(ECO1_CLEAR_LEVELS) \
+          && [crosses_new_cell $area_bins [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set blocking 1
       }
     }
   }
   odb::delete_dbWirePathItr $paths
-  return $shapes
+  if {$blocking} {
+    odb::dbWire_destroy $wire
+    dict set reroute_names [$net getName] 1
+    puts $report "rerouted [$net getName] (crossed a new cell)"
+    dict incr counts rerouted
+    incr released
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  dict set held_wires $net $copy
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach entry $boxes {
+    odb::dbSBox_create $special {*}[lrange $entry 1 end] NONE
+  }
+  incr held_shapes [llength $boxes]
+  $net setSpecial
+  $net clearGuides
+  lappend held $net
+}
+utl::report "ECO 1: routing [dict size $reroute_names] nets, $released of them released from crossing a new cell,\
+ [llength $held] held with $held_shapes shapes"
+
+# Clear the stored pin access, so that the router computes it afresh for old and new cells alike
+# The router crashes when it writes back access points for a mix of stored ones and new cells without any.
+set masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPinAccessIdx] >= 16} {
+    utl::error FLW 113 "[$inst getName] has pin access index [$inst getPinAccessIdx], past the slots cleared here"
+  }
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  $inst setPinAccessIdx -1
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set index 0} {$index < 16} {incr index} {
+        $mpin clearPinAccess $index
+      }
+    }
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
 }
 
-# Release a held net: its wires go, and it is routed again
-proc release_net {net reason} {
-  global reroute_names report counts
+# Route the changed nets
+if {[catch {
+  detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+} message]} {
+  utl::error FLW 109 "detailed routing stopped: $message"
+}
+set restored 0
+foreach net $held {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  dict set reroute_names [$net getName] 1
-  puts $report "rerouted [$net getName] ($reason)"
-  dict incr counts rerouted
+  [dict get $held_wires $net] attach $net
+  incr restored
 }
-
-# Hold the nets that keep their wires, route the others, and put the held wires back
-proc route_round {round} {
-  global block reroute_names area_bins
-  set held {}
-  set held_wires {}
-  set held_shapes 0
-  set released 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute_names [$net getName]]} continue
-    set shapes [wire_shapes [$net getWire]]
-    if {$round == 1} {
-      set blocking 0
-      foreach shape $shapes {
-        if {[lindex $shape 0] <= $::env(ECO1_CLEAR_LEVELS) && [crosses_new_cell $area_bins {*}[lindex $shape 1]]} {
-          set blocking 1
-          break
-        }
-      }
-      if {$blocking} {
-        release_net $net "crossed a new cell"
-        incr released
-        continue
-      }
-    }
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    dict set held_wires $net $copy
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-      odb::dbSBox_create $special {*}[lrange $shape 3 end] NONE
-    }
-    incr held_shapes [llength $shapes]
-    $net setSpecial
-    $net clearGuides
-    lappend held $net
-  }
-  utl::report "ECO 1: round $round routes [dict size $reroute_names] nets, $released of them released from crossing a\
- new cell, [llength $held] held with $held_shapes shapes"
-
-  # Clear the stored pin access, so that the router computes it afresh for old and new cells alike
-  # The router crashes when it writes back access points for a mix of stored ones and new cells without any.
-  set masters {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPinAccessIdx] >= 16} {
-      utl::error FLW 113 "[$inst getName] has pin access index [$inst getPinAccessIdx], past the slots cleared here"
-    }
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-    $inst setPinAccessIdx -1
-  }
-  dict for {name master} $masters {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index < 16} {incr index} {
-          $mpin clearPinAccess $index
-        }
-      }
-    }
-  }
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-
-  # Route the changed nets
-  if {[catch {
-    detailed_route -output_drc $::env(STAGE_DIR)/drc_$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-  } message]} {
-    utl::error FLW 109 "detailed routing stopped: $message"
-  }
-  set violations [detailed_route_num_drvs]
-  utl::report "ECO 1: round $round left $violations router violations"
-  if {$violations > 0} {
-    utl::error FLW 110 "detailed routing left $violations violations, see drc_$round.rpt"
-  }
-
-  # Put the held wires back
-  foreach net $held {
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    [dict get $held_wires $net] attach $net
-  }
-  utl::report "ECO 1: wires of [llength $held] held nets put back"
-}
-
-# Route, then check around the routed nets with the router's checker
-# Among the nets that it routes the router keeps every rule, but between a new wire and a held one it misses corner
-# spacing and end-of-line keep-outs. Each held net that the check names is released, given guides by an incremental
-# global route, and routed again in the next round.
-for {set round 1} {1} {incr round} {
-  route_round $round
-
-  # Box each routed net with a margin, merging boxes that overlap, so that every routed net lies inside one box
-  set boxes {}
-  set margin $::env(ECO1_CHECK_MARGIN)
-  dict for {name flag} $reroute_names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    set net_box {}
-    foreach shape [wire_shapes [$net getWire]] {
-      lassign [lindex $shape 1] shape_x_min shape_y_min shape_x_max shape_y_max
-      if {![llength $net_box]} {
-        set net_box [list $shape_x_min $shape_y_min $shape_x_max $shape_y_max]
-      }
-      lassign $net_box x_min y_min x_max y_max
-      set net_box [list [expr {min($x_min, $shape_x_min)}] [expr {min($y_min, $shape_y_min)}] \
-        [expr {max($x_max, $shape_x_max)}] [expr {max($y_max, $shape_y_max)}]]
-    }
-    lassign $net_box x_min y_min x_max y_max
-    lappend boxes [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
-  }
-  set merged 1
-  while {$merged} {
-    set merged 0
-    for {set first 0} {$first < [llength $boxes] && !$merged} {incr first} {
-      for {set second [expr {$first + 1}]} {$second < [llength $boxes]} {incr second} {
-        lassign [lindex $boxes $first] a_x_min a_y_min a_x_max a_y_max
-        lassign [lindex $boxes $second] b_x_min b_y_min b_x_max b_y_max
-        if {$a_x_min <= $b_x_max && $b_x_min <= $a_x_max && $a_y_min <= $b_y_max && $b_y_min <= $a_y_max} {
-          set union [list [expr {min($a_x_min, $b_x_min)}] [expr {min($a_y_min, $b_y_min)}] \
-            [expr {max($a_x_max, $b_x_max)}] [expr {max($a_y_max, $b_y_max)}]]
-          set boxes [lreplace [lreplace $boxes $second $second] $first $first $union]
-          set merged 1
-          break
-        }
-      }
-    }
-  }
-
-  # Check each box in a session of its own, on the written layout
-  # In the routing session the checker sees the held nets as the router did, as fixed shapes, and misses the corner
-  # spacing between them and the new wires.
-  write_db $::env(STAGE_DIR)/check_$round.odb
-  set ::env(ECO1_CHECK_DB) $::env(STAGE_DIR)/check_$round.odb
-  set ::env(ECO1_CHECK_BOXES) $boxes
-  set ::env(ECO1_CHECK_STEM) $::env(STAGE_DIR)/check_$round
-  if {[catch {exec openroad -no_init -threads $::env(THREADS) -exit $eco_dir/eco1_check.tcl \
-      > $::env(STAGE_DIR)/check_$round.log 2>@1} message]} {
-    utl::error FLW 117 "the check after round $round stopped, see check_$round.log: $message"
-  }
-  file delete $::env(STAGE_DIR)/check_$round.odb
-
-  # Read the markers; only those that touch a routed net count, since the rest stand in the 1.0 layout
-  set markers 0
-  set offenders {}
-  set index 0
-  foreach box $boxes {
-    set check $::env(STAGE_DIR)/check_${round}_$index.rpt
-    incr index
-    if {![file exists $check]} {
-      utl::error FLW 118 "the check after round $round wrote no $check"
-    }
-    set file [open $check]
-    set text [read $file]
-    close $file
-    lassign $box box_x_min box_y_min box_x_max box_y_max
-    foreach marker [lrange [split [string map {"violation type:" "\x01"} $text] "\x01"] 1 end] {
-      # The checker also marks shapes cut by the box's edge, half a margin from any routed net
-      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> \
-          marker_x_min marker_y_min marker_x_max marker_y_max]} {
-        utl::error FLW 116 "cannot read a marker of $check: $marker"
-      }
-      set edge [expr {$margin / 2.0 / [$block getDbUnitsPerMicron]}]
-      set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
-      if {$marker_x_min - $box_x_min * $to_um < $edge || $box_x_max * $to_um - $marker_x_max < $edge \
-          || $marker_y_min - $box_y_min * $to_um < $edge || $box_y_max * $to_um - $marker_y_max < $edge} continue
-      set names [lmap source [regexp -all -inline {net:\S+} $marker] {string range $source 4 end}]
-      set touching 0
-      foreach name $names {
-        if {[dict exists $reroute_names $name]} {
-          set touching 1
-        }
-      }
-      if {!$touching} continue
-      incr markers
-      puts $report "round $round marker: [string trim [lindex [split $marker "\n"] 0]] [join $names]"
-      foreach name $names {
-        if {![dict exists $reroute_names $name]} {
-          dict set offenders $name 1
-        }
-      }
-    }
-  }
-  utl::report "ECO 1: round $round check of [llength $boxes] boxes found $markers markers on routed nets,\
- naming [dict size $offenders] held nets"
-  if {![dict size $offenders]} break
-  if {$round >= $::env(ECO1_ROUTE_ROUNDS)} {
-    flush $report
-    utl::error FLW 115 "the check after round $round found $markers markers on routed nets, see changes.rpt"
-  }
-  global_route -start_incremental
-  dict for {name flag} $offenders {
-    set net [$block findNet $name]
-    release_net $net "too near a new wire"
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-}
+utl::report "ECO 1: wires of $restored held nets put back"
 dict for {key value} $counts {
   puts $report "cells_or_nets $key $value"
   utl::report "ECO 1: $key $value"
 }
 close $report
+set violations [detailed_route_num_drvs]
+utl::report "ECO 1: detailed route left $violations violations"
+if {$violations > 0} {
+  utl::error FLW 110 "detailed routing left $violations violations, see drc.rpt"
+}
 
 # Fill the empty sites and connect every supply pin
 # Put back the fillers that no new cell overlaps, and fill the rest of the sites around the new cells

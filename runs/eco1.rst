@@ -64,7 +64,7 @@ legalized with every 1.0 cell locked. 100 fillers under them were taken out,
 the other 486,124 put back under their own names, and the 21 gaps filled
 again. The largest move in legalization was 1.1 um.
 
-Routing took seven tries; the seventh form is the stage.
+Routing took seven tries; the fifth form is the stage.
 
 1. ``global_route -start_incremental``, the changed nets' wires destroyed,
    ``global_route -end_incremental`` and ``detailed_route``. The router
@@ -117,7 +117,14 @@ Routing took seven tries; the seventh form is the stage.
    markers on two routed nets at one spot (61.7 and 62.7 um, 67.85 um),
    which the in-session check had reported too and sign-off's ``routing``
    check had not counted on the fifth form. The stage took 1,466 s at eight
-   threads, with the same slack as before.
+   threads, with the same slack as before. Sign-off on that layout then
+   passed ``drc`` (the corner-spacing errors were gone) and the rules of
+   ``routing``, but ``routing`` found 32 nets open: the held nets released
+   after the first check had lost their guides when they were held, and the
+   incremental global route gave them none, so the second round left them
+   unrouted without a router violation. This form was taken out too, and
+   the stage is the fifth form again. Keeping each held net's guides and
+   giving them back on release is the next step.
 
 The fifth form took 1,028 s for the stage at four threads on a loaded host,
 including the incremental global route::

@@ -137,17 +137,17 @@ stand in `signoff/pending`; the `drc` row was added after the run. The
 release run of 1.1 (`--release`) has not been made. The ECO 1 rows that this
 run wrote into `runs/signoff.csv` were not committed.
 
-Since that run the ECO stage checks the routed nets with the router's
-checker in a session of its own, releases the held nets it names and routes
-again (`runs/eco1.rst`, seventh form). On the development build the second
-round's check named no held net. That form has not been signed off on the
-release build yet, so the pending rows stay.
+A later try checked the routed nets with the router's checker in a session
+of its own, released the held nets it named and routed again (`runs/eco1.rst`,
+seventh form). On the development build sign-off then passed `drc`, but
+`routing` found the 32 released nets open, since they had no guides left.
+The stage is back at the fifth form, and the pending rows stay.
 
 | ECO target | goal | release build |
 |---|---|---|
 | cells added | 27 (18 gates, 9 for the ID) | 27 |
 | cells removed, resized, moved | 0 | 0, 0, 0 |
-| nets rerouted | at most 184 when the run was made (84 changed, at most 100 crossing new cells), now 244 (at most 60 named by the new check) | 148 |
+| nets rerouted | at most 184 (84 changed, at most 100 crossing new cells) | 148 |
 
 | figure (release build) | 1.0 | ECO 1 |
 |---|---|---|
@@ -207,11 +207,10 @@ Open (for release 1.0 none of them is a sign-off check):
   of its chain, so 13 of them are unknown until that flop is written. ECO 1
   gates them with `scan_en` (release 1.1, not signed off).
 - ECO 1: corner spacing between rerouted and held nets (`drc` and `routing`,
-  in `signoff/pending`). The stage now checks in a session of its own,
-  releases the held nets that the check names and routes again; on the
-  development build that left no marker naming a held net. It is still to
-  be signed off on the release build, by a whole `make signoff`, and then
-  the release run of 1.1.
+  in `signoff/pending`). A check in a session of its own finds the held nets
+  too close to a rerouted one, and routing them again cleared `drc` on the
+  development build, but the stage must first keep their guides, or they
+  are left open. Then a whole `make signoff` and the release run of 1.1.
 - `make signoff` on the release build ran in three parts (the 1.0 flow,
   interrupted once by the host running out of memory; both sign-offs; ECO 1
   again after its last change), and its 1.0 part wrote the record instead
