@@ -402,6 +402,8 @@ foreach inst [$block getInsts] {
   }
 }
 set offenders {}
+set blocks {}
+set obstacles {}
 write_db $::env(STAGE_DIR)/round_1.odb
 write_state $::env(STAGE_DIR)/state_1.tcl
 eco_note "round 1 written, [llength $new_cells] new cells"

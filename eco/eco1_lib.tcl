@@ -165,6 +165,46 @@ proc corridor_guides {net shapes} {
   $net getGuides
 }
 
+# Obstacles at the markers of earlier checks, for the routed nets to keep clear of
+# The router keeps corner spacing and end-of-line keep-outs among the nets that it routes, but not against the held
+# nets' wires, which it reads as fixed shapes. A marker between a routed net and a held one therefore becomes a
+# routing obstruction on the marker's layer over the marker's box, at least ECO1_OBSTACLE_MIN on a side: the router
+# keeps its ordinary spacing to an obstruction, so the routed net moves off that spot, and the held net stays as it is.
+# The obstructions are only for the routing: they are taken out before the layout is written.
+proc add_obstacles {} {
+  global block obstacles
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set least $::env(ECO1_OBSTACLE_MIN)
+  set made {}
+  foreach entry $obstacles {
+    lassign $entry layer_name x_min y_min x_max y_max
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 126 "an obstacle names no layer: $entry"
+    }
+    set box {}
+    foreach {low high} [list $x_min $x_max $y_min $y_max] {
+      set low [expr {round($low * $dbu)}]
+      set high [expr {round($high * $dbu)}]
+      if {$high - $low < $least} {
+        set middle [expr {($low + $high) / 2}]
+        set low [expr {$middle - $least / 2}]
+        set high [expr {$low + $least}]
+      }
+      lappend box $low $high
+    }
+    lassign $box x_low x_high y_low y_high
+    lappend made [odb::dbObstruction_create $block $layer $x_low $y_low $x_high $y_high]
+  }
+  return $made
+}
+proc remove_obstacles {made} {
+  foreach obstruction $made {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # Hold the nets that keep their wires, route the others, and put the held wires back
 # Only the nets whose wires come near the routed nets' guides are held as fixed shapes: within ECO1_HOLD_GCELLS gcells
 # of a guide, which is further than the router's work areas reach beyond the guides. The wires of every other net are
@@ -358,7 +398,7 @@ proc marker_neighbours {named_markers offenders} {
 
 # Check around the routed nets with the router's checker, and return the held nets that its markers name
 proc check_routed {round} {
-  global block reroute_names report
+  global block reroute_names report blocks
   # Box each routed net with a margin, merging boxes that overlap, so that every routed net lies inside one box
   set boxes {}
   set margin $::env(ECO1_CHECK_MARGIN)
@@ -445,6 +485,7 @@ proc check_routed {round} {
   set markers 0
   set offenders {}
   set named_markers {}
+  set blocks {}
   set seen {}
   set index 0
   foreach box $tiles {
@@ -492,6 +533,7 @@ proc check_routed {round} {
         set layer ""
         regexp {on Layer (\S+)} $marker -> layer
         lappend named_markers [list $layer $marker_x_min $marker_y_min $marker_x_max $marker_y_max]
+        lappend blocks [list $layer $marker_x_min $marker_y_min $marker_x_max $marker_y_max $names]
       }
     }
   }
@@ -517,9 +559,9 @@ proc check_routed {round} {
 # Write what the next session needs: the nets routed so far, the counts, the fill to put back, the new cells, and the
 # held nets that the last check named
 proc write_state {file} {
-  global reroute_names counts fillers new_cells offenders
+  global reroute_names counts fillers new_cells offenders blocks obstacles
   set out [open $file.new w]
-  foreach name {reroute_names counts fillers new_cells offenders} {
+  foreach name {reroute_names counts fillers new_cells offenders blocks obstacles} {
     puts $out [list set $name [set $name]]
   }
   close $out

@@ -1,8 +1,10 @@
 # ECO 1 after its first routing round, in OpenROAD sessions of their own
 # ECO1_STEP=check reads round ECO1_ROUND's layout afresh and checks around the routed nets: it hands the held nets that
-# the check names to the next round, or the layout to the finish. ECO1_STEP=route reads the previous round's layout
-# and routes the named nets again, with the nets routed so far, holding all others. ECO1_STEP=finish fills the last
-# round's layout, writes it and times it.
+# the check names, with the markers that name them, to the next round, or the layout to the finish. ECO1_STEP=route
+# reads the previous round's layout and routes the nets routed so far again, holding all others: with
+# ECO1_RESOLVE=obstacle (the stage's setting) around routing obstructions at the markers of every check so far, the
+# named nets staying held; with ECO1_RESOLVE=release the named nets are released and routed again with them.
+# ECO1_STEP=finish fills the last round's layout, writes it and times it.
 # A session of its own each time, because the router keeps its view of the design from one call to the next and does
 # not see a net that was special become a regular one.
 set ::eco_start [clock milliseconds]
@@ -31,21 +33,34 @@ eco_note "$step session of round $round has read the layout"
 set report [open $::env(STAGE_DIR)/changes.rpt a]
 
 if {$step eq "route"} {
+  if {$::env(ECO1_RESOLVE) ni {obstacle release}} {
+    utl::error FLW 127 "ECO1_RESOLVE is '$::env(ECO1_RESOLVE)', not obstacle or release"
+  }
   lassign $::env(FP_SIGNAL_LAYERS) bottom top
   lassign $::env(FP_CLOCK_LAYERS) clock_bottom clock_top
   set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
 
-  # Release the named nets with guides along their old wires, and route them with the nets routed so far
-  dict for {name flag} $offenders {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      utl::error FLW 120 "$name has no wires to lay its guides along"
+  if {$::env(ECO1_RESOLVE) eq "obstacle"} {
+    # Keep the named nets held, and route the nets routed so far again around obstructions at the markers of every
+    # check so far
+    lappend obstacles {*}$blocks
+    set made [add_obstacles]
+    eco_note "round $round routes around [llength $made] obstructions at the markers of the checks so far"
+    route_round $round
+    remove_obstacles $made
+  } else {
+    # Release the named nets with guides along their old wires, and route them with the nets routed so far
+    dict for {name flag} $offenders {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        utl::error FLW 120 "$name has no wires to lay its guides along"
+      }
+      set shapes [wire_shapes [$net getWire]]
+      release_net $net "too near a new wire"
+      corridor_guides $net $shapes
     }
-    set shapes [wire_shapes [$net getWire]]
-    release_net $net "too near a new wire"
-    corridor_guides $net $shapes
+    route_round $round
   }
-  route_round $round
   close $report
   set offenders {}
   write_db $::env(STAGE_DIR)/round_$round.odb
