@@ -37,25 +37,20 @@ proc bins_overlap {bins x_min y_min x_max y_max} {
 }
 
 # Whether a net's wires come into binned boxes
-# The box around the net's pins, widened by ECO1_DETOUR_GCELLS, is tried first, and the wires' shapes only where it
-# overlaps: a wire strays no further than that from its pins. That spares reading the shapes of most nets.
+# The box around the net's wires is tried first, and the wires' shapes only where it overlaps, which spares testing
+# the shapes of most nets. (An earlier form tried the box of the net's pins widened by ten gcells, on the belief that a
+# wire strays no further from its pins: on the third release build a held net ran 13 um below its pins on M6, was set
+# aside, and a routed clock net was laid over it.)
 proc net_near {net bins} {
-  global gcell_x gcell_y
-  set pins [$net getTermBBox]
-  set x_min [$pins xMin]
-  set y_min [$pins yMin]
-  set x_max [$pins xMax]
-  set y_max [$pins yMax]
-  odb::delete_Rect $pins
-  if {$x_min <= $x_max && $y_min <= $y_max} {
-    set pad_x [expr {$::env(ECO1_DETOUR_GCELLS) * $gcell_x}]
-    set pad_y [expr {$::env(ECO1_DETOUR_GCELLS) * $gcell_y}]
-    if {![bins_overlap $bins [expr {$x_min - $pad_x}] [expr {$y_min - $pad_y}] [expr {$x_max + $pad_x}] \
-        [expr {$y_max + $pad_y}]]} {
-      return 0
-    }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
   }
-  foreach shape [wire_shapes [$net getWire]] {
+  lassign [wire_box $wire] x_min y_min x_max y_max
+  if {$x_min > $x_max || ![bins_overlap $bins $x_min $y_min $x_max $y_max]} {
+    return 0
+  }
+  foreach shape [wire_shapes $wire] {
     if {[bins_overlap $bins {*}[lindex $shape 1]]} {
       return 1
     }
@@ -90,6 +85,28 @@ proc wire_shapes {wire} {
   }
   odb::delete_dbWirePathItr $paths
   return $shapes
+}
+
+# The box around every shape of a net's wires, {x_min y_min x_max y_max}, empty (x_min > x_max) for a wire without shapes
+proc wire_box {wire} {
+  global path path_shape
+  set x_min 2147483647
+  set y_min 2147483647
+  set x_max -2147483647
+  set y_max -2147483647
+  set paths [odb::new_dbWirePathItr]
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+      set box [[odb::dbWirePathShape_shape_get $path_shape] getBox]
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  return [list $x_min $y_min $x_max $y_max]
 }
 
 # Release a held net: its wires go, and it is routed again
@@ -178,7 +195,7 @@ proc add_obstacles {} {
   set least $::env(ECO1_OBSTACLE_MIN)
   set made {}
   foreach entry $obstacles {
-    lassign $entry layer_name x_min y_min x_max y_max
+    lassign $entry layer_name x_min y_min x_max y_max names at_pin
     set layer [$tech findLayer $layer_name]
     if {$layer eq "NULL"} {
       utl::error FLW 126 "an obstacle names no layer: $entry"
@@ -396,6 +413,30 @@ proc marker_neighbours {named_markers offenders} {
   return $neighbours
 }
 
+# Whether a marker lies within ECO1_PIN_SPAN of a pin of a routed net that it names
+# There the routed net's wire is the via and stub of a stored pin access point, which the later rounds keep, so an
+# obstruction at the marker could not be kept clear of (the second round of the eleventh form's first run stopped with
+# 13 violations, each an obstruction against such a stub); the held net is released instead.
+proc marker_at_pin {names x_min y_min x_max y_max} {
+  global block reroute_names
+  set dbu [$block getDbUnitsPerMicron]
+  set span $::env(ECO1_PIN_SPAN)
+  set x_min [expr {round($x_min * $dbu) - $span}]
+  set y_min [expr {round($y_min * $dbu) - $span}]
+  set x_max [expr {round($x_max * $dbu) + $span}]
+  set y_max [expr {round($y_max * $dbu) + $span}]
+  foreach name $names {
+    if {![dict exists $reroute_names $name]} continue
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [$iterm getBBox]
+      if {[$box xMin] <= $x_max && $x_min <= [$box xMax] && [$box yMin] <= $y_max && $y_min <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Check around the routed nets with the router's checker, and return the held nets that its markers name
 proc check_routed {round} {
   global block reroute_names report blocks
@@ -533,7 +574,8 @@ proc check_routed {round} {
         set layer ""
         regexp {on Layer (\S+)} $marker -> layer
         lappend named_markers [list $layer $marker_x_min $marker_y_min $marker_x_max $marker_y_max]
-        lappend blocks [list $layer $marker_x_min $marker_y_min $marker_x_max $marker_y_max $names]
+        lappend blocks [list $layer $marker_x_min $marker_y_min $marker_x_max $marker_y_max $names \
+          [marker_at_pin $names $marker_x_min $marker_y_min $marker_x_max $marker_y_max]]
       }
     }
   }

@@ -3,7 +3,8 @@
 # the check names, with the markers that name them, to the next round, or the layout to the finish. ECO1_STEP=route
 # reads the previous round's layout and routes the nets routed so far again, holding all others: with
 # ECO1_RESOLVE=obstacle (the stage's setting) around routing obstructions at the markers of every check so far, the
-# named nets staying held; with ECO1_RESOLVE=release the named nets are released and routed again with them.
+# named nets staying held unless a marker lies at a routed net's pin; with ECO1_RESOLVE=release the named nets are
+# released and routed again with them.
 # ECO1_STEP=finish fills the last round's layout, writes it and times it.
 # A session of its own each time, because the router keeps its view of the design from one call to the next and does
 # not see a net that was special become a regular one.
@@ -42,10 +43,30 @@ if {$step eq "route"} {
 
   if {$::env(ECO1_RESOLVE) eq "obstacle"} {
     # Keep the named nets held, and route the nets routed so far again around obstructions at the markers of every
-    # check so far
-    lappend obstacles {*}$blocks
+    # check so far; a held net named at a marker by a routed net's pin is released instead, with guides along its old
+    # wires (marker_at_pin)
+    set at_pins 0
+    foreach entry $blocks {
+      lassign $entry layer x_min y_min x_max y_max names at_pin
+      if {!$at_pin} {
+        lappend obstacles $entry
+        continue
+      }
+      incr at_pins
+      foreach name $names {
+        if {[dict exists $reroute_names $name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+          utl::error FLW 120 "$name has no wires to lay its guides along"
+        }
+        set shapes [wire_shapes [$net getWire]]
+        release_net $net "too near a routed net's pin"
+        corridor_guides $net $shapes
+      }
+    }
     set made [add_obstacles]
-    eco_note "round $round routes around [llength $made] obstructions at the markers of the checks so far"
+    eco_note "round $round routes around [llength $made] obstructions at the markers of the checks so far, and\
+ releases the held nets of $at_pins markers at routed nets' pins"
     route_round $round
     remove_obstacles $made
   } else {

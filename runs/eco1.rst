@@ -64,7 +64,7 @@ legalized with every 1.0 cell locked. 100 fillers under them were taken out,
 the other 486,124 put back under their own names, and the 21 gaps filled
 again. The largest move in legalization was 1.1 um.
 
-Routing took ten tries; the tenth form is the stage.
+Routing took eleven tries; the eleventh form is the stage.
 
 1. ``global_route -start_incremental``, the changed nets' wires destroyed,
    ``global_route -end_incremental`` and ``detailed_route``. The router
@@ -187,6 +187,47 @@ Routing took ten tries; the tenth form is the stage.
     platform's small example design (held and set-aside wires put back
     unchanged, a round with stored access, a check), then on the third
     release build.
+
+11. The eleventh form, the stage as it stands, leaves the held nets that a
+    check names as they are (``ECO1_RESOLVE=obstacle``). The router keeps
+    corner spacing and end-of-line keep-outs among the nets that it routes,
+    but not against the held nets' wires, which it reads as fixed shapes, so
+    a held net released at a marker tended to land on the corner of the next
+    held net (the chains of the ninth and tenth forms). Each marker that
+    names a held net now becomes a routing obstruction on the marker's layer
+    over the marker's box (at least 2 nm on a side, ``ECO1_OBSTACLE_MIN``).
+    Before each later round the obstructions of every check so far are laid,
+    and the round routes the nets routed so far again around them; the
+    router keeps its ordinary spacing to an obstruction, so the routed net
+    moves off the spot. The obstructions are taken out before the layout is
+    written, and the count of rerouted nets does not grow after round 1.
+    Releasing the named nets is still available (``ECO1_RESOLVE=release``).
+    It was first run on the round-10 layout of the tenth form's development
+    run on the third release build, whose check (run again with this form,
+    264 s) named two held nets, ``net7258`` and ``_072571_``, each at a corner
+    of ``net10913``. Round 11 routed the 242 nets of that run with the two
+    obstructions (6, 6, 6 and 0 violations over its passes, 537 s), and its
+    check (293 s) found only the four single-net markers of ``net2300`` and
+    named no held net.
+
+    The first run of this form from the start (the third release build's
+    final database, in the release clone, see Third release build) showed
+    two faults, both mended in the stage as it stands. Round 1's check found
+    49 markers naming 43 held nets, among them three shorts on M6 between the
+    clock net ``clkoffset_u_cpl_tx_u_cpl_stage0_u_macro_link`` (released in
+    round 1 for crossing a new cell) and the held net ``net20222``. That net
+    runs 13 um below the box of its pins, so the test of whether a net comes
+    near the routed nets, which looked at its pins' box widened by ten gcells
+    (``ECO1_DETOUR_GCELLS``), had set its wires aside, and the router laid the
+    clock net over them; the tenth form's runs had the same shorts and
+    released ``net20222`` in round 2. The test now looks at the box of the
+    net's wires (25 s more for all 89,000 nets a session). Round 2 then did
+    not end: 148 violations after its first pass, 13 after the eighth (a
+    copy stopped there), each an obstruction against the via and stub of a
+    routed net's stored pin access, which the later rounds keep. A marker
+    within 0.1 um of a pin of a routed net that it names (``ECO1_PIN_SPAN``)
+    therefore releases the held net, with guides along its old wires, as
+    the tenth form did; every other marker becomes an obstruction.
 
 The checks find markers between held nets too (corner spacing on M2 and M3
 all over the 1.0 layout); only those that touch a routed net count. Four
