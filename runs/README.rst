@@ -428,7 +428,7 @@ The records:
   global route, the offsets tuned by flavour on the routed layout, and the
   fourth whole sign-off run, which passed, with the release run.
 - ``eco1.rst``: ECO 1 (``scan_out`` gated, ID version 2) on the routed 1.0
-  database: the functional patch from the two netlists, the ten tries at
+  database: the functional patch from the two netlists, the eleven tries at
   routing only the changed nets, the three release builds, and the checks
   run on them.
 

@@ -644,9 +644,189 @@ and has no sign-off;
 10 to 15 minutes here, against about 14 on the second release build, but
 the run took more of them.
 
-The chain itself is the open problem. Each net released at a marker is
-routed again within guides one gcell wider than its old wires, and lands on
-the corner of another held net there. Guides on exactly its old gcells, so
-that a released net stays on or next to its old tracks, are the next thing
-to try; a check that names more held nets than a round can settle should
-stop the stage early rather than after twelve rounds.
+The chain was the open problem at the end of that session: each net
+released at a marker was routed again and landed on the corner of another
+held net. The eleventh form (item 11) answers it with obstructions.
+
+Third release build, continued
+------------------------------
+
+The same clone, with its build folder of 1.0 stages, was moved to
+``77313b8`` (the first eleventh form; no input of the 1.0 stages changed,
+so make rebuilt none of them) and ``make signoff THREADS=8`` started again
+at 09:25. Release 1.0, held to its record::
+
+    SIGNOFF PASS hollandite_inv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 1.0 sign-off took 2,704 s (``routing`` 2,495 s of it, ``drc`` 2,503 s,
+``mutants`` 2,686 s, each counted from the run's start); ``record`` passed
+18 of 18 figures (setup at SS +6.4 ps, hold at FF +10.6 ps, power
+142.64 mW). Every 1.0 own check and fault case passed: scan shift 337 s,
+four-state reset 45 s, SLVT, hold buffers, utilization, clock tree
+(124 s), offsets (139 s), Gray skew (90 s), ``make handoff-check``
+(280 s), and the fault cases of the scan run (364 s), the reset run, the
+layout checks (387 s) and the model compare (208 s). The ECO stage beside
+it was stopped by hand in its second round, which could not end (item 11),
+so this ``make signoff`` ended ``failed: eco1`` after 45 min 07 s.
+
+The clone was then moved to ``6409658`` (the eleventh form as it stands)
+and ``SIGNOFF_PARTS=eco1 make signoff THREADS=8`` started at 10:37, so that
+this second part signs off ECO 1 alone. The ECO stage with the 1.1 views
+took 6,840 s (1 h 54 min): the patched copy's synthesis and the functional
+patch were up to date from the first part, the first session took 781 s,
+the rounds 5,506 s, the shift report 106 s, the GDS 21 s and the views
+424 s. The rounds, from the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - obstructions, markers at pins (held nets released)
+     - router violations, pass by pass
+     - route session, s
+     - check session, s
+     - markers on routed nets
+     - held nets named
+   * - 1
+     - 150 (76 crossing a new cell)
+     - none
+     - 265, 27, 13, 0
+     - 775 (first session)
+     - 261
+     - 46
+     - 42
+   * - 2
+     - 174
+     - 18, 24
+     - 79, 57, 57, 3, 3, 0
+     - 428
+     - 229
+     - 18
+     - 13
+   * - 3
+     - 181
+     - 24, 8
+     - 48, 18, 18, 0
+     - 422
+     - 256
+     - 9
+     - 5
+   * - 4
+     - 182
+     - 28, 1
+     - 13, 12, 12, 0
+     - 376
+     - 236
+     - 5
+     - 1
+   * - 5
+     - 183
+     - 28, 1
+     - 6, 0
+     - 446
+     - 298
+     - 6
+     - 2
+   * - 6
+     - 185
+     - 28, 2
+     - 6, 0
+     - 538
+     - 279
+     - 8
+     - 4
+   * - 7
+     - 188
+     - 29, 3
+     - 10, 3, 3, 0
+     - 409
+     - 279
+     - 6
+     - 2
+   * - 8
+     - 189
+     - 30, 1
+     - 4, 3, 3, 0
+     - 453
+     - 277
+     - 4
+     - 0
+
+The check after round 8 named no held net; its four markers are the
+single-net markers of ``net2300``. Every held net named from round 4 on
+was released at a pin, one spot of the layout again (``net6062``,
+``net5724``, ``_045712_`` and its neighbours), where each released net's
+pin access lands on the corner of the next held net. The obstructions
+settled every other marker in the round after it was found. The stage
+counted::
+
+    ECO 1: added 27
+    ECO 1: removed 0
+    ECO 1: resized 0
+    ECO 1: moved 0
+    ECO 1: rerouted 189
+
+and timed the ECO layout at setup +6.4 / +315.9 ps and hold +45.3 /
++10.6 ps in functional mode (SS / FF), setup +809.9 / +961.6 ps and hold
++45.3 / +14.7 ps in shift mode.
+
+Once the stage had ended, the ECO 1 sign-off ran with ``--record``
+(2,564 s, ``routing`` 2,420 s and ``drc`` 2,065 s of it) beside the own
+checks of ECO 1::
+
+    SIGNOFF PASS hollandite_inv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` found no change to ports, placement, clock tree, pins, pin
+order or outline against the 1.0 final database; ``goals`` read 27 cells
+added, none removed, resized or moved, and 187 nets rerouted (the stage
+counted 189 nets released and routed; sign-off counts the nets whose wires
+differ), against 27, 0, 0, 0 and 284. ``drc`` and ``routing`` passed, the
+checks that the fifth form had failed. ``bench`` passed 17 of 17, ``mutants``
+96.7% (100% in control), ``coverage`` 99.32% of lines and 98.47% of
+branches, ``power`` 142.64 mW and ``ir`` 1.57% (estimates, typical-only
+SRAM views). Every own check of ECO 1 passed: scan shift of 18 chains
+(383 s), the four-state reset run with every ``scan_out`` at 0 (44 s) and
+its fault case (41 s), SLVT share, hold buffers, utilization, clock tree
+(117 s), offsets (113 s), Gray skew (87 s), ``make handoff-check`` (138 s),
+``make handoff-sdc-check`` (571 s) and its fault cases (388 s). This part
+of ``make signoff`` took 2 h 36 min 45 s and ended ``failed: none``.
+
+Slack from the two sign-off runs of this build, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.0 (``77313b8``), SS / TT / FF
+     - ECO 1 (``6409658``), SS / TT / FF
+   * - func setup
+     - +6.4 / +234.6 / +306.5
+     - +6.4 / +252.0 / +314.7
+   * - func hold
+     - +42.5 / +27.5 / +10.6
+     - +42.8 / +27.2 / +10.6
+   * - shift setup
+     - +809.9 / +908.1 / +961.6
+     - +809.9 / +908.1 / +961.6
+   * - shift hold
+     - +42.5 / +27.5 / +10.6
+     - +42.8 / +27.2 / +10.6
+
+``make signoff`` in one go would take the 1.0 stages (3 h 21 min on this
+build), then the ECO stage with the views (1 h 54 min) beside the 1.0
+sign-off and checks (45 min), then the ECO 1 sign-off and checks (43 min):
+about 6 h 00 min, against the five hours aimed at. The three parts above
+ran on one build folder at three commits, and no single ``make signoff``
+has run from an empty build folder to its end since the ECO routes in
+rounds.
+
+A variant of the eleventh form, run on the same final database in a
+development tree and not in the stage: markers on M3 at pins also become
+obstructions (a held net is released only for a marker on M1 or M2 within
+10 nm of a routed net's pin), later rounds stop the router after 16
+iterations, and a round whose router cannot keep clear of some obstructions
+is tried again with their held nets released. Its checks named 42, 8, 2
+and 0 held nets, the rounds took 2,526 s (42 min against 92), and 162 nets
+were rerouted; no second try was needed, so that path ran only in a
+forced test that was stopped before it reached it. It has no sign-off run.

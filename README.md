@@ -14,11 +14,14 @@ clocks (core_clk, ring_clk, tb_clk).
 
 ## Status
 
-Two releases stand in this repository. Release 1.0 is **signed off**.
-Release 1.1, which is 1.0 with ECO 1 made on the routed 1.0 database, is
-built and checked but **not signed off**: since the ECO stage learned to
-route in rounds, no sign-off run of ECO 1 has ended (see Release 1.1 below),
-and its release run has not been made.
+Two releases stand in this repository, and both are **signed off**.
+Release 1.0 is the frozen design (`65d20d7`). Release 1.1 is 1.0 with ECO 1
+made on the routed 1.0 database (scan_out gated, ID version 2), signed off
+on the third release build with the eleventh form of the ECO stage
+(`6409658`) and released at the commit that adds its rows to `runs/signoff.csv` (see
+Release 1.1 below).
+What stays open is listed under Closed and open: chiefly, `make signoff`
+takes longer than five hours from an empty build folder.
 
 ### Release 1.0
 
@@ -124,65 +127,71 @@ It is signed off by `signoff/hollandite_inv_eco1.toml`, with the same
 limits, a `[frozen]` table against the 1.0 database and its own targets
 (`runs/eco1.rst`).
 
-The stage routes in rounds, each in an OpenROAD session of its own: after
+The stage routes in rounds, each in an OpenROAD session of its own. After
 each round a check with the router's checker, on the layout read afresh,
-names the held nets that a routed net came too close to (corner spacing,
-which the router does not keep against held nets), and the next round
-routes those nets again along their old wires, until a check names none.
+finds where a routed net came too close to a held one (corner spacing and
+end-of-line rules, which the router keeps among the nets it routes but not
+against the held nets' wires). The next round routes the nets routed so far
+again around a routing obstruction laid over each such marker, and the
+obstructions are taken out before the layout is written (the eleventh
+form). Where the marker lies at a routed net's pin, whose stored access
+cannot move, the held net is released and routed again along its old wires
+instead. The rounds end when a check names no held net.
 
-- **Fifth form, release build** (`2e054fc`, one round): the sign-off of ECO
-  1 ended `SIGNOFF FAIL hollandite_inv_eco1 (not signed off): 27 passed;
-  failed: drc; open: routing; not applicable: antenna, rebuilt, levels,
-  faults, record`, on 41 corner-spacing places between rerouted and held
-  nets.
-- **Ninth form, second release build** (`7e100b0`, rounds): the rounds named
-  41, 16, 5, 1, 2, 3, 2 and then no held net, ending at the eighth, the last
-  then allowed, with 220 nets rerouted. Its sign-off passed 25 checks and
-  every own check of ECO 1 had passed when the host was shut down with
-  `drc`, `routing`, `mutants`, `goals` and `record` still running; that run
-  has no verdict, and its build folder was lost with the host.
-- **Tenth form, third release build** (`0676b2f`, development run on that
-  build's final database): each round holds only the nets near the routed
-  ones, later rounds keep the pin access of the first, and the check runs
-  in tiles. A round took 10 to 15 minutes, against about 14. The rounds
-  named 43, 17, 6, 2, 2, 4, 4, 3, 1 and 2 held nets in rounds 1 to 10
-  (rounds 4 to 7 also released neighbours, which started two of the chains)
-  and had not ended when the run was stopped in round 11, so it finished no
-  layout and has no sign-off.
+**Sign-off of 1.1.** The third release build (`runs/eco1.rst`, Third release
+build) ran `make signoff THREADS=8` from a clean clone of `c628163` with an
+empty build folder; after its 1.0 stages it was moved to `77313b8`, where
+1.0 was signed off again, and to `6409658`, where ECO 1 was built and
+signed off (no input of the 1.0 stages changed, so make rebuilt none of
+them). The two verdicts:
 
-The targets are held by sign-off's `goals`. The slack and layout figures
-below the targets come from the first release build's sign-off (fifth form,
-`runs/eco1.rst`); the second release build's stage gave the same slack at SS
-and FF in both modes (`runs/eco1.rst`, Second release build).
+    SIGNOFF PASS hollandite_inv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hollandite_inv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-| ECO target | goal | second release build (ninth form) | third release build (tenth form) |
-|---|---|---|---|
-| cells added | 27 (18 gates, 9 for the ID) | 27 | 27 |
-| cells removed, resized, moved | 0 | 0, 0, 0 | 0, 0, 0 (after placement; not finished) |
-| nets rerouted | at most 284 (84 changed, at most 100 crossing new cells, at most 100 named by the checks) | 220 | 242 by round 10 (not finished) |
+Every own check of each passed, with its fault cases (below). The release
+run, `signoff run signoff/hollandite_inv_eco1.toml --release`, is made at
+the commit that adds the rows that `--record` wrote for ECO 1 to
+`runs/signoff.csv` (`runs/eco1.rst`, Release run).
 
-| figure (first release build) | 1.0 | ECO 1 (fifth form) |
+| ECO target | goal | third release build (eleventh form) |
 |---|---|---|
-| setup func SS / TT / FF | +6.4 / +234.6 / +306.5 ps | +6.4 / +250.9 / +314.6 ps |
-| hold func SS / TT / FF | +42.5 / +27.5 / +10.6 ps | +43.7 / +26.1 / +10.6 ps |
-| setup shift SS / TT / FF | +809.9 / +908.1 / +961.6 ps | +809.9 / +908.1 / +961.6 ps |
-| hold shift SS / TT / FF | +42.5 / +27.5 / +10.6 ps | +43.7 / +26.1 / +10.6 ps |
-| SLVT, hold buffers | 13.28%, 5.32% | 13.27%, 5.31% |
-| insertion, skew at SS | 309.5 ps, 59.8 ps | 309.5 ps, 59.8 ps |
-| SRAM clock offsets | within 2.8 ps of plan | within 5.4 ps of plan |
-| Gray skew | 39.8 ps | 39.8 ps |
-| power, IR drop (estimates) | 142.6 mW, 1.57% | 142.6 mW, 1.57% |
+| cells added | 27 (18 gates, 9 for the ID) | 27 |
+| cells removed, resized, moved | 0 | 0, 0, 0 |
+| nets rerouted | at most 284 (84 changed, at most 100 crossing new cells, at most 100 named by the checks) | 189 (74 changed, 76 crossing new cells, 39 released at pins) |
 
-On the fifth form every other check of the sign-off command passed on ECO 1, among them
-`equiv` (the patched netlist against the resynthesized one), `rtl`,
-`frozen`, `bench` (17 of 17 with `ID` version 2), `gatesim`, `mutants`,
-`coverage`, `slack`, `electrical`, `clocks`, `lvs`, `ir` and `goals`. So did
-every own check of ECO 1: the scan shift of all 18 chains, the four-state
-run with every `scan_out` held at 0 and its fault case, the six layout
-checks, `make handoff-check` (8 of 8) and `make handoff-sdc-check` (20 of 20,
-every difference 0.00 ps) on the 1.1 views, with their fault cases. The
-same build signed off release 1.0 again (`SIGNOFF PASS hollandite_inv: 28
-passed`), with every 1.0 own check and fault case passing.
+Slack in ps from the sign-off runs of the third release build, 1.0 on
+`77313b8` and ECO 1 on `6409658`:
+
+| check | 1.0, SS / TT / FF | ECO 1, SS / TT / FF |
+|---|---|---|
+| setup func | +6.4 / +234.6 / +306.5 | +6.4 / +252.0 / +314.7 |
+| hold func | +42.5 / +27.5 / +10.6 | +42.8 / +27.2 / +10.6 |
+| setup shift | +809.9 / +908.1 / +961.6 | +809.9 / +908.1 / +961.6 |
+| hold shift | +42.5 / +27.5 / +10.6 | +42.8 / +27.2 / +10.6 |
+
+Other figures of the ECO 1 sign-off: 88,308 cells placed (88,281 in 1.0),
+12,508.3 um2 of standard cells, utilization 56.35%, wire length 612,299 um
+(611,793), power 142.64 mW and IR drop 1.57% (estimates: typical-only SRAM
+views), `frozen` 6 of 6 unchanged (ports, placement, clock tree, pins, pin
+order, outline), `goals` with 27 cells added, none removed, resized or
+moved, and 187 nets rerouted as sign-off counts them (the stage counts 189
+released and routed), `bench` 17 of 17, `mutants` 96.7% (100% in control),
+`coverage` 99.32% of lines and 98.47% of branches. The own checks of ECO 1
+on its layout: scan shift of all 18 chains (383 s), the four-state reset run
+with every `scan_out` at 0 and its fault case with three gates bypassed,
+SLVT share, hold buffers, utilization, clock tree, offsets, Gray skew,
+`make handoff-check` and `make handoff-sdc-check` with its fault cases.
+
+The ECO stage took 1 h 54 min with the 1.1 views (first session 13 min,
+eight rounds 92 min). Its earlier forms, for the record (`runs/eco1.rst`):
+
+- **Fifth form** (`2e054fc`, one round): sign-off failed `drc` and
+  `routing` on 41 corner-spacing places between rerouted and held nets.
+- **Ninth form** (`7e100b0`, rounds that release each named held net): the
+  rounds ended at the eighth; the sign-off was cut off by the host's
+  shutdown with no verdict.
+- **Tenth form** (`0676b2f`, cheaper rounds): chains of released nets, not
+  ended by round 10 on a development run.
 
 ### Closed and open
 
@@ -206,9 +215,9 @@ decodes; `make faults` shows each failing on a faulted copy. The project's
 own post-route checks and the scan and reset simulations pass on the final
 layout, and each fails on its fault case. ECO 1: the patched sources, the
 functional patch proved by `equiv`, the scan_out gates, placement with the
-1.0 cells locked, routing of the changed nets alone, the plain hand-off SDC
-with its check, and, on the fifth form, every sign-off and own check but
-`drc` and `routing`.
+1.0 cells locked, routing of the changed nets alone in rounds around
+obstructions, the plain hand-off SDC with its check, the whole sign-off of
+ECO 1 with every own check, and the release run of 1.1.
 
 Open (for release 1.0 none of them is a sign-off check):
 
@@ -217,23 +226,22 @@ Open (for release 1.0 none of them is a sign-off check):
   markers from 35,648 to 29,769, but not the time (`runs/fourth_route.rst`).
 - The hand-off GDS has no metal fill; the kit gives no density rules.
 - In release 1.0, in functional mode each `scan_out` carries the last flop
-  of its chain, so 13 of them are unknown until that flop is written. ECO 1
-  gates them with `scan_en` (release 1.1, not signed off).
-- ECO 1 has no sign-off verdict since the stage routes in rounds (above).
-- ECO 1's rounds converge slowly at one spot of the layout: each net
-  released there is routed into a corner-spacing conflict with its next
-  held neighbour. On the second release build the rounds ended at the
-  eighth; on the third, the tenth form had not ended by the tenth
-  (`runs/eco1.rst`). Releasing the named nets' neighbours at the
-  markers made it worse and is left off. The cause is the router's: it
-  keeps corner spacing among the nets it routes, not against fixed shapes.
-- `make signoff` takes longer than five hours from an empty build folder:
-  3 h 21 min of 1.0 stages on the third release build (127 min of detailed
-  routing), then about 13 minutes of the ECO's first session, 10 to 15
-  minutes a routing round (the router's first two passes take three minutes
-  each however few nets it routes), and the ECO 1 sign-off. No single
-  `make signoff` has run to its end since the ECO routes in rounds.
-- The release run of 1.1 (`--release`) has not been made.
+  of its chain, so 13 of them are unknown until that flop is written.
+  Release 1.1 gates them with `scan_en`.
+- `make signoff` takes longer than five hours from an empty build folder.
+  On the third release build: 3 h 21 min of 1.0 stages (127 minutes of
+  detailed routing), then the 1.0 sign-off and own checks (45 min) beside
+  the ECO stage with the 1.1 views (1 h 54 min, eight routing rounds of
+  10 to 14 minutes each), then the ECO 1 sign-off and own checks
+  (43 min): about 6 h 00 min in all, measured in three parts
+  on one build folder (`runs/eco1.rst`). The rounds are the part to cut:
+  from round 4 on, each named one to four held nets at one spot, where each
+  released net's stored pin access lands on the corner of the next held
+  net. On a development run on the same database, laying obstructions on
+  M3 at pins too (releasing only for markers on M1 or M2 within 10 nm of a
+  routed net's pin) ended the rounds after the fourth, with 162 nets
+  rerouted and 42 min of rounds; that form is not in the stage, since it
+  has no sign-off run.
 - The 64x64 banks stand 0.032 um below the core's top edge so that their pins
   land on M4 tracks; the floorplan check counts a gap under one row as flush.
 - One mutant of the sign-off draw survives: the timed-out flag of entry 5
@@ -317,7 +325,10 @@ the record in `runs/signoff.csv`, and the 1.0 checks of the project beside
 `make eco1` and the 1.1 views; once the 1.0 run has ended it runs `signoff
 run signoff/hollandite_inv_eco1.toml --record` and the checks of ECO 1.
 `SIGNOFF_PARTS=eco1` signs off ECO 1 alone, after a change that touches only
-ECO 1. An own check that fails is open only if `signoff/pending` lists it
+ECO 1. On the third release build the part after the 1.0 stages took
+2 h 37 min (the ECO stage and views 1 h 54 min beside the 1.0 sign-off,
+then the ECO 1 sign-off), so the whole takes longer than the five hours
+aimed at (Closed and open). An own check that fails is open only if `signoff/pending` lists it
 under `own:NAME`. Keep `THREADS=8`: the placer and the router give the
 recorded results only at that count, and even then the global route of the
 release build differed slightly from the fourth run's (`runs/eco1.rst`).
