@@ -402,6 +402,28 @@ cells, taps and SRAMs over the core.
      - 88,308
      - n/a
      - n/a
+   * - same build, 1.0 signed off again, held to its record (SIGNOFF PASS)
+     - 2fd3284, flow 65d20d7 (clone of c628163, moved to 77313b8)
+     - final, extracted
+     - +6.4 / +809.9
+     - 0
+     - +10.6 / +10.6
+     - none
+     - 0 (router), deck passes
+     - 88,281
+     - 12,506
+     - 56.3%
+   * - same build, ECO 1 eleventh form in eight rounds, release 1.1 (SIGNOFF PASS)
+     - 2fd3284 with ``eco/``, flow 6409658
+     - ECO 1 stage, extracted
+     - +6.4 / +809.9
+     - 0
+     - +10.6 / +10.6
+     - none
+     - 0 (router), deck passes; 4 single-net markers of the check on ``net2300``
+     - 88,308
+     - 12,508
+     - 56.4%
 
 The records:
 
