@@ -830,3 +830,16 @@ is tried again with their held nets released. Its checks named 42, 8, 2
 and 0 held nets, the rounds took 2,526 s (42 min against 92), and 162 nets
 were rerouted; no second try was needed, so that path ran only in a
 forced test that was stopped before it reached it. It has no sign-off run.
+
+Release run
+-----------
+
+The clone was moved to ``4dbc05f``, which adds the ECO 1 rows that
+``--record`` wrote to ``runs/signoff.csv`` and changes nothing else but
+records, and ``signoff run signoff/hollandite_inv_eco1.toml --release -j
+12`` ran on the same build folder, 13:17 to 13:54 (37 min)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hollandite_inv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1 is therefore commit ``4dbc05f``.

@@ -18,8 +18,7 @@ Two releases stand in this repository, and both are **signed off**.
 Release 1.0 is the frozen design (`65d20d7`). Release 1.1 is 1.0 with ECO 1
 made on the routed 1.0 database (scan_out gated, ID version 2), signed off
 on the third release build with the eleventh form of the ECO stage
-(`6409658`) and released at the commit that adds its rows to `runs/signoff.csv` (see
-Release 1.1 below).
+(`6409658`) and released at commit `4dbc05f` (see Release 1.1 below).
 What stays open is listed under Closed and open: chiefly, `make signoff`
 takes longer than five hours from an empty build folder.
 
@@ -149,9 +148,16 @@ them). The two verdicts:
     SIGNOFF PASS hollandite_inv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Every own check of each passed, with its fault cases (below). The release
-run, `signoff run signoff/hollandite_inv_eco1.toml --release`, is made at
-the commit that adds the rows that `--record` wrote for ECO 1 to
-`runs/signoff.csv` (`runs/eco1.rst`, Release run).
+run at commit `4dbc05f`, which adds the rows that `--record` wrote for
+ECO 1 to `runs/signoff.csv`, ended
+
+    SIGNOFF PASS hollandite_inv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with `record` 18 of 18 figures within 2% (`runs/eco1.rst`, Release run).
+
+**Release 1.1** is commit `4dbc05f` (tag `v1.1` in the local history): its
+`eco/` is that of `6409658`, and the commits between changed only records
+and documents. The commits after it change only records and documents.
 
 | ECO target | goal | third release build (eleventh form) |
 |---|---|---|
