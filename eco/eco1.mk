@@ -59,11 +59,13 @@ export ECO1_NEIGHBOUR_BELOW := 0
 export ECO1_NEIGHBOUR_SPAN_UM := 0.1
 export ECO1_RESOLVE := obstacle
 export ECO1_OBSTACLE_MIN := 2
-export ECO1_PIN_SPAN := 100
+export ECO1_PIN_SPAN := 10
+export ECO1_PIN_LAYERS := M1 M2
 ECO1_START := $(if $(filter $(abspath $(ECO1_FROM)),$(abspath $(FLOW_DIR)/final)),$(FINAL_GDS))
 ECO1_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL SCAN_ENABLE FP_SIGNAL_LAYERS FP_CLOCK_LAYERS GRT_ADJUSTMENTS \
   DRT_END_ITERATION FINAL_FILL_CELLS ECO1_SCAN_OUT_GATE ECO1_SCAN_CHAINS ECO1_ENABLE_FANOUT ECO1_ENABLE_GATES ECO1_CLEARANCE ECO1_CLEAR_LEVELS ECO1_CHECK_MARGIN ECO1_CHECK_TILE ECO1_ROUTE_ROUNDS ECO1_HOLD_GCELLS \
-  ECO1_NEIGHBOUR_BELOW ECO1_NEIGHBOUR_SPAN_UM ECO1_RESOLVE ECO1_OBSTACLE_MIN ECO1_PIN_SPAN
+  ECO1_NEIGHBOUR_BELOW ECO1_NEIGHBOUR_SPAN_UM ECO1_RESOLVE ECO1_OBSTACLE_MIN ECO1_PIN_SPAN \
+  ECO1_PIN_LAYERS
 
 .PHONY: eco1
 

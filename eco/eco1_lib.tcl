@@ -413,12 +413,17 @@ proc marker_neighbours {named_markers offenders} {
   return $neighbours
 }
 
-# Whether a marker lies within ECO1_PIN_SPAN of a pin of a routed net that it names
+# Whether a marker on a layer of ECO1_PIN_LAYERS lies within ECO1_PIN_SPAN of a pin of a routed net that it names
 # There the routed net's wire is the via and stub of a stored pin access point, which the later rounds keep, so an
 # obstruction at the marker could not be kept clear of (the second round of the eleventh form's first run stopped with
-# 13 violations, each an obstruction against such a stub); the held net is released instead.
-proc marker_at_pin {names x_min y_min x_max y_max} {
+# 13 violations at three such markers, each on M2 within 5 nm of a pin); the held net is released instead. Elsewhere,
+# on M3 at a pin too, the marker becomes an obstruction: releasing there started chains of released nets, each landing
+# on the next held net (eleventh form, third release build).
+proc marker_at_pin {layer names x_min y_min x_max y_max} {
   global block reroute_names
+  if {$layer ni $::env(ECO1_PIN_LAYERS)} {
+    return 0
+  }
   set dbu [$block getDbUnitsPerMicron]
   set span $::env(ECO1_PIN_SPAN)
   set x_min [expr {round($x_min * $dbu) - $span}]
@@ -575,7 +580,7 @@ proc check_routed {round} {
         regexp {on Layer (\S+)} $marker -> layer
         lappend named_markers [list $layer $marker_x_min $marker_y_min $marker_x_max $marker_y_max]
         lappend blocks [list $layer $marker_x_min $marker_y_min $marker_x_max $marker_y_max $names \
-          [marker_at_pin $names $marker_x_min $marker_y_min $marker_x_max $marker_y_max]]
+          [marker_at_pin $layer $names $marker_x_min $marker_y_min $marker_x_max $marker_y_max]]
       }
     }
   }

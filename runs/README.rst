@@ -424,6 +424,17 @@ cells, taps and SRAMs over the core.
      - 88,308
      - 12,508
      - 56.4%
+   * - same build, ECO 1 twelfth form in four rounds (development run, SIGNOFF PASS, not a release)
+     - 2fd3284 with ``eco/``, development tree of 6409658 with the twelfth form's change
+     - ECO 1 stage, extracted
+     - +6.4 / +809.9
+     - 0
+     - +10.6 / +10.6
+     - none
+     - 0 (router), deck passes; 4 single-net markers of the check on ``net2300``
+     - 88,308
+     - 12,508
+     - 56.4%
 
 The records:
 
@@ -450,7 +461,7 @@ The records:
   global route, the offsets tuned by flavour on the routed layout, and the
   fourth whole sign-off run, which passed, with the release run.
 - ``eco1.rst``: ECO 1 (``scan_out`` gated, ID version 2) on the routed 1.0
-  database: the functional patch from the two netlists, the eleven tries at
+  database: the functional patch from the two netlists, the twelve tries at
   routing only the changed nets, the three release builds, and the checks
   run on them.
 

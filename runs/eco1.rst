@@ -64,7 +64,8 @@ legalized with every 1.0 cell locked. 100 fillers under them were taken out,
 the other 486,124 put back under their own names, and the 21 gaps filled
 again. The largest move in legalization was 1.1 um.
 
-Routing took eleven tries; the eleventh form is the stage.
+Routing took twelve tries; release 1.1 was made with the eleventh form,
+and the twelfth is the stage.
 
 1. ``global_route -start_incremental``, the changed nets' wires destroyed,
    ``global_route -end_incremental`` and ``detailed_route``. The router
@@ -648,6 +649,15 @@ The chain was the open problem at the end of that session: each net
 released at a marker was routed again and landed on the corner of another
 held net. The eleventh form (item 11) answers it with obstructions.
 
+12. The twelfth form, the stage since ``4dbc05f``, releases a held net
+    only for a marker on M1 or M2 within 10 nm of a routed net's pin
+    (``ECO1_PIN_LAYERS``, ``ECO1_PIN_SPAN``); every other marker, on M3 at a
+    pin too, becomes an obstruction. The three markers that the first
+    eleventh-form run could not route around were all on M2 within 5 nm of
+    a pin, and on the release build every held net named from round 4 on
+    had been released at a pin and started the next link of a chain (below).
+    Its figures are under Twelfth form.
+
 Third release build, continued
 ------------------------------
 
@@ -821,16 +831,6 @@ ran on one build folder at three commits, and no single ``make signoff``
 has run from an empty build folder to its end since the ECO routes in
 rounds.
 
-A variant of the eleventh form, run on the same final database in a
-development tree and not in the stage: markers on M3 at pins also become
-obstructions (a held net is released only for a marker on M1 or M2 within
-10 nm of a routed net's pin), later rounds stop the router after 16
-iterations, and a round whose router cannot keep clear of some obstructions
-is tried again with their held nets released. Its checks named 42, 8, 2
-and 0 held nets, the rounds took 2,526 s (42 min against 92), and 162 nets
-were rerouted; no second try was needed, so that path ran only in a
-forced test that was stopped before it reached it. It has no sign-off run.
-
 Release run
 -----------
 
@@ -843,3 +843,63 @@ records, and ``signoff run signoff/hollandite_inv_eco1.toml --release -j
     SIGNOFF PASS hollandite_inv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Release 1.1 is therefore commit ``4dbc05f``.
+
+Twelfth form
+------------
+
+The twelfth form ran on the third release build's final database in a
+development tree (``make eco1`` with ``ECO1_FROM`` at the release build's
+final folder, 11:44 to 12:35, beside the release build's own ECO stage).
+That run also stopped the router of each later round after 16 iterations
+and, where violations at obstructions remained, would have tried the round
+again with their held nets released; no round needed it, each ending with
+0 violations within six passes, so the stage as committed (the router's
+usual 64 iterations, no second try) gives the same layout. Its rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - obstructions, markers at pins (held nets released)
+     - router violations, pass by pass
+     - markers on routed nets
+     - held nets named
+   * - 1
+     - 150 (76 crossing a new cell)
+     - none
+     - 265, 27, 13, 0
+     - 46
+     - 42
+   * - 2
+     - 159
+     - 33, 9
+     - 121, 102, 102, 1, 1, 0
+     - 12
+     - 8
+   * - 3
+     - 162
+     - 38, 3
+     - 16, 15, 15, 0
+     - 6
+     - 2
+   * - 4
+     - 162
+     - 40, 0
+     - 6, 6, 6, 0
+     - 4
+     - 0
+
+The first session took 967 s on the loaded host, the rounds 2,526 s
+(42 min, against 5,506 s for the eleventh form's eight), the shift report
+127 s. The stage counted 27 cells added, none removed, resized or moved,
+and 162 nets rerouted. A whole sign-off run of that layout in the
+development tree (not a release run) ended::
+
+    SIGNOFF PASS hollandite_inv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``record`` 18 of 18 within 2% of release 1.1's rows, 160 nets
+rerouted as sign-off counts them, and slack, ps (SS / TT / FF): func setup
++6.4 / +251.2 / +314.7, hold +42.8 / +26.4 / +10.6; shift setup +809.9 /
++908.1 / +961.6, hold +42.8 / +26.4 / +10.6. The own checks of ECO 1 were
+not run on it. No ``make signoff`` has run with this form.

@@ -132,10 +132,13 @@ finds where a routed net came too close to a held one (corner spacing and
 end-of-line rules, which the router keeps among the nets it routes but not
 against the held nets' wires). The next round routes the nets routed so far
 again around a routing obstruction laid over each such marker, and the
-obstructions are taken out before the layout is written (the eleventh
-form). Where the marker lies at a routed net's pin, whose stored access
-cannot move, the held net is released and routed again along its old wires
-instead. The rounds end when a check names no held net.
+obstructions are taken out before the layout is written. Where the marker
+lies at a routed net's pin, whose stored access cannot move, the held net
+is released and routed again along its old wires instead: in the eleventh
+form, which made release 1.1, any marker within 0.1 um of such a pin; in
+the twelfth, the stage since `4dbc05f`, only a marker on M1 or M2 within
+10 nm of it, so that fewer held nets are released and fewer chains start.
+The rounds end when a check names no held net.
 
 **Sign-off of 1.1.** The third release build (`runs/eco1.rst`, Third release
 build) ran `make signoff THREADS=8` from a clean clone of `c628163` with an
@@ -157,7 +160,10 @@ with `record` 18 of 18 figures within 2% (`runs/eco1.rst`, Release run).
 
 **Release 1.1** is commit `4dbc05f` (tag `v1.1` in the local history): its
 `eco/` is that of `6409658`, and the commits between changed only records
-and documents. The commits after it change only records and documents.
+and documents. The commit after it changes the ECO stage to its twelfth
+form (above), which was signed off on a development run (`runs/eco1.rst`,
+Twelfth form) but made no release: `v1.1` (`4dbc05f`) rebuilds release
+1.1, and the later commits change only records and documents.
 
 | ECO target | goal | third release build (eleventh form) |
 |---|---|---|
@@ -240,14 +246,16 @@ Open (for release 1.0 none of them is a sign-off check):
   the ECO stage with the 1.1 views (1 h 54 min, eight routing rounds of
   10 to 14 minutes each), then the ECO 1 sign-off and own checks
   (43 min): about 6 h 00 min in all, measured in three parts
-  on one build folder (`runs/eco1.rst`). The rounds are the part to cut:
+  on one build folder (`runs/eco1.rst`). The rounds were the part to cut:
   from round 4 on, each named one to four held nets at one spot, where each
   released net's stored pin access lands on the corner of the next held
-  net. On a development run on the same database, laying obstructions on
-  M3 at pins too (releasing only for markers on M1 or M2 within 10 nm of a
-  routed net's pin) ended the rounds after the fourth, with 162 nets
-  rerouted and 42 min of rounds; that form is not in the stage, since it
-  has no sign-off run.
+  net. The twelfth form, now the stage, ended its rounds after the fourth
+  on a development run on the same database (42 min of rounds against 92,
+  162 nets rerouted) and its layout passed sign-off. With it the whole
+  would take about 3 h 21 min + 1 h 04 min + 43 min = 5 h 08 min on this
+  host; under five hours needs the 1.0 stages under 3 h 13 min, as on the
+  first two release builds (2 h 45 min, 3 h 02 min). No single `make
+  signoff` from an empty build folder has shown it.
 - The 64x64 banks stand 0.032 um below the core's top edge so that their pins
   land on M4 tracks; the floorplan check counts a gap under one row as flush.
 - One mutant of the sign-off draw survives: the timed-out flag of entry 5
