@@ -649,7 +649,7 @@ The chain was the open problem at the end of that session: each net
 released at a marker was routed again and landed on the corner of another
 held net. The eleventh form (item 11) answers it with obstructions.
 
-12. The twelfth form, the stage since ``4dbc05f``, releases a held net
+12. The twelfth form, the stage since ``5b7735a``, releases a held net
     only for a marker on M1 or M2 within 10 nm of a routed net's pin
     (``ECO1_PIN_LAYERS``, ``ECO1_PIN_SPAN``); every other marker, on M3 at a
     pin too, becomes an obstruction. The three markers that the first

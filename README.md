@@ -136,7 +136,7 @@ obstructions are taken out before the layout is written. Where the marker
 lies at a routed net's pin, whose stored access cannot move, the held net
 is released and routed again along its old wires instead: in the eleventh
 form, which made release 1.1, any marker within 0.1 um of such a pin; in
-the twelfth, the stage since `4dbc05f`, only a marker on M1 or M2 within
+the twelfth, the stage since `5b7735a`, only a marker on M1 or M2 within
 10 nm of it, so that fewer held nets are released and fewer chains start.
 The rounds end when a check names no held net.
 
