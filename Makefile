@@ -227,8 +227,10 @@ run-tcl:
 	STAGE_DIR=$(FLOW_DIR)/$(or $(STAGE),scratch) $(OPENROAD) $(SCRIPT)
 
 # Whole sign-off of release 1.0 and ECO 1: the flow to GDS, the sign-off command with its record, and the project's
-# own checks; the script builds ECO 1 and its views beside the 1.0 sign-off
-signoff: $(FINAL_GDS)
+# own checks; the script builds ECO 1 beside the 1.0 sign-off
+# The ECO 1 netlist patch needs only the patched RTL and the 1.0 netlist, so it is built beside the 1.0 stages.
+signoff:
+	$(MAKE) -j2 $(FINAL_GDS) $(ECO1_PATCH)
 	THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) bash tests/signoff.sh
 
 # Everything CI needs from the flow

@@ -115,6 +115,8 @@ eco1_checks() {
   local missed=""
   local netlist="NETLIST=$FLOW_DIR/eco1/hollandite_inv.v GATESIM_DIR=$FLOW_DIR/gatesim_eco1"
   local layout="FINAL_ODB=$FLOW_DIR/eco1/hollandite_inv.odb FINAL_SPEF=$FLOW_DIR/eco1/hollandite_inv.spef LAYOUT_DIR=$FLOW_DIR/layout_eco1"
+  # The views of release 1.1, two sessions at a time; the sign-off command does not read them
+  step eco1_views make -j2 handoff THREADS="$THREADS" || missed="$missed eco1_views"
   own_check eco1_scan_shift make scan-sim THREADS="$THREADS" $netlist || missed="$missed eco1_scan_shift"
   own_check eco1_xprop make xprop-sim THREADS="$THREADS" XPROP_SCAN_OUT=low $netlist || missed="$missed eco1_xprop"
   for check in slvt_share hold_buffer_area utilization clock_tree clock_offsets gray_skew; do
@@ -133,7 +135,7 @@ eco1_checks() {
 # Only the foreground make walks the stage stamps, so that no two make runs rewrite one stamp at once.
 RELEASE_VIEWS="HANDOFF_FROM=$FLOW_DIR/final HANDOFF_DIR=$FLOW_DIR/handoff_1.0 HANDOFF_FINAL="
 
-# Start the 1.0 sign-off and checks, and build ECO 1 and its views beside them
+# Start the 1.0 sign-off and checks, and build ECO 1 beside them
 # SIGNOFF_PARTS=eco1 signs off ECO 1 alone, after a change that touches only ECO 1.
 SIGNOFF_PARTS=${SIGNOFF_PARTS:-release eco1}
 if [[ " $SIGNOFF_PARTS " == *" release "* ]]; then
@@ -141,7 +143,7 @@ if [[ " $SIGNOFF_PARTS " == *" release "* ]]; then
   beside release_checks release_checks
 fi
 if [[ " $SIGNOFF_PARTS " == *" eco1 "* ]]; then
-  step eco1 make eco1 eco1-synth eco1-source handoff THREADS="$THREADS" || failed="$failed eco1"
+  step eco1 make eco1 eco1-synth eco1-source THREADS="$THREADS" || failed="$failed eco1"
 fi
 
 # Sign off ECO 1 once the 1.0 run has read the record, which the ECO 1 run writes
