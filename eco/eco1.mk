@@ -61,11 +61,14 @@ export ECO1_RESOLVE := obstacle
 export ECO1_OBSTACLE_MIN := 2
 export ECO1_PIN_SPAN := 10
 export ECO1_PIN_LAYERS := M1 M2
+# Router passes of each later round; violations left at obstructions then start a second try of the round with
+# those markers' held nets released (eco/eco1_round.tcl), at most two tries
+export ECO1_ROUND_END_ITERATION := 16
 ECO1_START := $(if $(filter $(abspath $(ECO1_FROM)),$(abspath $(FLOW_DIR)/final)),$(FINAL_GDS))
 ECO1_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL SCAN_ENABLE FP_SIGNAL_LAYERS FP_CLOCK_LAYERS GRT_ADJUSTMENTS \
   DRT_END_ITERATION FINAL_FILL_CELLS ECO1_SCAN_OUT_GATE ECO1_SCAN_CHAINS ECO1_ENABLE_FANOUT ECO1_ENABLE_GATES ECO1_CLEARANCE ECO1_CLEAR_LEVELS ECO1_CHECK_MARGIN ECO1_CHECK_TILE ECO1_ROUTE_ROUNDS ECO1_HOLD_GCELLS \
   ECO1_NEIGHBOUR_BELOW ECO1_NEIGHBOUR_SPAN_UM ECO1_RESOLVE ECO1_OBSTACLE_MIN ECO1_PIN_SPAN \
-  ECO1_PIN_LAYERS
+  ECO1_PIN_LAYERS ECO1_ROUND_END_ITERATION
 
 .PHONY: eco1
 
@@ -82,7 +85,7 @@ $(ECO1_DIR)/inputs.sha: FORCE | $(ECO1_START) $(ECO1_PATCH)
 	  $(addprefix $(SCRIPTS)/,common.tcl corners.tcl report_corners.tcl report_shift.tcl),$(ECO1_SETTINGS))
 
 $(ECO1_ODB): $(ECO1_DIR)/inputs.sha
-	@rm -f $(@D)/round_*.odb $(@D)/state_*.tcl $(@D)/next_* $(@D)/check_*.rpt
+	@rm -f $(@D)/round_*.odb $(@D)/state_*.tcl $(@D)/next_* $(@D)/check_*.rpt $(@D)/retry_* $(@D)/changes_*.part
 	$(call timed,eco1,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/eco1.log eco/eco1.tcl > /dev/null)
 	$(call timed,eco1 rounds,bash eco/eco1_rounds.sh $(@D) $(OPENROAD))
 	$(call shift_report,$(@D),$(@D)/$(DESIGN_NAME).spef)

@@ -227,7 +227,7 @@ proc remove_obstacles {made} {
 # of a guide, which is further than the router's work areas reach beyond the guides. The wires of every other net are
 # set aside for the routing, with the net's guides, so that the router neither loads nor routes them, and put back
 # after it. The check after each round reads the whole layout again, so a wire that came near a far net would show.
-proc route_round {round} {
+proc route_round {round {end_iteration ""}} {
   global block reroute_names area_bins gcell_x gcell_y
   eco_note "round $round starts"
 
@@ -339,8 +339,15 @@ proc route_round {round} {
   }
 
   # Route the changed nets
+  # With an end iteration given, violations left are returned to the caller rather than stopping the session.
+  if {$end_iteration eq ""} {
+    set end_iteration $::env(DRT_END_ITERATION)
+    set allowed 0
+  } else {
+    set allowed 1
+  }
   if {[catch {
-    detailed_route -output_drc $::env(STAGE_DIR)/drc_$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
+    detailed_route -output_drc $::env(STAGE_DIR)/drc_$round.rpt -droute_end_iter $end_iteration -verbose 1 \
       {*}$access_args
   } message]} {
     utl::error FLW 109 "detailed routing stopped: $message"
@@ -348,6 +355,9 @@ proc route_round {round} {
   set violations [detailed_route_num_drvs]
   eco_note "round $round left $violations router violations"
   if {$violations > 0} {
+    if {$allowed} {
+      return $violations
+    }
     utl::error FLW 110 "detailed routing left $violations violations, see drc_$round.rpt"
   }
 
@@ -369,6 +379,32 @@ proc route_round {round} {
     [dict get $held_wires $net] attach $net
   }
   eco_note "wires of [llength $held] held nets and [llength $aside] nets set aside put back"
+  return 0
+}
+
+# The obstacles that the router's violations in a round's report name, each {layer x_min y_min x_max y_max ...} as in
+# the obstacle list; a violation names an obstruction as its source, and the obstacle lies within 0.05 um of its box
+proc stuck_obstacles {round} {
+  global obstacles
+  set file [open $::env(STAGE_DIR)/drc_$round.rpt]
+  set text [read $file]
+  close $file
+  set stuck {}
+  foreach violation [lrange [split [string map {"violation type:" "\x01"} $text] "\x01"] 1 end] {
+    if {![string match "*obstruction*" $violation]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $violation -> \
+        x_min y_min x_max y_max layer]} {
+      utl::error FLW 128 "cannot read a violation of drc_$round.rpt: $violation"
+    }
+    foreach entry $obstacles {
+      lassign $entry entry_layer entry_x_min entry_y_min entry_x_max entry_y_max
+      if {$entry_layer eq $layer && $entry_x_min - 0.05 <= $x_max && $x_min <= $entry_x_max + 0.05 \
+          && $entry_y_min - 0.05 <= $y_max && $y_min <= $entry_y_max + 0.05 && $entry ni $stuck} {
+        lappend stuck $entry
+      }
+    }
+  }
+  return $stuck
 }
 
 # The held nets with a wire or via on a marker's layer within ECO1_NEIGHBOUR_SPAN_UM of the marker, other than those
@@ -416,9 +452,9 @@ proc marker_neighbours {named_markers offenders} {
 # Whether a marker on a layer of ECO1_PIN_LAYERS lies within ECO1_PIN_SPAN of a pin of a routed net that it names
 # There the routed net's wire is the via and stub of a stored pin access point, which the later rounds keep, so an
 # obstruction at the marker could not be kept clear of (the second round of the eleventh form's first run stopped with
-# 13 violations at three such markers, each on M2 within 5 nm of a pin); the held net is released instead. Elsewhere,
-# on M3 at a pin too, the marker becomes an obstruction: releasing there started chains of released nets, each landing
-# on the next held net (eleventh form, third release build).
+# 13 violations at three such markers, each on M2 within 5 nm of a pin); the held net is released instead. An
+# obstruction that the router still cannot keep clear of is found after the round (stuck_obstacles) and turned into a
+# release in a second try of the round.
 proc marker_at_pin {layer names x_min y_min x_max y_max} {
   global block reroute_names
   if {$layer ni $::env(ECO1_PIN_LAYERS)} {

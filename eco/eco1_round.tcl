@@ -31,7 +31,12 @@ if {$step eq "finish"} {
 }
 source $eco_dir/eco1_lib.tcl
 eco_note "$step session of round $round has read the layout"
-set report [open $::env(STAGE_DIR)/changes.rpt a]
+# A route session writes its part of the report aside, and adds it only once its round is written
+if {$step eq "route"} {
+  set report [open $::env(STAGE_DIR)/changes_$round.part w]
+} else {
+  set report [open $::env(STAGE_DIR)/changes.rpt a]
+}
 
 if {$step eq "route"} {
   if {$::env(ECO1_RESOLVE) ni {obstacle release}} {
@@ -67,7 +72,57 @@ if {$step eq "route"} {
     set made [add_obstacles]
     eco_note "round $round routes around [llength $made] obstructions at the markers of the checks so far, and\
  releases the held nets of $at_pins markers at routed nets' pins"
-    route_round $round
+    set violations [route_round $round $::env(ECO1_ROUND_END_ITERATION)]
+    if {$violations > 0} {
+      # The router could not keep clear of some obstructions: try the round again from the same layout, with the held
+      # nets of those markers released instead
+      set stuck [stuck_obstacles $round]
+      if {![llength $stuck]} {
+        utl::error FLW 110 "detailed routing left $violations violations, none at an obstruction, see drc_$round.rpt"
+      }
+      set retry_file $::env(STAGE_DIR)/retry_$round
+      set tries [expr {[file exists $retry_file] ? [string trim [read [set f [open $retry_file]]][close $f]] : 0}]
+      if {$tries >= 2} {
+        utl::error FLW 129 "round $round left $violations violations at [llength $stuck] obstructions after $tries tries"
+      }
+      set state_file $::env(STAGE_DIR)/state_[expr {$round - 1}].tcl
+      set f [open $state_file]
+      set state [read $f]
+      close $f
+      set kept_obstacles {}
+      foreach entry $obstacles {
+        if {$entry ni $stuck && $entry ni $blocks} {
+          lappend kept_obstacles $entry
+        }
+      }
+      set retry_blocks {}
+      foreach entry $blocks {
+        lappend retry_blocks [expr {$entry in $stuck ? [lreplace $entry 6 6 1] : $entry}]
+      }
+      foreach entry $stuck {
+        if {$entry ni $blocks} {
+          lappend retry_blocks [lreplace $entry 6 6 1]
+        }
+      }
+      set f [open $state_file.new w]
+      puts $f $state
+      puts $f [list set obstacles $kept_obstacles]
+      puts $f [list set blocks $retry_blocks]
+      close $f
+      file rename -force $state_file.new $state_file
+      set f [open $retry_file w]
+      puts $f [expr {$tries + 1}]
+      close $f
+      close $report
+      file delete $::env(STAGE_DIR)/changes_$round.part
+      set report [open $::env(STAGE_DIR)/changes.rpt a]
+      puts $report "round $round try [expr {$tries + 1}] left $violations violations at [llength $stuck] obstructions,\
+ released instead: [join [lmap entry $stuck {lindex $entry 5}] {, }]"
+      close $report
+      eco_note "round $round left $violations violations at [llength $stuck] obstructions; the round is tried again with\
+ their held nets released"
+      exit
+    }
     remove_obstacles $made
   } else {
     # Release the named nets with guides along their old wires, and route them with the nets routed so far
@@ -83,6 +138,13 @@ if {$step eq "route"} {
     route_round $round
   }
   close $report
+  set part [open $::env(STAGE_DIR)/changes_$round.part]
+  set text [read $part]
+  close $part
+  set report [open $::env(STAGE_DIR)/changes.rpt a]
+  puts -nonewline $report $text
+  close $report
+  file delete $::env(STAGE_DIR)/changes_$round.part
   set offenders {}
   write_db $::env(STAGE_DIR)/round_$round.odb
   write_state $::env(STAGE_DIR)/state_$round.tcl

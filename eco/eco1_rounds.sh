@@ -25,6 +25,18 @@ while true; do
     *) echo "eco1: the check of round $round wrote '$next'" >&2; exit 1 ;;
   esac
   round=$((round + 1))
-  STAGE_DIR=$dir ECO1_STEP=route ECO1_ROUND=$round "$@" -log "$dir/route_$round.log" eco/eco1_round.tcl > /dev/null
-  grep -h "^ECO 1: round $round \(routes\|left\)" "$dir/route_$round.log" || true
+  rm -f "$dir/retry_$round"
+  while true; do
+    STAGE_DIR=$dir ECO1_STEP=route ECO1_ROUND=$round "$@" -log "$dir/route_$round.log" eco/eco1_round.tcl > /dev/null
+    grep -h "^ECO 1: round $round \(routes\|left\)" "$dir/route_$round.log" || true
+    # A round whose router could not keep clear of some obstructions writes its layout only on a second try
+    if [ -s "$dir/round_$round.odb" ]; then
+      break
+    fi
+    if [ ! -s "$dir/retry_$round" ]; then
+      echo "eco1: round $round wrote neither a layout nor a second try, see $dir/route_$round.log" >&2
+      exit 1
+    fi
+    cp "$dir/route_$round.log" "$dir/route_${round}_try$(cat "$dir/retry_$round").log"
+  done
 done
