@@ -64,8 +64,8 @@ legalized with every 1.0 cell locked. 100 fillers under them were taken out,
 the other 486,124 put back under their own names, and the 21 gaps filled
 again. The largest move in legalization was 1.1 um.
 
-Routing took twelve tries; release 1.1 was made with the eleventh form,
-and the twelfth is the stage.
+Routing took thirteen tries; release 1.1 was made with the eleventh form,
+and the thirteenth is the stage.
 
 1. ``global_route -start_incremental``, the changed nets' wires destroyed,
    ``global_route -end_incremental`` and ``detailed_route``. The router
@@ -658,6 +658,19 @@ held net. The eleventh form (item 11) answers it with obstructions.
     had been released at a pin and started the next link of a chain (below).
     Its figures are under Twelfth form.
 
+13. The thirteenth form, the stage since ``14402ea``, stops the router of
+    each later round after 16 passes (``ECO1_ROUND_END_ITERATION``). Where
+    violations remain and some lie within 0.05 um of an obstruction, the
+    round is tried again from the same layout with those obstructions taken
+    out and their markers' held nets released along their old wires (at
+    most two tries; violations at no obstruction, or left after the second
+    try, stop the stage). The twelfth form stopped in round 2 on the fourth
+    release build's 1.0 layout, with two end-of-line violations on M2
+    between the rerouted net ``_010151_`` and the obstruction at its marker
+    with the held net ``net7752``, a marker not within 10 nm of a routed
+    net's pin (Fourth release build). Its figures are under Fourth release
+    build.
+
 Third release build, continued
 ------------------------------
 
@@ -903,3 +916,139 @@ rerouted as sign-off counts them, and slack, ps (SS / TT / FF): func setup
 +6.4 / +251.2 / +314.7, hold +42.8 / +26.4 / +10.6; shift setup +809.9 /
 +908.1 / +961.6, hold +42.8 / +26.4 / +10.6. The own checks of ECO 1 were
 not run on it. No ``make signoff`` has run with this form.
+
+Fourth release build
+--------------------
+
+``make signoff THREADS=8`` started on a clean clone of ``d92d196`` (the
+twelfth form; make builds the ECO 1 netlist patch beside the 1.0 stages,
+and the 1.1 views beside the ECO 1 sign-off) with an empty build folder at
+14:33:30, on a host with nothing else running. Stage times: synthesis
+165 s (the patched copy's synthesis, 168 s, and the cone patch ran beside
+the floorplan and power grid), floorplan 16, power grid 117, placement
+1,032, tree 227, repair 414, global route 829, detailed route 5,432
+(91 min), ECO 136, apply 9, final 143, shift reports and GDS 192: 2 h 24 min
+of stages, to 16:58, against 2 h 45 min to 3 h 21 min on the three earlier
+release builds, each of which had other runs beside it.
+
+Global route gave 88,265 cells and +10.2 ps of setup at SS, as on the
+fourth run (``65d20d7``, release 1.0) and not as on the three earlier
+release builds (88,281 cells, +10.5 ps), so the router's result at eight
+threads is one of two. The final layout equals release 1.0's record: setup
++9.587 ps at SS, hold +10.786 ps at FF, 12,504.9 um2 of cells, 612,018 um
+of wire and 142.661 mW, each the figure in ``runs/signoff.csv``. Its 1.0
+sign-off (1,640 s) ended::
+
+    SIGNOFF PASS hollandite_inv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` 18 of 18 within 2%, and every own check of 1.0 passed with
+its fault case (scan shift 195 s, four-state run 26 s, the six layout
+checks, ``handoff-check`` 177 s). Slack, ps (SS / TT / FF): func setup
++9.6 / +235.9 / +307.2, hold +42.5 / +26.3 / +10.8; shift setup +810.2 /
++908.1 / +961.6, hold as func.
+
+The ECO stage, run beside the 1.0 sign-off, stopped after 1,188 s: its
+round 2 left two end-of-line violations on M2 between the rerouted net
+``_010151_`` and the obstruction at its marker with the held net
+``net7752``, which the router could not keep clear of in 64 passes. That
+``make signoff`` ended ``failed: eco1`` after 2 h 52 min 32 s. The stage
+was given a second try of such a round (item 13 above, ``14402ea``), the
+clone was moved to that commit (no input of the 1.0 stages changed, so make
+rebuilt none of them), and ``SIGNOFF_PARTS=eco1 make signoff THREADS=8``
+started at 17:25 on the same build folder.
+
+The ECO stage (thirteenth form) took 2,010 s: first session 478 s (148
+nets routed, 74 of them released from crossing a new cell, 0 violations),
+rounds 1,446 s, shift report 72 s, GDS 13 s. Its rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - obstructions, markers at pins (held nets released)
+     - router violations, pass by pass
+     - markers on routed nets
+     - held nets named
+   * - 1
+     - 148 (74 crossing a new cell)
+     - none
+     - 0 at the end of the first session
+     - 38
+     - 32
+   * - 2, first try
+     - 156
+     - 26, 8
+     - 110, 101, 100, 9, 9, 2 and 2 to the 16th pass: two at the
+       obstruction of ``_010151_`` and ``net7752``
+     - n/a
+     - n/a
+   * - 2, second try
+     - 157
+     - 25, 9 (``net7752`` released)
+     - 115, 98, 97, 7, 7, 0
+     - 7
+     - 3
+   * - 3
+     - 158
+     - 27, 1
+     - 6, 6, 6, 0
+     - 4
+     - 0
+
+The stage counted 27 cells added, none removed, resized or moved, and 158
+nets rerouted; it timed the layout at +9.6 ps of setup and +45.2 ps of hold
+at SS, +314.3 and +11.6 ps at FF. The four markers of the last check are
+single-net markers on routed nets that name no held net. The 1.1 views then
+took 148 s, two at a time, beside the ECO 1 sign-off, which ended (1,552 s,
+with ``--record``)::
+
+    SIGNOFF PASS hollandite_inv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` 6 of 6 unchanged (ports, placement, clock tree, pins, pin order,
+outline); ``goals``: 27 cells added, 0 removed, 0 resized, 0 moved, 156 nets
+rerouted as sign-off counts them (at most 284); ``equiv`` and ``rtl``
+proved; ``bench`` 17 of 17; ``mutants`` 96.7% (100% in control);
+``coverage`` 99.32% of lines, 98.47% of branches; ``routing`` 0 violations,
+``drc`` and ``lvs`` pass; power 142.7 mW and IR drop 1.57% on VSS (1.32% on
+VDD), estimates on the typical-only SRAM views. Every own check of ECO 1
+passed with its fault cases: scan shift of all 18 chains (175 s), the
+four-state run with every ``scan_out`` at 0 (26 s) and its fault case with
+three gates bypassed, SLVT 13.27%, hold buffers 5.30%, utilization 56.35%,
+insertion 309.6 ps, skew 60.4 ps, offsets within 7.4 ps of plan (largest
+93.2 ps), Gray skew 39.0 ps, ``handoff-check`` (within 1.5 ps) and
+``handoff-sdc-check`` (20 of 20 figures within 1 ps) with their fault
+cases. ``SIGNOFF_PARTS=eco1 make signoff`` ended ``failed: none`` after
+59 min 23 s.
+
+Slack in ps, 1.0 and ECO 1 of this build (sign-off ``slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.0, SS / TT / FF
+     - ECO 1, SS / TT / FF
+   * - func setup
+     - +9.6 / +235.9 / +307.2
+     - +9.6 / +252.9 / +316.0
+   * - func hold
+     - +42.5 / +26.3 / +10.8
+     - +41.6 / +25.8 / +10.9
+   * - shift setup
+     - +810.2 / +908.1 / +961.6
+     - +810.2 / +908.1 / +961.6
+   * - shift hold
+     - +42.5 / +26.3 / +10.8
+     - +41.6 / +25.8 / +10.9
+
+Time. The two parts ran on one build folder from empty: the first
+``make signoff`` 2 h 52 min 32 s (2 h 24 min of 1.0 stages, then the 1.0
+sign-off and own checks, 28 min, beside the ECO stage that stopped), the
+second 59 min 23 s (the ECO stage 33 min 30 s, then the ECO 1 sign-off,
+26 min, beside the 1.1 views and the ECO 1 own checks). In one run the
+ECO stage starts with the 1.0 sign-off, so the whole would be the 1.0
+stages, the longer of the ECO stage and the 1.0 sign-off group, and the
+ECO 1 part after it: 2 h 24 min + 33 min 30 s + 26 min, about 3 h 24 min
+on this host, under the five hours aimed at. No single ``make signoff``
+has run from an empty build folder to its end with the thirteenth form.
