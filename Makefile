@@ -215,7 +215,9 @@ runs/placed.png: $(PLACE_ODB) $(SCRIPTS)/picture.tcl
 	convert $(FLOW_DIR)/place/placed_full.png -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
 
 # Layout picture of the routed design, signal and clock wires shown
-runs/routed.png: $(FINAL_ODB) $(SCRIPTS)/picture.tcl
+# ROUTED_DB=build/flow/eco1/hollandite_inv.odb draws release 1.1, as committed.
+ROUTED_DB ?= $(FINAL_ODB)
+runs/routed.png: $(ROUTED_DB) $(SCRIPTS)/picture.tcl
 	PICTURE_DB=$(abspath $<) PICTURE=$(abspath $(FLOW_DIR))/final/routed_full.png PICTURE_WIDTH=$$((2 * $(PICTURE_WIDTH))) \
 	  PICTURE_ROUTING=1 xvfb-run -a openroad -no_init -no_splash -gui $(SCRIPTS)/picture.tcl
 	convert $(FLOW_DIR)/final/routed_full.png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$@

@@ -413,7 +413,7 @@ cells, taps and SRAMs over the core.
      - 88,281
      - 12,506
      - 56.3%
-   * - same build, ECO 1 eleventh form in eight rounds, release 1.1 (SIGNOFF PASS)
+   * - same build, ECO 1 eleventh form in eight rounds, first build of release 1.1 (SIGNOFF PASS; replaced by the fourth release build's)
      - 2fd3284 with ``eco/``, flow 6409658
      - ECO 1 stage, extracted
      - +6.4 / +809.9
@@ -434,6 +434,39 @@ cells, taps and SRAMs over the core.
      - 0 (router), deck passes; 4 single-net markers of the check on ``net2300``
      - 88,308
      - 12,508
+     - 56.4%
+   * - fourth release build, 1.0 rebuilt equal to its record and signed off, held to it (SIGNOFF PASS)
+     - 2fd3284, flow 65d20d7 (clone of d92d196)
+     - final, extracted
+     - +9.6 / +810.2
+     - 0
+     - +10.8 / +10.8
+     - none
+     - 0 (router), deck passes
+     - 88,265
+     - 12,505
+     - 56.3%
+   * - same build, ECO 1 twelfth form (stopped in round 2: two violations at an obstruction)
+     - 2fd3284 with ``eco/``, flow d92d196
+     - ECO 1 routing rounds
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 2 (router) in round 2
+     - 88,292
+     - n/a
+     - n/a
+   * - same build, ECO 1 thirteenth form in three rounds, release 1.1 (SIGNOFF PASS)
+     - 2fd3284 with ``eco/``, flow 14402ea
+     - ECO 1 stage, extracted
+     - +9.6 / +810.2
+     - 0
+     - +10.9 / +10.9
+     - none
+     - 0 (router), deck passes; 4 single-net markers of the check on ``_043852_``
+     - 88,292
+     - 12,507
      - 56.4%
 
 The records:
@@ -462,9 +495,11 @@ The records:
   fourth whole sign-off run, which passed, with the release run.
 - ``eco1.rst``: ECO 1 (``scan_out`` gated, ID version 2) on the routed 1.0
   database: the functional patch from the two netlists, the twelve tries at
-  routing only the changed nets, the three release builds, and the checks
+  routing only the changed nets, the four release builds, and the checks
   run on them.
 
 ``placed.png`` shows the placement of the fourth route's run, standard cells
 in grey and the SRAMs filled in green. ``routed.png`` shows the routed layout
-of the last row with its signal and clock wires (power and ground left out).
+of release 1.1 (the fourth release build's ECO 1 database, drawn by ``make
+runs/routed.png ROUTED_DB=build/flow/eco1/hollandite_inv.odb``) with its signal and clock wires (power and
+ground left out).

@@ -64,8 +64,9 @@ legalized with every 1.0 cell locked. 100 fillers under them were taken out,
 the other 486,124 put back under their own names, and the 21 gaps filled
 again. The largest move in legalization was 1.1 um.
 
-Routing took thirteen tries; release 1.1 was made with the eleventh form,
-and the thirteenth is the stage.
+Routing took thirteen tries; the first build of release 1.1 was made with
+the eleventh form, and release 1.1 as it stands with the thirteenth, the
+stage.
 
 1. ``global_route -start_incremental``, the changed nets' wires destroyed,
    ``global_route -end_incremental`` and ``detailed_route``. The router
@@ -855,7 +856,8 @@ records, and ``signoff run signoff/hollandite_inv_eco1.toml --release -j
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS hollandite_inv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Release 1.1 is therefore commit ``4dbc05f``.
+Release 1.1 was therefore commit ``4dbc05f``, until the fourth release
+build replaced it (Fourth release build).
 
 Twelfth form
 ------------
@@ -998,8 +1000,10 @@ rounds 1,446 s, shift report 72 s, GDS 13 s. Its rounds:
 
 The stage counted 27 cells added, none removed, resized or moved, and 158
 nets rerouted; it timed the layout at +9.6 ps of setup and +45.2 ps of hold
-at SS, +314.3 and +11.6 ps at FF. The four markers of the last check are
-single-net markers on routed nets that name no held net. The 1.1 views then
+at SS, +314.3 and +11.6 ps at FF. The four markers of the last check on
+routed nets are single-net markers (metal spacing and end-of-line on M2) of
+the rerouted net ``_043852_``, like those of ``net2300`` on the earlier
+builds; sign-off's ``routing`` and ``drc`` pass. The 1.1 views then
 took 148 s, two at a time, beside the ECO 1 sign-off, which ended (1,552 s,
 with ``--record``)::
 
@@ -1052,3 +1056,16 @@ stages, the longer of the ECO stage and the 1.0 sign-off group, and the
 ECO 1 part after it: 2 h 24 min + 33 min 30 s + 26 min, about 3 h 24 min
 on this host, under the five hours aimed at. No single ``make signoff``
 has run from an empty build folder to its end with the thirteenth form.
+
+The clone was moved to ``dc55b97``, which adds the ECO 1 rows that
+``--record`` wrote to ``runs/signoff.csv`` and this record, and changes
+nothing else, and ``signoff run signoff/hollandite_inv_eco1.toml --release
+-j 12`` ran on the same build folder, 18:31:53 to 18:53:51 (22 min)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hollandite_inv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1 is therefore commit ``dc55b97``. It replaces the first build of
+1.1 (``4dbc05f``): that one started from the other of global route's two
+results (88,281 cells), not from release 1.0's layout, and was built in
+three parts.

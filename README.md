@@ -17,10 +17,11 @@ clocks (core_clk, ring_clk, tb_clk).
 Two releases stand in this repository, and both are **signed off**.
 Release 1.0 is the frozen design (`65d20d7`). Release 1.1 is 1.0 with ECO 1
 made on the routed 1.0 database (scan_out gated, ID version 2), signed off
-on the third release build with the eleventh form of the ECO stage
-(`6409658`) and released at commit `4dbc05f` (see Release 1.1 below).
-What stays open is listed under Closed and open: chiefly, `make signoff`
-takes longer than five hours from an empty build folder.
+on the fourth release build with the thirteenth form of the ECO stage
+(`14402ea`) and released at commit `dc55b97` (see Release 1.1 below); it
+replaces the first build of 1.1 (`4dbc05f`, eleventh form). What stays
+open is listed under Closed and open: chiefly, `make signoff` has been
+timed in two parts (about 3 h 24 min together), not yet in one run.
 
 ### Release 1.0
 
@@ -49,8 +50,10 @@ sign-off configuration, the hand-off SDC writer and its check, the
 `scan_out` check of the four-state run, and moved the sign-off settings both
 releases share into `signoff/hollandite_inv_common.toml`. Later ECO 1
 commits changed only `eco/`, the ECO 1 configuration, records and
-documents, and CI once more (`6a41337` runs the checks on the placed design
-side by side).
+documents, CI once more (`6a41337` runs the checks on the placed design
+side by side) and the order of the steps of `make signoff` (`d92d196`: the
+ECO 1 patch beside the 1.0 stages, the 1.1 views beside the ECO 1
+sign-off).
 
 **RTL freeze.** The RTL is frozen at `2fd3284`. From here on an RTL change
 needs a reason from a report, a review or a failing test. The frozen
@@ -135,67 +138,80 @@ again around a routing obstruction laid over each such marker, and the
 obstructions are taken out before the layout is written. Where the marker
 lies at a routed net's pin, whose stored access cannot move, the held net
 is released and routed again along its old wires instead: in the eleventh
-form, which made release 1.1, any marker within 0.1 um of such a pin; in
-the twelfth, the stage since `5b7735a`, only a marker on M1 or M2 within
-10 nm of it, so that fewer held nets are released and fewer chains start.
-The rounds end when a check names no held net.
+form, which made the first build of 1.1, any marker within 0.1 um of such a
+pin; from the twelfth on, only a marker on M1 or M2 within 10 nm of it, so
+that fewer held nets are released and fewer chains start. In the
+thirteenth form, the stage since `14402ea`, a round whose router still
+leaves violations at an obstruction after 16 passes is tried again from the
+same layout with that marker's held net released (at most two tries). The
+rounds end when a check names no held net.
 
-**Sign-off of 1.1.** The third release build (`runs/eco1.rst`, Third release
-build) ran `make signoff THREADS=8` from a clean clone of `c628163` with an
-empty build folder; after its 1.0 stages it was moved to `77313b8`, where
-1.0 was signed off again, and to `6409658`, where ECO 1 was built and
-signed off (no input of the 1.0 stages changed, so make rebuilt none of
-them). The two verdicts:
+**Sign-off of 1.1.** The fourth release build (`runs/eco1.rst`, Fourth
+release build) ran `make signoff THREADS=8` from a clean clone of `d92d196`
+with an empty build folder. It rebuilt release 1.0 exactly (88,265 cells
+and each figure of its record) in 2 h 24 min of stages and signed it off
+again; its ECO stage, the twelfth form, stopped in round 2 at an obstruction
+that the router could not keep clear of. The clone was moved to `14402ea`,
+which adds the second try of such a round (no input of the 1.0 stages
+changed, so make rebuilt none of them), and `SIGNOFF_PARTS=eco1 make
+signoff THREADS=8` built ECO 1 and signed it off. The two verdicts:
 
     SIGNOFF PASS hollandite_inv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hollandite_inv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Every own check of each passed, with its fault cases (below). The release
-run at commit `4dbc05f`, which adds the rows that `--record` wrote for
-ECO 1 to `runs/signoff.csv`, ended
+run at commit `dc55b97`, which adds the rows that `--record` wrote for ECO 1
+to `runs/signoff.csv`, ended
 
     SIGNOFF PASS hollandite_inv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-with `record` 18 of 18 figures within 2% (`runs/eco1.rst`, Release run).
+with `record` 18 of 18 figures within 2%, in 22 min (`runs/eco1.rst`, Fourth
+release build).
 
-**Release 1.1** is commit `4dbc05f` (tag `v1.1` in the local history): its
-`eco/` is that of `6409658`, and the commits between changed only records
-and documents. The commit after it changes the ECO stage to its twelfth
-form (above), which was signed off on a development run (`runs/eco1.rst`,
-Twelfth form) but made no release: `v1.1` (`4dbc05f`) rebuilds release
-1.1, and the later commits change only records and documents.
+**Release 1.1** is commit `dc55b97` (tag `v1.1` in the local history): its
+`eco/` is that of `14402ea`, and the commits between changed only records
+and documents. The commits after it change records and documents, and the
+picture rule of the Makefile (`ROUTED_DB`, to draw the 1.1 layout). The
+first build of 1.1, released at `4dbc05f` (tag
+`v1.1-first`) with the eleventh form on the third release build, is
+replaced: its 1.0 layout came from the other of the two results that global
+route gives at eight threads (88,281 cells, not release 1.0's 88,265), and
+it was built in three parts. Its figures stay in `runs/eco1.rst` (Third
+release build).
 
-| ECO target | goal | third release build (eleventh form) |
+| ECO target | goal | fourth release build (thirteenth form) |
 |---|---|---|
 | cells added | 27 (18 gates, 9 for the ID) | 27 |
 | cells removed, resized, moved | 0 | 0, 0, 0 |
-| nets rerouted | at most 284 (84 changed, at most 100 crossing new cells, at most 100 named by the checks) | 189 (74 changed, 76 crossing new cells, 39 released at pins) |
+| nets rerouted | at most 284 (84 changed, at most 100 crossing new cells, at most 100 named by the checks) | 158 (74 changed, 74 crossing new cells, 10 released at pins); 156 as sign-off counts them |
 
-Slack in ps from the sign-off runs of the third release build, 1.0 on
-`77313b8` and ECO 1 on `6409658`:
+Slack in ps from the sign-off runs of the fourth release build, 1.0 on
+`d92d196` and ECO 1 on `14402ea`:
 
 | check | 1.0, SS / TT / FF | ECO 1, SS / TT / FF |
 |---|---|---|
-| setup func | +6.4 / +234.6 / +306.5 | +6.4 / +252.0 / +314.7 |
-| hold func | +42.5 / +27.5 / +10.6 | +42.8 / +27.2 / +10.6 |
-| setup shift | +809.9 / +908.1 / +961.6 | +809.9 / +908.1 / +961.6 |
-| hold shift | +42.5 / +27.5 / +10.6 | +42.8 / +27.2 / +10.6 |
+| setup func | +9.6 / +235.9 / +307.2 | +9.6 / +252.9 / +316.0 |
+| hold func | +42.5 / +26.3 / +10.8 | +41.6 / +25.8 / +10.9 |
+| setup shift | +810.2 / +908.1 / +961.6 | +810.2 / +908.1 / +961.6 |
+| hold shift | +42.5 / +26.3 / +10.8 | +41.6 / +25.8 / +10.9 |
 
-Other figures of the ECO 1 sign-off: 88,308 cells placed (88,281 in 1.0),
-12,508.3 um2 of standard cells, utilization 56.35%, wire length 612,299 um
-(611,793), power 142.64 mW and IR drop 1.57% (estimates: typical-only SRAM
+Other figures of the ECO 1 sign-off: 88,292 cells placed (88,265 in 1.0),
+12,507.5 um2 of standard cells, utilization 56.35%, wire length 612,513 um
+(612,018), power 142.66 mW and IR drop 1.57% (estimates: typical-only SRAM
 views), `frozen` 6 of 6 unchanged (ports, placement, clock tree, pins, pin
 order, outline), `goals` with 27 cells added, none removed, resized or
-moved, and 187 nets rerouted as sign-off counts them (the stage counts 189
-released and routed), `bench` 17 of 17, `mutants` 96.7% (100% in control),
-`coverage` 99.32% of lines and 98.47% of branches. The own checks of ECO 1
-on its layout: scan shift of all 18 chains (383 s), the four-state reset run
-with every `scan_out` at 0 and its fault case with three gates bypassed,
-SLVT share, hold buffers, utilization, clock tree, offsets, Gray skew,
-`make handoff-check` and `make handoff-sdc-check` with its fault cases.
+moved, and 156 nets rerouted, `bench` 17 of 17, `mutants` 96.7% (100% in
+control), `coverage` 99.32% of lines and 98.47% of branches. The own checks
+of ECO 1 on its layout: scan shift of all 18 chains (175 s), the four-state
+reset run with every `scan_out` at 0 and its fault case with three gates
+bypassed, SLVT share 13.27%, hold buffers 5.30%, utilization 56.35%,
+insertion 309.6 ps, skew 60.4 ps, offsets within 7.4 ps of plan, Gray skew
+39.0 ps, `make handoff-check` and `make handoff-sdc-check` with their fault
+cases.
 
-The ECO stage took 1 h 54 min with the 1.1 views (first session 13 min,
-eight rounds 92 min). Its earlier forms, for the record (`runs/eco1.rst`):
+The ECO stage took 33 min 30 s (first session 8 min, three rounds with one
+second try 24 min), and the 1.1 views 148 s beside the ECO 1 sign-off. Its
+earlier forms, for the record (`runs/eco1.rst`):
 
 - **Fifth form** (`2e054fc`, one round): sign-off failed `drc` and
   `routing` on 41 corner-spacing places between rerouted and held nets.
@@ -204,6 +220,12 @@ eight rounds 92 min). Its earlier forms, for the record (`runs/eco1.rst`):
   shutdown with no verdict.
 - **Tenth form** (`0676b2f`, cheaper rounds): chains of released nets, not
   ended by round 10 on a development run.
+- **Eleventh form** (`6409658`, obstructions at markers): made the first
+  build of 1.1 (`4dbc05f`) on the third release build, in eight rounds
+  (1 h 54 min with the views), signed off.
+- **Twelfth form** (`5b7735a`, release only at M1 and M2 pins): four rounds
+  on the third release build's database in a development run, signed off
+  there; on the fourth release build it stopped in round 2.
 
 ### Closed and open
 
@@ -233,29 +255,39 @@ ECO 1 with every own check, and the release run of 1.1.
 
 Open (for release 1.0 none of them is a sign-off check):
 
-- Detailed routing takes 118 minutes at 8 threads (106 in the third run).
+- Detailed routing takes 91 to 127 minutes at 8 threads (91 on the fourth
+  release build with nothing else running, 106 in the third run).
   The M2 and M3 global-route adjustments of this run cut the first pass's
   markers from 35,648 to 29,769, but not the time (`runs/fourth_route.rst`).
 - The hand-off GDS has no metal fill; the kit gives no density rules.
 - In release 1.0, in functional mode each `scan_out` carries the last flop
   of its chain, so 13 of them are unknown until that flop is written.
   Release 1.1 gates them with `scan_en`.
-- `make signoff` takes longer than five hours from an empty build folder.
-  On the third release build: 3 h 21 min of 1.0 stages (127 minutes of
-  detailed routing), then the 1.0 sign-off and own checks (45 min) beside
-  the ECO stage with the 1.1 views (1 h 54 min, eight routing rounds of
-  10 to 14 minutes each), then the ECO 1 sign-off and own checks
-  (43 min): about 6 h 00 min in all, measured in three parts
-  on one build folder (`runs/eco1.rst`). The rounds were the part to cut:
-  from round 4 on, each named one to four held nets at one spot, where each
-  released net's stored pin access lands on the corner of the next held
-  net. The twelfth form, now the stage, ended its rounds after the fourth
-  on a development run on the same database (42 min of rounds against 92,
-  162 nets rerouted) and its layout passed sign-off. With it the whole
-  would take about 3 h 21 min + 1 h 04 min + 43 min = 5 h 08 min on this
-  host; under five hours needs the 1.0 stages under 3 h 13 min, as on the
-  first two release builds (2 h 45 min, 3 h 02 min). No single `make
-  signoff` from an empty build folder has shown it.
+- `make signoff` has not run in one go from an empty build folder to its
+  end with the stage as it is. On the fourth release build it ran in two
+  parts on one build folder: the first `make signoff` (clean clone of
+  `d92d196`, empty folder) took 2 h 52 min 32 s, of which 2 h 24 min were
+  the 1.0 stages (91 min of detailed routing) and 28 min the 1.0 sign-off
+  and own checks beside the ECO stage, which stopped in round 2; after the
+  fix (`14402ea`), `SIGNOFF_PARTS=eco1 make signoff` took 59 min 23 s (ECO
+  stage 33 min 30 s, then the ECO 1 sign-off, 26 min, beside the 1.1 views
+  and the ECO 1 own checks). In one run the ECO stage overlaps the 1.0
+  sign-off, so the whole would be about 2 h 24 min + 33 min 30 s + 26 min
+  = 3 h 24 min on this host, under the five hours aimed at, with nothing
+  else running. The three earlier release builds, each with other runs
+  beside it, took 2 h 45 min to 3 h 21 min for the 1.0 stages alone.
+- Global route at eight threads gives one of two results from the same
+  inputs: 88,265 cells (the fourth run, release 1.0, and the fourth release
+  build) or 88,281 (the three release builds between). Both pass sign-off
+  held to release 1.0's record; the later stages repeat exactly from
+  either.
+- The ECO stage's rounds depend on the 1.0 layout they start from: the
+  twelfth form passed on the 88,281-cell layout and stopped on the
+  88,265-cell one. The thirteenth form has run on the second only.
+- The router's checker, run by the ECO stage after its last round, reports
+  four single-net markers (metal spacing and end-of-line on M2) on the
+  rerouted net `_043852_` of release 1.1; they name no held net, and
+  sign-off's `routing` (0 violations) and `drc` pass.
 - The 64x64 banks stand 0.032 um below the core's top edge so that their pins
   land on M4 tracks; the floorplan check counts a gap under one row as flush.
 - One mutant of the sign-off draw survives: the timed-out flag of entry 5
@@ -331,18 +363,19 @@ The whole sign-off, outside CI:
 
     make signoff THREADS=8
 
-It rebuilds release 1.0 from a clean checkout to GDS (2 h 45 min to 3 h
-21 min of stage time on 8 threads, 111 to 127 minutes and 34 GB of it in
-detailed routing), then
-`tests/signoff.sh` runs `signoff run signoff/hollandite_inv.toml`, held to
-the record in `runs/signoff.csv`, and the 1.0 checks of the project beside
-`make eco1` and the 1.1 views; once the 1.0 run has ended it runs `signoff
-run signoff/hollandite_inv_eco1.toml --record` and the checks of ECO 1.
-`SIGNOFF_PARTS=eco1` signs off ECO 1 alone, after a change that touches only
-ECO 1. On the third release build the part after the 1.0 stages took
-2 h 37 min (the ECO stage and views 1 h 54 min beside the 1.0 sign-off,
-then the ECO 1 sign-off), so the whole takes longer than the five hours
-aimed at (Closed and open). An own check that fails is open only if `signoff/pending` lists it
+It rebuilds release 1.0 from a clean checkout to GDS (2 h 24 min of stage
+time on 8 threads with nothing else running, up to 3 h 21 min with other
+runs beside it; 91 to 127 minutes and 34 GB of it in detailed routing),
+with the ECO 1 netlist patch (the patched copy, its synthesis and the cone
+patch) built beside the 1.0 stages; then `tests/signoff.sh` runs `signoff
+run signoff/hollandite_inv.toml`, held to the record in
+`runs/signoff.csv`, and the 1.0 checks of the project beside `make eco1`;
+once the 1.0 run has ended it runs `signoff run
+signoff/hollandite_inv_eco1.toml --record` beside the 1.1 views and the
+checks of ECO 1. `SIGNOFF_PARTS=eco1` signs off ECO 1 alone, after a change
+that touches only ECO 1. On the fourth release build the two parts took
+2 h 52 min and 59 min, and the whole in one run would take about 3 h 24 min
+(Closed and open). An own check that fails is open only if `signoff/pending` lists it
 under `own:NAME`. Keep `THREADS=8`: the placer and the router give the
 recorded results only at that count, and even then the global route of the
 release build differed slightly from the fourth run's (`runs/eco1.rst`).
