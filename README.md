@@ -36,7 +36,7 @@ and every one of the project's own checks and fault cases passed.
 hollandite_inv: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`, with its recorded figures within 2% of the run's.
 
-**Release 1.0** is commit `65d20d7` (tag `v1.0` in the local history), with
+**Release 1.0** is commit `65d20d7` (tag `v1.0` where tags are kept), with
 the figures of the table below.
 
 Every figure in that table comes from that run (RTL `2fd3284`, flow
@@ -168,7 +168,7 @@ to `runs/signoff.csv`, ended
 with `record` 18 of 18 figures within 2%, in 22 min (`runs/eco1.rst`, Fourth
 release build).
 
-**Release 1.1** is commit `dc55b97` (tag `v1.1` in the local history): its
+**Release 1.1** is commit `dc55b97` (tag `v1.1` where tags are kept): its
 `eco/` is that of `14402ea`, and the commits between changed only records
 and documents. The commits after it change records and documents, and the
 picture rule of the Makefile (`ROUTED_DB`, to draw the 1.1 layout). The
