@@ -356,8 +356,13 @@ clean clone of `4ef7b9e` on a free host, `.ci/run` passed 10 of 10 in 1,708 s
 (28.5 minutes): the flow through placement 1,433 s, then the scan and reset
 runs 272 s beside the early sign-off (135 s) and the floorplan check and its
 fault case (10 s each); beside the flow, the function checks took 402 s, the
-ECO 1 function checks 138 s, the fault cases 155 s and the proofs 54 s. CI
-is under 30 minutes, not at 20: the flow through placement alone takes 24.
+ECO 1 function checks 138 s, the fault cases 155 s and the proofs 54 s. On
+a clean clone of `4779a04`, with nothing else running, it passed 10 of 10 in
+1,264 s (21.1 minutes): the flow through placement 1,067 s, then the scan
+and reset runs 196 s beside the early sign-off (93 s); beside the flow, the
+function checks took 276 s, the ECO 1 function checks 82 s, the fault cases
+93 s and the proofs 35 s. CI is under 30 minutes and near 20 on a quiet
+host; the flow through placement alone takes 18 to 24.
 
 The whole sign-off, outside CI:
 
