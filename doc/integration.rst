@@ -14,7 +14,10 @@ sign-off run, ``runs/fourth_route.rst``), which sign-off passed, that is
 from release 1.0. Where a table says so, its figures were made by the
 ``make handoff`` or ``make handoff-check`` step of that run, on the run's own
 final folder. The sizes of the plain SDC files come from the ECO 1
-development run (``runs/eco1.rst``), and release 1.1 is not signed off yet.
+development run (``runs/eco1.rst``). Release 1.1 is signed off (commit
+``dc55b97``, ``runs/eco1.rst``, Fourth release build); its views were built
+and checked there (``make handoff-check``, ``make handoff-sdc-check``), but
+the figures on this page were not made again from them.
 
 Revisions
 ---------

@@ -21,7 +21,8 @@ on the fourth release build with the thirteenth form of the ECO stage
 (`14402ea`) and released at commit `dc55b97` (see Release 1.1 below); it
 replaces the first build of 1.1 (`4dbc05f`, eleventh form). What stays
 open is listed under Closed and open: chiefly, `make signoff` has been
-timed in two parts (about 3 h 24 min together), not yet in one run.
+timed in two parts (2 h 52 min and 59 min, about 3 h 24 min if run in one),
+not yet in one run.
 
 ### Release 1.0
 
