@@ -468,6 +468,28 @@ cells, taps and SRAMs over the core.
      - 88,292
      - 12,507
      - 56.4%
+   * - fifth release build, ``make signoff`` in one run: 1.0 rebuilt (another layout) and signed off, held to its record (SIGNOFF PASS)
+     - 2fd3284, flow 65d20d7 (clone of 205ac2e)
+     - final, extracted
+     - +7.3 / +810.2
+     - 0
+     - +11.3 / +11.3
+     - none
+     - 0 (router), deck passes
+     - 88,265
+     - 12,505
+     - 56.3%
+   * - same run, ECO 1 thirteenth form in three rounds, two of them with a second try (SIGNOFF PASS)
+     - 2fd3284 with ``eco/``, flow 205ac2e
+     - ECO 1 stage, extracted
+     - +7.2 / +810.2
+     - 0
+     - +11.3 / +11.3
+     - none
+     - 0 (router), deck passes; 12 single-net markers of the check on three rerouted nets
+     - 88,292
+     - 12,507
+     - 56.4%
 
 The records:
 
@@ -495,8 +517,8 @@ The records:
   fourth whole sign-off run, which passed, with the release run.
 - ``eco1.rst``: ECO 1 (``scan_out`` gated, ID version 2) on the routed 1.0
   database: the functional patch from the two netlists, the twelve tries at
-  routing only the changed nets, the four release builds, and the checks
-  run on them.
+  routing only the changed nets, the five release builds (the fifth a single
+  run of ``make signoff``), and the checks run on them.
 
 ``placed.png`` shows the placement of the fourth route's run, standard cells
 in grey and the SRAMs filled in green. ``routed.png`` shows the routed layout

@@ -19,10 +19,13 @@ Release 1.0 is the frozen design (`65d20d7`). Release 1.1 is 1.0 with ECO 1
 made on the routed 1.0 database (scan_out gated, ID version 2), signed off
 on the fourth release build with the thirteenth form of the ECO stage
 (`14402ea`) and released at commit `dc55b97` (see Release 1.1 below); it
-replaces the first build of 1.1 (`4dbc05f`, eleventh form). What stays
-open is listed under Closed and open: chiefly, `make signoff` has been
-timed in two parts (2 h 52 min and 59 min, about 3 h 24 min if run in one),
-not yet in one run.
+replaces the first build of 1.1 (`4dbc05f`, eleventh form). `make signoff
+THREADS=8` has since run in one go from an empty build folder on a clean
+clone of `205ac2e` (the fifth release build): both sign-offs passed with
+every own check, in 3 h 57 min 41 s, under the five hours aimed at, and the
+release run of 1.1 on that build, held to the record of `dc55b97`,
+passed too (`runs/eco1.rst`, Fifth release build). What stays open is
+listed under Closed and open.
 
 ### Release 1.0
 
@@ -180,11 +183,11 @@ route gives at eight threads (88,281 cells, not release 1.0's 88,265), and
 it was built in three parts. Its figures stay in `runs/eco1.rst` (Third
 release build).
 
-| ECO target | goal | fourth release build (thirteenth form) |
-|---|---|---|
-| cells added | 27 (18 gates, 9 for the ID) | 27 |
-| cells removed, resized, moved | 0 | 0, 0, 0 |
-| nets rerouted | at most 284 (84 changed, at most 100 crossing new cells, at most 100 named by the checks) | 158 (74 changed, 74 crossing new cells, 10 released at pins); 156 as sign-off counts them |
+| ECO target | goal | fourth release build (thirteenth form) | fifth release build (one run, same form) |
+|---|---|---|---|
+| cells added | 27 (18 gates, 9 for the ID) | 27 | 27 |
+| cells removed, resized, moved | 0 | 0, 0, 0 | 0, 0, 0 |
+| nets rerouted | at most 284 (84 changed, at most 100 crossing new cells, at most 100 named by the checks) | 158 (74 changed, 74 crossing new cells, 10 released at pins); 156 as sign-off counts them | 159 by the stage's count; 157 as sign-off counts them |
 
 Slack in ps from the sign-off runs of the fourth release build, 1.0 on
 `d92d196` and ECO 1 on `14402ea`:
@@ -228,6 +231,32 @@ earlier forms, for the record (`runs/eco1.rst`):
   on the third release build's database in a development run, signed off
   there; on the fourth release build it stopped in round 2.
 
+**One run of `make signoff` (fifth release build).** `make signoff
+THREADS=8` on a clean clone of `205ac2e` (the thirteenth form, as at
+`dc55b97`) with an empty build folder ran from 19:45:25 to 23:43:06,
+3 h 57 min 41 s, and ended `failed: none`: 2 h 40 min of 1.0 stages
+(detailed routing 112 min), the 1.0 sign-off (2,024 s) and own checks
+beside the ECO stage (2,805 s: round 1, then rounds 2 and 3, each with its
+second try), then the ECO 1 sign-off (1,845 s, `--record`) beside the 1.1
+views and the ECO 1 own checks. Its verdicts:
+
+    SIGNOFF PASS hollandite_inv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hollandite_inv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with `record` 18 of 18 for 1.0, and every own check of each passed with its
+fault cases. Its layout is not the fourth release build's: from equal
+placement and tree databases, the repair stage's detailed placement
+mirrored one instance fewer, and global and detailed route then went their
+own ways (setup +7.3 ps at SS against +9.6). Slack in ps, 1.0 → ECO 1,
+SS / TT / FF: func setup +7.3 / +236.6 / +306.6 → +7.2 / +252.4 / +315.8,
+func hold +42.0 / +25.7 / +11.3 → +41.9 / +26.2 / +11.3, shift setup
++810.2 / +908.1 / +961.6 unchanged, shift hold as func. The ECO 1 rows
+that `--record` wrote in the clone are not committed: release 1.1 keeps the
+record of `dc55b97`, and the release run on this build, held to it, ended `SIGNOFF PASS
+hollandite_inv_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
+faults` with `record` 18 of 18 within 2% (25 min, `runs/eco1.rst`, Fifth
+release build).
+
 ### Closed and open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
@@ -252,43 +281,45 @@ layout, and each fails on its fault case. ECO 1: the patched sources, the
 functional patch proved by `equiv`, the scan_out gates, placement with the
 1.0 cells locked, routing of the changed nets alone in rounds around
 obstructions, the plain hand-off SDC with its check, the whole sign-off of
-ECO 1 with every own check, and the release run of 1.1.
+ECO 1 with every own check, the release run of 1.1, and one whole `make
+signoff` from an empty build folder on a clean clone (fifth release build).
 
 Open (for release 1.0 none of them is a sign-off check):
 
 - Detailed routing takes 91 to 127 minutes at 8 threads (91 on the fourth
-  release build with nothing else running, 106 in the third run).
+  and 112 on the fifth release build with nothing else running, 106 in the
+  third run).
   The M2 and M3 global-route adjustments of this run cut the first pass's
   markers from 35,648 to 29,769, but not the time (`runs/fourth_route.rst`).
 - The hand-off GDS has no metal fill; the kit gives no density rules.
 - In release 1.0, in functional mode each `scan_out` carries the last flop
   of its chain, so 13 of them are unknown until that flop is written.
   Release 1.1 gates them with `scan_en`.
-- `make signoff` has not run in one go from an empty build folder to its
-  end with the stage as it is. On the fourth release build it ran in two
-  parts on one build folder: the first `make signoff` (clean clone of
-  `d92d196`, empty folder) took 2 h 52 min 32 s, of which 2 h 24 min were
-  the 1.0 stages (91 min of detailed routing) and 28 min the 1.0 sign-off
-  and own checks beside the ECO stage, which stopped in round 2; after the
-  fix (`14402ea`), `SIGNOFF_PARTS=eco1 make signoff` took 59 min 23 s (ECO
-  stage 33 min 30 s, then the ECO 1 sign-off, 26 min, beside the 1.1 views
-  and the ECO 1 own checks). In one run the ECO stage overlaps the 1.0
-  sign-off, so the whole would be about 2 h 24 min + 33 min 30 s + 26 min
-  = 3 h 24 min on this host, under the five hours aimed at, with nothing
-  else running. The three earlier release builds, each with other runs
-  beside it, took 2 h 45 min to 3 h 21 min for the 1.0 stages alone.
-- Global route at eight threads gives one of two results from the same
-  inputs: 88,265 cells (the fourth run, release 1.0, and the fourth release
-  build) or 88,281 (the three release builds between). Both pass sign-off
-  held to release 1.0's record; the later stages repeat exactly from
-  either.
+- `make signoff` is timed at 3 h 57 min 41 s in one run (fifth release
+  build, `205ac2e`, with nothing else on the host), under the five hours
+  aimed at but 34 min over the 3 h 24 min estimated from the fourth release
+  build's two parts: detailed routing took 112 min (91 before), and the ECO
+  stage 46 min 44 s (33 min 30 s), since both its later rounds needed their
+  second try. Both vary with the layout that detailed routing gives.
+- The flow does not repeat exactly at eight threads. From the same inputs
+  global route has given 88,265 or 88,281 cells, and on the fifth release
+  build, from power grid, placement and tree databases equal byte for byte
+  to the fourth's, the repair stage's detailed placement mirrored 30,062
+  instances instead of 30,063; global route then gave the same figures but
+  other guides, and the final layout had +7.3 ps of setup at SS where the
+  fourth release build (and release 1.0) had +9.6. Every such layout built
+  so far has passed sign-off held to release 1.0's record.
 - The ECO stage's rounds depend on the 1.0 layout they start from: the
   twelfth form passed on the 88,281-cell layout and stopped on the
-  88,265-cell one. The thirteenth form has run on the second only.
+  88,265-cell one. The thirteenth form has run on two layouts, the fourth
+  and the fifth release builds', and passed on both (one and two second
+  tries); the router could still leave violations after a second try on
+  another layout, and the stage would then stop.
 - The router's checker, run by the ECO stage after its last round, reports
-  four single-net markers (metal spacing and end-of-line on M2) on the
-  rerouted net `_043852_` of release 1.1; they name no held net, and
-  sign-off's `routing` (0 violations) and `drc` pass.
+  single-net markers on rerouted nets: four (metal spacing and end-of-line
+  on M2) on `_043852_` of release 1.1, and twelve on `_042349_`,
+  `_043852_` and `_042959_` on the fifth release build. They name no held
+  net, and sign-off's `routing` (0 violations) and `drc` pass.
 - The 64x64 banks stand 0.032 um below the core's top edge so that their pins
   land on M4 tracks; the floorplan check counts a gap under one row as flush.
 - One mutant of the sign-off draw survives: the timed-out flag of entry 5
@@ -369,9 +400,9 @@ The whole sign-off, outside CI:
 
     make signoff THREADS=8
 
-It rebuilds release 1.0 from a clean checkout to GDS (2 h 24 min of stage
-time on 8 threads with nothing else running, up to 3 h 21 min with other
-runs beside it; 91 to 127 minutes and 34 GB of it in detailed routing),
+It rebuilds release 1.0 from a clean checkout to GDS (2 h 24 min and 2 h 40 min of stage
+time on 8 threads on two builds with nothing else running, up to 3 h 21 min
+with other runs beside it; 91 to 127 minutes and 34 GB of it in detailed routing),
 with the ECO 1 netlist patch (the patched copy, its synthesis and the cone
 patch) built beside the 1.0 stages; then `tests/signoff.sh` runs `signoff
 run signoff/hollandite_inv.toml`, held to the record in
@@ -379,9 +410,9 @@ run signoff/hollandite_inv.toml`, held to the record in
 once the 1.0 run has ended it runs `signoff run
 signoff/hollandite_inv_eco1.toml --record` beside the 1.1 views and the
 checks of ECO 1. `SIGNOFF_PARTS=eco1` signs off ECO 1 alone, after a change
-that touches only ECO 1. On the fourth release build the two parts took
-2 h 52 min and 59 min, and the whole in one run would take about 3 h 24 min
-(Closed and open). An own check that fails is open only if `signoff/pending` lists it
+that touches only ECO 1. In one run on a clean clone of `205ac2e` (fifth
+release build) it took 3 h 57 min 41 s with nothing else on the host
+(`runs/eco1.rst`, Fifth release build). An own check that fails is open only if `signoff/pending` lists it
 under `own:NAME`. Keep `THREADS=8`: the placer and the router give the
 recorded results only at that count, and even then the global route of the
 release build differed slightly from the fourth run's (`runs/eco1.rst`).
