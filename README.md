@@ -393,7 +393,10 @@ a clean clone of `4779a04`, with nothing else running, it passed 10 of 10 in
 1,264 s (21.1 minutes): the flow through placement 1,067 s, then the scan
 and reset runs 196 s beside the early sign-off (93 s); beside the flow, the
 function checks took 276 s, the ECO 1 function checks 82 s, the fault cases
-93 s and the proofs 35 s. CI is under 30 minutes and near 20 on a quiet
+93 s and the proofs 35 s. On a clean clone of `ed7bdfc` (documents only
+after `4779a04`), run on its own after the fifth release build, it passed
+10 of 10 in 1,308 s (21.8 minutes): the flow through placement 1,109 s,
+the scan and reset runs 197 s beside the early sign-off (102 s). CI is under 30 minutes and near 20 on a quiet
 host; the flow through placement alone takes 18 to 24.
 
 The whole sign-off, outside CI:
