@@ -10,6 +10,7 @@ include tests/gatesim/gatesim.mk
 include tests/layout/layout.mk
 include tests/formal/formal.mk
 include tests/faults/faults.mk
+include tests/power/power.mk
 
 export THREADS FLOW_DIR
 export SDC_FUNC := flow/sdc/func.sdc
@@ -20,7 +21,7 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_NAME).synth.v
 SCRIPTS := flow/scripts
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place cts resize groute droute eco final views signoff run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
+.PHONY: all synth floorplan pdn place cts resize groute droute eco recover final views signoff run-tcl check-floorplan check-floorplan-fault picture ci-flow ci clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -84,9 +85,9 @@ pdn: $(PDN_ODB)
 PLACE_ODB := $(FLOW_DIR)/place/$(DESIGN_NAME).odb
 # The gate-level benches' own SCAN_ settings do not touch placement
 PLACE_SETTINGS := DESIGN_NAME SS_LIBS MACRO_LIBS SETRC_TCL REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_FANOUT \
-  $(sort $(filter-out SCAN_CHAINS SCAN_FAULT_% SCAN_VERILATOR,$(filter PLACE_% SCAN_%,$(.VARIABLES))))
+  TIE_LO $(sort $(filter-out SCAN_CHAINS SCAN_FAULT_% SCAN_VERILATOR,$(filter PLACE_% SCAN_% SPARE_%,$(.VARIABLES))))
 $(FLOW_DIR)/place/inputs.sha: FORCE | $(PDN_ODB)
-	$(call stamp,$(PDN_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl scan.tcl place.tcl report.tcl),$(PLACE_SETTINGS))
+	$(call stamp,$(PDN_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl scan.tcl spares.tcl place.tcl report.tcl),$(PLACE_SETTINGS))
 
 $(PLACE_ODB): $(FLOW_DIR)/place/inputs.sha
 	$(call timed,place,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/place.log $(SCRIPTS)/place.tcl > /dev/null)
@@ -96,22 +97,25 @@ place: $(PLACE_ODB)
 
 # Clock trees, with the SRAM clock pins hung back at their scheduled offsets
 CTS_ODB := $(FLOW_DIR)/cts/$(DESIGN_NAME).odb
-CTS_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS TT_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE $(sort $(filter CTS_%,$(.VARIABLES)))
+CTS_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS TT_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE SCAN_RESETS \
+  $(sort $(filter CTS_%,$(.VARIABLES)))
 $(FLOW_DIR)/cts/inputs.sha: FORCE | $(PLACE_ODB)
-	$(call stamp,$(PLACE_ODB) $(SDC_FUNC) $(CTS_OFFSETS) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl clock_leaves.tcl cts.tcl offsets.tcl),$(CTS_SETTINGS))
+	$(call stamp,$(PLACE_ODB) $(FLOW_DIR)/place/scan_chains.txt $(SDC_FUNC) $(CTS_OFFSETS) \
+	  $(addprefix $(SCRIPTS)/,common.tcl corners.tcl clock_leaves.tcl scan.tcl hold_classes.tcl cts.tcl offsets.tcl),$(CTS_SETTINGS))
 
 $(CTS_ODB): $(FLOW_DIR)/cts/inputs.sha
 	$(call timed,cts,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/cts.log $(SCRIPTS)/cts.tcl > /dev/null)
-	@cat $(@D)/offsets.rpt $(@D)/clock.rpt
+	@cat $(@D)/offsets.rpt $(@D)/clock.rpt $(@D)/hold_classes_placed_order.rpt $(@D)/hold_classes.rpt
 
 cts: $(CTS_ODB)
 
 # Timing and hold repair at both corners
 RESIZE_ODB := $(FLOW_DIR)/resize/$(DESIGN_NAME).odb
-RESIZE_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_FANOUT \
-  $(sort $(filter RESIZE_%,$(.VARIABLES)))
+RESIZE_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_USE SCAN_ENABLE SCAN_RESETS CTS_WIRE_LAYER REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_FANOUT \
+  $(sort $(filter RESIZE_% HOLD_%,$(.VARIABLES)))
 $(FLOW_DIR)/resize/inputs.sha: FORCE | $(CTS_ODB)
-	$(call stamp,$(CTS_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl resize.tcl report_corners.tcl report_shift.tcl),$(RESIZE_SETTINGS))
+	$(call stamp,$(CTS_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl scan.tcl hold_classes.tcl resize.tcl \
+	  report_corners.tcl report_shift.tcl),$(RESIZE_SETTINGS))
 
 $(RESIZE_ODB): $(FLOW_DIR)/resize/inputs.sha
 	$(call timed,resize,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/resize.log $(SCRIPTS)/resize.tcl > /dev/null)
@@ -124,7 +128,8 @@ resize: $(RESIZE_ODB)
 GROUTE_ODB := $(FLOW_DIR)/groute/$(DESIGN_NAME).odb
 GROUTE_SETTINGS := $(RESIZE_SETTINGS) FP_SIGNAL_LAYERS FP_CLOCK_LAYERS $(sort $(filter GRT_%,$(.VARIABLES)))
 $(FLOW_DIR)/groute/inputs.sha: FORCE | $(RESIZE_ODB)
-	$(call stamp,$(RESIZE_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl groute.tcl report_corners.tcl report_shift.tcl),$(GROUTE_SETTINGS))
+	$(call stamp,$(RESIZE_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl scan.tcl hold_classes.tcl groute.tcl \
+	  report_corners.tcl report_shift.tcl),$(GROUTE_SETTINGS))
 
 $(GROUTE_ODB): $(FLOW_DIR)/groute/inputs.sha
 	$(call timed,groute,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/groute.log $(SCRIPTS)/groute.tcl > /dev/null)
@@ -158,12 +163,24 @@ $(ECO_ODB): $(FLOW_DIR)/eco/inputs.sha
 
 eco: $(ECO_ODB)
 
+# Threshold-flavour recovery on the routed layout, guarded at SS and FF in both modes
+RECOVER_ODB := $(FLOW_DIR)/recover/$(DESIGN_NAME).odb
+RECOVER_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS TT_LIBS MACRO_LIBS FP_SIGNAL_LAYERS FP_CLOCK_LAYERS GRT_ADJUSTMENTS ECO_SETUP_MARGIN ECO_HOLD_GUARD
+$(FLOW_DIR)/recover/inputs.sha: FORCE | $(ECO_ODB)
+	$(call stamp,$(ECO_ODB) $(FLOW_DIR)/eco/$(DESIGN_NAME).spef $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl recover.tcl),$(RECOVER_SETTINGS))
+
+$(RECOVER_ODB): $(FLOW_DIR)/recover/inputs.sha
+	$(call timed,recover,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/recover.log $(SCRIPTS)/recover.tcl > /dev/null)
+	@cat $(@D)/summary.rpt
+
+recover: $(RECOVER_ODB)
+
 # Fill, final database, netlists, parasitics and GDS
 FINAL_ODB := $(FLOW_DIR)/final/$(DESIGN_NAME).odb
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN_NAME).gds
 FINAL_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL SCAN_ENABLE $(sort $(filter FINAL_%,$(.VARIABLES)))
-$(FLOW_DIR)/final/inputs.sha: FORCE | $(ECO_ODB)
-	$(call stamp,$(ECO_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl final.tcl report_corners.tcl report_shift.tcl),$(FINAL_SETTINGS))
+$(FLOW_DIR)/final/inputs.sha: FORCE | $(RECOVER_ODB)
+	$(call stamp,$(RECOVER_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl final.tcl report_corners.tcl report_shift.tcl),$(FINAL_SETTINGS))
 
 $(FINAL_ODB): $(FLOW_DIR)/final/inputs.sha
 	$(call timed,final,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/final.log $(SCRIPTS)/final.tcl > /dev/null)
@@ -191,9 +208,6 @@ include flow/handoff.mk
 
 views: handoff
 
-# ECO 1 on the routed 1.0 database
-include eco/eco1.mk
-
 # Floorplan and scan check, and its fault case, which the check must reject
 check-floorplan: $(PLACE_ODB)
 	$(OPENROAD) tests/check_floorplan.tcl
@@ -202,9 +216,11 @@ check-floorplan-fault: $(PLACE_ODB)
 	@mkdir -p $(FLOW_DIR)/check
 	CHECK_DB=$(FLOW_DIR)/check/fault.odb $(OPENROAD) -log $(FLOW_DIR)/check/fault.log tests/cases/floorplan_fault.tcl
 	@if CHECK_DB=$(FLOW_DIR)/check/fault.odb $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_DIR)/check/fault_check.log 2>&1; then \
-	  echo "check-floorplan-fault: the check passed a turned SRAM and a moved pin"; exit 1; fi
+	  echo "check-floorplan-fault: the check passed a turned SRAM, a moved pin, a bypassed scan_out gate and missing spare groups"; exit 1; fi
 	@grep "^FAIL" $(FLOW_DIR)/check/fault_check.log
-	@grep -q "^FAIL orientation/" $(FLOW_DIR)/check/fault_check.log && grep -q "^FAIL pins/south" $(FLOW_DIR)/check/fault_check.log
+	@grep -q "^FAIL orientation/" $(FLOW_DIR)/check/fault_check.log && grep -q "^FAIL pins/south" $(FLOW_DIR)/check/fault_check.log && \
+	  grep -q "^FAIL scan_out_gate/5:" $(FLOW_DIR)/check/fault_check.log && test $$(grep -c "^FAIL scan_out_gate/" $(FLOW_DIR)/check/fault_check.log) -eq 1 && \
+	  grep -q "^FAIL spare_groups:" $(FLOW_DIR)/check/fault_check.log && grep -q "^FAIL spare_reach:" $(FLOW_DIR)/check/fault_check.log
 	@echo "check-floorplan-fault: the check failed on the faults, as it must"
 
 # Layout picture of the placed design
@@ -215,7 +231,6 @@ runs/placed.png: $(PLACE_ODB) $(SCRIPTS)/picture.tcl
 	convert $(FLOW_DIR)/place/placed_full.png -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$@
 
 # Layout picture of the routed design, signal and clock wires shown
-# ROUTED_DB=build/flow/eco1/hollandite_inv.odb draws release 1.1, as committed.
 ROUTED_DB ?= $(FINAL_ODB)
 runs/routed.png: $(ROUTED_DB) $(SCRIPTS)/picture.tcl
 	PICTURE_DB=$(abspath $<) PICTURE=$(abspath $(FLOW_DIR))/final/routed_full.png PICTURE_WIDTH=$$((2 * $(PICTURE_WIDTH))) \
@@ -228,12 +243,12 @@ picture: runs/placed.png runs/routed.png
 run-tcl:
 	STAGE_DIR=$(FLOW_DIR)/$(or $(STAGE),scratch) $(OPENROAD) $(SCRIPT)
 
-# Whole sign-off of release 1.0 and ECO 1: the flow to GDS, the sign-off command with its record, and the project's
-# own checks; the script builds ECO 1 beside the 1.0 sign-off
-# The ECO 1 netlist patch needs only the patched RTL and the 1.0 netlist, so it is built beside the 1.0 stages.
+# Whole sign-off: the flow to GDS, the hand-off views, the sign-off command and the project's own checks
+# SIGNOFF_RECORD=1 renews the sign-off record, runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff:
-	$(MAKE) -j2 $(FINAL_GDS) $(ECO1_PATCH)
-	THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) bash tests/signoff.sh
+	$(MAKE) $(FINAL_GDS)
+	THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) SIGNOFF_RECORD=$(SIGNOFF_RECORD) bash tests/signoff.sh
 
 # Everything CI needs from the flow
 ci-flow: place check-floorplan

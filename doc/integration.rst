@@ -22,21 +22,33 @@ the figures on this page were not made again from them.
 Revisions
 ---------
 
-Release 1.1 is release 1.0 with ECO 1, a change made on the routed 1.0
-layout. Its outline, pins, pin order, placement and clock tree are those of
-1.0, so a chip floorplan and routing made for 1.0 take 1.1 unchanged. Two
-things change for the chip:
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
 
-- ``scan_out`` reads 0 in functional operation (``scan_en`` low) and the
-  chain while shifting, as the RTL has always stated. In 1.0 it carries the
-  last flop of its chain in both modes.
-- ``ID`` reads ``32'h494e5602`` (``32'h494e5601`` in 1.0), so that software
-  can tell the revisions apart.
+   * - release
+     - commit
+     - what changes for the chip
+   * - 1.0
+     - ``65d20d7``
+     - The first release. ``ID`` reads ``32'h494e5601``, and each ``scan_out``
+       carries the last flop of its chain in both modes.
+   * - 1.1
+     - ``dc55b97``
+     - Release 1.0 with ECO 1, made on the routed 1.0 layout. ``scan_out``
+       reads 0 in functional operation (``scan_en`` low) and the chain while
+       shifting, as the RTL states, and ``ID`` reads ``32'h494e5602``. The
+       outline, pins, placement and clock tree are those of 1.0.
+   * - 1.2
+     - main, not yet signed off
+     - The block rebuilt from its sources with ECO 1 in the RTL. It behaves
+       as 1.1 at every port and register. The outline, pins and pin order are
+       those of 1.0, so a chip floorplan and routing made for 1.0 or 1.1 take
+       1.2 unchanged. The placement, clock tree and every view are new, and
+       the block carries spare cells for metal-only fixes (see Spare cells).
 
-Take every view from the 1.1 hand-off. The netlist, parasitics, timing models
-and GDS all differ from 1.0 in the cells that the ECO added (see Views). The
-block has no spare cells, so a later logic fix that needs more than a few
-gates will need new base layers, as ECO 1 did, and not a metal-only change.
+Take every view from the hand-off of the release that you build with. The
+netlists, parasitics, timing models and GDS of two releases differ.
 
 Placement and pins
 ------------------
@@ -371,8 +383,8 @@ After a reset
 Scan
 ----
 
-All flops are scan flops, on 18 chains. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``.
+All flops are scan flops, on 18 chains, except the spare flops, which are on
+no chain. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table:: Chains of the build's placement
    :header-rows: 1
@@ -390,13 +402,16 @@ All flops are scan flops, on 18 chains. Chain i runs from ``scan_in[i]`` to
      - ``tb_clk``
      - 19
 
-The chains are stitched again at every placement, so take their lengths and
-order from the netlist of the hand-off.
+The chains are stitched at every placement, and from release 1.2 stitched
+again in a new order after the clock tree, so take their lengths and order
+from the netlist of the hand-off (``scan_chains.txt`` of the clock-tree stage
+lists them).
 
 Drive ``scan_en`` high to shift, and tie it low or drive it low in functional
 operation. From release 1.1 each ``scan_out`` passes through an AND gate
 with ``scan_en``, so it reads 0 in functional operation and the chain's last
-flop while shifting. In release 1.0 it carries the last flop in both modes,
+flop while shifting. In 1.1 the gate was added by ECO 1, and from 1.2 the
+scan stitching places it. In release 1.0 it carries the last flop in both modes,
 and 13 of the 18 outputs are unknown after reset until that flop is written.
 A tester that captures with ``scan_en`` low sees the captured value of the
 last flop only once ``scan_en`` is high again, so strobe the first unload
@@ -407,15 +422,36 @@ comes out inverted when the chain's length is odd. While ``scan_en`` is high
 the SRAM write enables are held off, so shifting leaves the memories as they
 were.
 
+Spare cells
+-----------
+
+From release 1.2 the block holds 96 groups of spare cells, so that a logic
+fix can be made in metal alone. Each group holds two INVx1, a BUFx2, two
+NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an XOR2x2, an AOI22x1, an AO22x1,
+a DFFHQNx1 flop and a TIELOx1, all RVT. The cells of group N are named
+``spare_N_inv1``, ``spare_N_inv2``, ``spare_N_buf``, ``spare_N_nand1``,
+``spare_N_nand2``, ``spare_N_nor1``, ``spare_N_nor2``, ``spare_N_and``,
+``spare_N_or``, ``spare_N_xor``, ``spare_N_aoi``, ``spare_N_mux``,
+``spare_N_flop`` and ``spare_N_tie``. Every input of a group is tied low by
+its TIELOx1 on net ``spare_N_low``, and every output is open. The flop has
+no clock and is on no scan chain, so a fix that uses it must also add it to
+a chain or accept a flop outside scan.
+
+The groups are spread over the standard-cell area by the placed logic, more
+densely at ``regs``, ``timeout``, ``scoreboard`` and ``collector``, and every
+cell lies within 40 um of a group (*Hollandite-INV design*, section Spare
+cells). ``make layout-checks`` checks that every group is still whole,
+tied and open in the final layout, and writes their places to
+``doc/spare_cells.rst``.
+
 Views
 -----
 
-``make handoff`` builds the hand-off views of release 1.1 into
-``build/flow/handoff/`` from the ECO 1 database (``build/flow/eco1``),
-running the flow and the ECO first where they are out of date. With
-``HANDOFF_FROM=build/flow/final`` it builds the views of release 1.0 from the
-final stage's database. ``HANDOFF_DIR`` names another folder for the views,
-and ``HANDOFF_FROM`` another build's final folder. A final folder without the
+``make handoff`` builds the hand-off views into ``build/flow/handoff/`` from
+the final stage's database (``build/flow/final``), running the flow first
+where it is out of date. The views of releases 1.0 and 1.1 are built the
+same way at their own commits. ``HANDOFF_DIR`` names another folder for the
+views, and ``HANDOFF_FROM`` another build's final folder. A final folder without the
 flow's stage stamp, such as a copy, is taken as it is and starts no stage of
 the flow. The views are built, not kept in the repository, and
 ``manifest.txt`` beside them lists their checksums and the commit they were

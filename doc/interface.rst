@@ -609,6 +609,8 @@ in bits [7:0], so that software can tell the revisions apart:
      - ``32'h494e5601``
    * - release 1.1 (ECO 1)
      - ``32'h494e5602``
+   * - release 1.2
+     - ``32'h494e5602``
 
 Clocks and resets
 -----------------

@@ -40,6 +40,9 @@ export SYNTH_BUFFER := BUFx2_ASAP7_75t_R A Y
 # Floorplan
 export FP_UTILIZATION := 0.52
 export FP_ASPECT := 0.5
+# Core width and height in um, held at release 1.0's since the chip holds the outline (a die of 275.670 x 138.240 um
+# with the margin below); the starting utilization follows from the netlist
+export FP_CORE_SIZE := 271.350 133.920
 export FP_CORE_MARGIN := 2.16
 # Rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um
 export FP_HEIGHT_STEP := 2.16
@@ -93,6 +96,24 @@ export SCAN_RESETS := core_rst_n ring_rst_n tb_rst_n
 export SCAN_CORE_CHAINS := 16
 # Each core chain runs down and up its strip twice, so it starts and ends at the north scan pins
 export SCAN_COLUMNS := 4
+# Each chain ends in an AND2 with the scan enable, so that scan_out reads 0 in functional mode
+export SCAN_OUT_GATE := AND2x2_ASAP7_75t_R
+
+# Spare cells
+# Groups of 14 cells (1.458 um2) for metal-only fixes, spread by placed cell area over a grid of 12 x 6 bins, the
+# registers of the control units counted three times; derived in the plan
+export SPARE_GROUPS := 96
+export SPARE_COLUMNS := 12
+export SPARE_ROWS := 6
+export SPARE_MIN_SHARE := 0.02
+# Farthest that any placed cell may lie from the centre of its nearest group, in um (Manhattan)
+export SPARE_REACH := 40
+export SPARE_CONTROL_UNITS := u_regs u_timeout u_scoreboard u_collector
+export SPARE_CONTROL_WEIGHT := 3
+export SPARE_CELLS := inv1 INVx1_ASAP7_75t_R inv2 INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R \
+  nand1 NAND2x1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R \
+  and AND2x2_ASAP7_75t_R or OR2x2_ASAP7_75t_R xor XOR2x2_ASAP7_75t_R aoi AOI22x1_ASAP7_75t_R mux AO22x1_ASAP7_75t_R \
+  flop DFFHQNx1_ASAP7_75t_R
 
 # Picture
 export PICTURE_WIDTH := 900
@@ -131,17 +152,23 @@ export REPAIR_MAX_FANOUT := 48
 
 # Timing repair after the tree
 export RESIZE_SETUP_MARGIN := 10
-export RESIZE_HOLD_MARGIN := 20
 export RESIZE_MAX_HOLD_PERCENT := 15
+# Hold repair uses the kit's hold cells, which give more delay for their area than BUFx2, the smallest buffer that
+# placement may use
+export RESIZE_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Hold margins by class, at the tree, at global route and in its second round, from the worst drift of FF hold
+# slack between the global-route estimate and the extracted layout in release 1.0's fifth build, plus 2 ps:
+# flop to flop 12.5 ps (scan hops across leaves; 11.0 functional, 10.5 scan hops in a leaf), ports and SRAM pins 16.6
+export HOLD_MARGIN_CORE := 15
+export HOLD_MARGIN_EDGE := 19
+# Hold endpoints after the tree are counted under release 1.0's single margin, for comparison
+export CTS_HOLD_REPORT_MARGIN := 20
 
 # Routing
 # M2 and M3 keep more room: the first detailed-route pass of the third run left 8,522 M2 end-of-line and 3,094 M3
 # spacing markers among signal wires, crowded over the ITAG busy array; these adjustments took M2 demand at
 # global route from 294k to 229k with no overflow and setup at +10.1 ps, against the stock 0.25 everywhere
 export GRT_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25
-# Hold at global route aims 20 ps over the limit, as after the tree: in the third run, with 15 ps at both, a port path
-# lost 6.7 ps in global route's legalization and 8.5 ps more from the global-route estimate to sign-off.
-export GRT_HOLD_MARGIN := 20
 export DRT_END_ITERATION := 64
 
 # Finishing

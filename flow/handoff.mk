@@ -1,7 +1,7 @@
 # Hand-off views for chip integration
 
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
-HANDOFF_FROM ?= $(FLOW_DIR)/eco1
+HANDOFF_FROM ?= $(FLOW_DIR)/final
 HANDOFF_LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap
 HANDOFF_TOLERANCE_PS ?= 3
 HANDOFF_TRANSITION_PS ?= 10
@@ -14,12 +14,11 @@ HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 
 .PHONY: handoff handoff-check handoff-check-fault handoff-sdc-check handoff-sdc-check-fault
 
-# Bring the flow's own final or ECO 1 folder up to date first
-# Release 1.1 is built from ECO 1 (the default); HANDOFF_FROM=$(FLOW_DIR)/final builds release 1.0. A folder with a
-# database but no stage stamp was copied in. Its files are taken as they are, because the stamps would otherwise start
+# Bring the flow's own final folder up to date first
+# A folder with a database but no stage stamp was copied in. Its files are taken as they are, because the stamps would otherwise start
 # the whole flow in that folder.
 HANDOFF_FINAL :=
-ifneq ($(filter $(abspath $(HANDOFF_FROM)),$(abspath $(FLOW_DIR)/final $(FLOW_DIR)/eco1)),)
+ifneq ($(filter $(abspath $(HANDOFF_FROM)),$(abspath $(FLOW_DIR)/final)),)
 ifneq ($(wildcard $(HANDOFF_FROM)/inputs.sha)$(if $(wildcard $(HANDOFF_SOURCE).odb),,none),)
 HANDOFF_FINAL := $(HANDOFF_FROM)/$(DESIGN_NAME).gds
 endif

@@ -491,37 +491,31 @@ cells, taps and SRAMs over the core.
      - 12,507
      - 56.4%
 
-The records:
+The records, each named by its title:
 
-- ``trial_synthesis.rst``: the size of the two-window netlist, which set
+- `Trial synthesis at two windows a port <trial_synthesis.rst>`_, which set
   ``WINDOWS_PER_PORT`` to 1.
-- ``first_placement.rst``: the ITAG map loop that missed by 232 ps.
-- ``one_window.rst``: the first placements at one window a port, with the
-  failing endpoints by unit and the global-route congestion.
-- ``synthesis_settings.rst``: the ABC settings compared on one RTL copy.
-- ``timing_cuts.rst``: the runs on 29d47cc and a6f01f7.
-- ``final_placement.rst``: the run on 1003d9d, with the floorplan check, its
-  fault case and the early sign-off.
-- ``clock_tree.rst``: the tree's buffers and clock gates, and how the SRAM
-  clock pins are hung back at their offsets.
-- ``first_route.rst``: the first routed layout, its ECO and the first whole
-  sign-off run.
-- ``second_route.rst``: the register names kept through synthesis, the tie
-  cells, the mesh power grid, and the second routed layout with its sign-off
-  run.
-- ``third_route.rst``: the clock leaves split by distance, the slew margins,
-  the re-planned offsets, where the router's first-pass markers sit, and the
-  third whole sign-off run from a clean checkout.
-- ``fourth_route.rst``: the fanout cap, the second slew and hold round at
-  global route, the offsets tuned by flavour on the routed layout, and the
-  fourth whole sign-off run, which passed, with the release run.
-- ``eco1.rst``: ECO 1 (``scan_out`` gated, ID version 2) on the routed 1.0
-  database: the functional patch from the two netlists, the twelve tries at
-  routing only the changed nets, the five release builds (the fifth a single
-  run of ``make signoff``), and the checks run on them.
+- `First placement <first_placement.rst>`_, the ITAG map loop.
+- `One window a port <one_window.rst>`_, the first placements at one window
+  a port.
+- `Synthesis settings <synthesis_settings.rst>`_, the ABC settings compared
+  on one RTL copy.
+- `Timing cuts in the timeout and issue units <timing_cuts.rst>`_.
+- `Final placement <final_placement.rst>`_, with the floorplan check and the
+  early sign-off.
+- `Clock tree and scheduled offsets <clock_tree.rst>`_.
+- `First routed layout <first_route.rst>`_ and `Second routed layout
+  <second_route.rst>`_, with their sign-off runs.
+- `Third route <third_route.rst>`_, the third whole sign-off run, the first
+  from a clean checkout.
+- `Fourth route <fourth_route.rst>`_, the fourth whole sign-off run, which
+  made release 1.0.
+- `ECO 1 <eco1.rst>`_, the forms of the ECO 1 stage and the five release
+  builds, the fourth of which made release 1.1.
+- `Releases <releases.rst>`_, the sign-off records of releases 1.0 and 1.1.
 
 ``placed.png`` shows the placement of the fourth route's run, standard cells
-in grey and the SRAMs filled in green. ``routed.png`` shows the routed layout
-of release 1.1 (the fourth release build's ECO 1 database, drawn by ``make
-runs/routed.png ROUTED_DB=build/flow/eco1/hollandite_inv.odb``) with its signal and clock wires (power and
-ground left out).
+in grey and the SRAMs in green. ``routed.png`` shows the routed layout of
+release 1.1, the fourth release build's ECO 1 database, with its signal and
+clock wires. It was drawn at ``dfb29af`` by ``make runs/routed.png
+ROUTED_DB=build/flow/eco1/hollandite_inv.odb``.

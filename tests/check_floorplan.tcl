@@ -235,17 +235,35 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Follow a net forward through buffers and inverters to the next scan input or a scan-out port
+# Whether a net is the scan enable, through buffers
+proc enable_driven {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {[$bterm getName] eq $::env(SCAN_ENABLE)}]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Follow a net forward through buffers and inverters, and the scan_out gate, to the next scan input or a scan-out port
 proc next_in_chain {net} {
   set scan_inputs {}
   set ports {}
-  set queue [list $net]
+  # Each net waits with the scan_out gate that the walk passed to reach it, if any
+  set queue [list [list $net ""]]
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue entry]
+    lassign $entry net gate
     if {$net eq "NULL"} continue
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend ports [$bterm getName]
+        set ::port_gate $gate
       }
     }
     foreach iterm [$net getITerms] {
@@ -253,7 +271,9 @@ proc next_in_chain {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend scan_inputs $inst
       } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm Y] getNet]
+        lappend queue [list [[$inst findITerm Y] getNet] $gate]
+      } elseif {$gate eq "" && [[$iterm getMTerm] getName] eq "A" && [string match AND2x* [[$inst getMaster] getName]]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $inst]
       }
     }
   }
@@ -271,7 +291,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr flops
-  } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![string match spare_* [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }
@@ -284,6 +304,7 @@ for {set chain 0} {$chain < 18} {incr chain} {
   set step [next_in_chain [$port getNet]]
   set clocks {}
   set length 0
+  set ::port_gate ""
   while {[lindex $step 0] eq "flop"} {
     set inst [lindex $step 1]
     dict set clocks [clock_root [$inst findITerm CLK]] 1
@@ -297,11 +318,97 @@ for {set chain 0} {$chain < 18} {incr chain} {
   }
   check chain/$chain [expr {$end eq "scan_out\[$chain\]" && [dict keys $clocks] eq $expected}] \
     "$length flops on [dict keys $clocks], ends at [expr {$end eq "" ? "nothing" : $end}]"
+  # The chain reaches its port only through an AND2 whose other input is the scan enable, so that scan_out reads 0
+  # in functional mode
+  set gate $::port_gate
+  set enabled [expr {$gate ne "" && [enable_driven [[$gate findITerm B] getNet]]}]
+  check scan_out_gate/$chain [expr {[lindex $step 0] eq "port" && $enabled}] \
+    [expr {$gate eq "" ? "no AND2 between the chain and its port" : "[$gate getName], scan enable on B: [expr {$enabled ? "yes" : "no"}]"}]
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 check chain_lengths [expr {$longest - $shortest <= 1 + $longest / 100}] "core chains of $shortest to $longest flops"
 check chain_cover [expr {$chained == $flops && $flops > 0}] "$chained of $flops scan flops on a chain"
+
+# Spare cells: every group whole, tied and open, and spread so that each cell has a group near it
+set roles [concat tie [dict keys $::env(SPARE_CELLS)]]
+set masters [dict create tie [lindex $::env(TIE_LO) 0] {*}$::env(SPARE_CELLS)]
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group role]} {
+    dict set groups $group $role $inst
+  }
+}
+set broken {}
+set centres {}
+dict for {group members} $groups {
+  set ok [expr {[lsort [dict keys $members]] eq [lsort $roles]}]
+  set tie_net "NULL"
+  if {[dict exists $members tie]} {
+    foreach tie_pin [[dict get $members tie] getITerms] {
+      if {[$tie_pin isOutputSignal]} {set tie_net [$tie_pin getNet]}
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {role inst} $members {
+    if {[[$inst getMaster] getName] ne [dict get $masters $role]} {set ok 0}
+    if {$role ne "tie" && ![string match DFF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {set ok 0}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {$role ne "tie" && [$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {set ok 0}
+      if {$role ne "tie" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {set ok 0}
+    }
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {!$ok} {
+    lappend broken spare_$group
+  }
+  lappend centres [list [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]]
+}
+check spare_groups [expr {[dict size $groups] == $::env(SPARE_GROUPS) && ![llength $broken]}] \
+  "[dict size $groups] groups of [llength $roles] cells, $::env(SPARE_GROUPS) planned, broken: [lrange $broken 0 3]"
+
+# Distance from each cell, on a 2 um grid, to its nearest group, and from the registers of the control units
+proc nearest_spare {x y centres} {
+  set best inf
+  foreach centre $centres {
+    set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+    if {$distance < $best} {set best $distance}
+  }
+  return $best
+}
+set points {}
+set control {0 0.0}
+set other {0 0.0}
+set control_pattern "^([join $::env(SPARE_CONTROL_UNITS) |])\[./\]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  dict set points [list [expr {$x / 2000}] [expr {$y / 2000}]] 1
+  if {[string match SDF* [$master getName]]} {
+    set distance [nearest_spare $x $y $centres]
+    if {[regexp $control_pattern [string map {\\ ""} [$inst getName]]]} {
+      set control [list [expr {[lindex $control 0] + 1}] [expr {[lindex $control 1] + $distance}]]
+    } else {
+      set other [list [expr {[lindex $other 0] + 1}] [expr {[lindex $other 1] + $distance}]]
+    }
+  }
+}
+set farthest 0.0
+foreach point [dict keys $points] {
+  set distance [nearest_spare [expr {[lindex $point 0] * 2000 + 1000}] [expr {[lindex $point 1] * 2000 + 1000}] $centres]
+  set farthest [expr {max($farthest, $distance)}]
+}
+check spare_reach [expr {[llength $centres] && [um $farthest] <= $::env(SPARE_REACH)}] \
+  [format "every cell within %.1f um of a spare group, at most %s um" [um $farthest] $::env(SPARE_REACH)]
+set control_mean [expr {[lindex $control 0] ? [um [lindex $control 1]] / [lindex $control 0] : inf}]
+set other_mean [expr {[lindex $other 0] ? [um [lindex $other 1]] / [lindex $other 0] : inf}]
+check spare_control [expr {$control_mean < $other_mean}] \
+  [format "control-unit registers %.1f um from their nearest group on average, other registers %.1f um" $control_mean $other_mean]
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

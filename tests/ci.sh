@@ -49,10 +49,6 @@ beside() {
 FUNCTION_JOBS=${FUNCTION_JOBS:-6}
 beside function signoff run $CONFIG --only $CHECKS -j $FUNCTION_JOBS --out build/signoff/ci_function
 
-# Sign-off function checks of ECO 1 on the patched copy of the sources
-beside eco1_function bash -c "make eco1-source && signoff run signoff/hollandite_inv_eco1.toml --only lock,design,bench -j 2 \
-  --out build/signoff/ci_eco1_function"
-
 # Prove that the held-write buffer never fills its last slot and that allocation waits for init_ready, then show
 # that the allocation proof and the done decode checks fail on their faulted copies
 beside proofs make proofs
@@ -69,13 +65,15 @@ PLACED="-o build/flow/place/hollandite_inv.odb"
 beside early signoff run $CONFIG --early build/flow/place/hollandite_inv.odb -j 4 --out build/signoff/ci_early
 
 # Hold the placement to the floorplan and scan targets, and show that the check fails on a damaged database
+# (a turned SRAM, a moved pin and a bypassed scan_out gate)
 beside floorplan make $PLACED check-floorplan THREADS=2
 beside floorplan_fault make $PLACED check-floorplan-fault THREADS=2
 
 # Shift a pattern through every chain of the placed netlist and run the four-state reset simulation on it, side by side,
-# and show that a broken chain and an unreset valid fail
+# with every scan_out held at 0, and show that a broken chain, an unreset valid and three bypassed scan_out gates fail
 step netlist make $PLACED build/flow/place/hollandite_inv.v THREADS=$THREADS
-step gatesim make $PLACED -k -j 4 scan-sim scan-sim-fault xprop-sim xprop-sim-fault NETLIST=build/flow/place/hollandite_inv.v
+step gatesim make $PLACED -k -j 4 scan-sim scan-sim-fault xprop-sim xprop-sim-fault xprop-sim-scan-out-fault NETLIST=build/flow/place/hollandite_inv.v \
+  SCAN_CHAINS=build/flow/place/scan_chains.txt
 
 # Collect the steps that ran beside the flow
 for entry in $background; do

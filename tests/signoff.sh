@@ -1,13 +1,13 @@
 #!/bin/bash
-# Whole sign-off of release 1.0 and ECO 1: the sign-off command on each final layout, then the project's own checks and
-# their fault cases
+# Whole sign-off: the sign-off command on the final layout, beside the project's own checks and their fault cases
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-6}
 FLOW_DIR=${FLOW_DIR:-build/flow}
-PENDING=signoff/pending
+PENDING=tb/pending
+SIGNOFF_RECORD=${SIGNOFF_RECORD:-}
 LOG_DIR=$FLOW_DIR/signoff
 mkdir -p "$LOG_DIR"
 failed=""
@@ -28,7 +28,7 @@ step() {
   return 1
 }
 
-# A failed own check is open only if signoff/pending lists it under its own key
+# A failed own check is open only if tb/pending lists it under its own key
 own_check() {
   local key=$1
   shift
@@ -77,81 +77,45 @@ group_end() {
   fi
 }
 
-# Sign-off command on release 1.0, held to its record
+# The sign-off command, held to its record, or renewing it with SIGNOFF_RECORD=1
 release_signoff() {
   local missed=""
-  step signoff signoff run signoff/hollandite_inv.toml -j "$SIGNOFF_JOBS" || missed="$missed signoff"
+  local record=""
+  [ -n "$SIGNOFF_RECORD" ] && record="--record"
+  step signoff signoff run signoff/hollandite_inv.toml -j "$SIGNOFF_JOBS" $record || missed="$missed signoff"
   tail -3 "$LOG_DIR/signoff.log"
+  step power_groups make power-groups || missed="$missed power_groups"
+  cat "$LOG_DIR/power_groups.log"
+  step power_groups_fault make power-groups-fault || missed="$missed power_groups_fault"
   group_end "$missed"
 }
 
-# Own checks of release 1.0 and their fault cases
+# Views, own checks and their fault cases
+# Only the foreground make has walked the stage stamps, so that no two make runs rewrite one stamp at once: the
+# views are built from the final folder as it stands (HANDOFF_FINAL empty).
+VIEWS="HANDOFF_FINAL="
 release_checks() {
   local missed=""
+  step views make -j2 handoff THREADS="$THREADS" $VIEWS || missed="$missed views"
   own_check scan_shift make scan-sim THREADS="$THREADS" || missed="$missed scan_shift"
   own_check xprop make xprop-sim THREADS="$THREADS" || missed="$missed xprop"
-  for check in slvt_share hold_buffer_area utilization clock_tree clock_offsets gray_skew; do
+  for check in slvt_share hold_buffer_area utilization clock_tree clock_offsets gray_skew spare_cells; do
     own_check $check make layout-checks LAYOUT_ONLY=$check || missed="$missed $check"
     grep -h "^\(PASS\|FAIL\) " "$LOG_DIR/$check.log" || true
   done
-  own_check handoff_model make handoff-check THREADS="$THREADS" $RELEASE_VIEWS || missed="$missed handoff_model"
+  own_check handoff_model make handoff-check THREADS="$THREADS" $VIEWS || missed="$missed handoff_model"
+  own_check handoff_sdc make handoff-sdc-check THREADS="$THREADS" $VIEWS || missed="$missed handoff_sdc"
   step scan_shift_fault make scan-sim-fault THREADS="$THREADS" || missed="$missed scan_shift_fault"
   step xprop_fault make xprop-sim-fault THREADS="$THREADS" || missed="$missed xprop_fault"
+  step xprop_scan_out_fault make xprop-sim-scan-out-fault THREADS="$THREADS" || missed="$missed xprop_scan_out_fault"
   step layout_fault make layout-checks-fault THREADS="$THREADS" || missed="$missed layout_fault"
-  step handoff_model_fault make handoff-check-fault THREADS="$THREADS" $RELEASE_VIEWS || missed="$missed handoff_model_fault"
+  step handoff_model_fault make handoff-check-fault THREADS="$THREADS" $VIEWS || missed="$missed handoff_model_fault"
+  step handoff_sdc_fault make handoff-sdc-check-fault THREADS="$THREADS" $VIEWS || missed="$missed handoff_sdc_fault"
   group_end "$missed"
 }
 
-# Sign-off command on ECO 1, renewing its record
-eco1_signoff() {
-  local missed=""
-  step eco1_signoff signoff run signoff/hollandite_inv_eco1.toml -j "$SIGNOFF_JOBS" --record || missed="$missed eco1_signoff"
-  tail -3 "$LOG_DIR/eco1_signoff.log"
-  group_end "$missed"
-}
-
-# Own checks of ECO 1 and their fault cases: scan_out must read 0 in functional mode
-eco1_checks() {
-  local missed=""
-  local netlist="NETLIST=$FLOW_DIR/eco1/hollandite_inv.v GATESIM_DIR=$FLOW_DIR/gatesim_eco1"
-  local layout="FINAL_ODB=$FLOW_DIR/eco1/hollandite_inv.odb FINAL_SPEF=$FLOW_DIR/eco1/hollandite_inv.spef LAYOUT_DIR=$FLOW_DIR/layout_eco1"
-  # The views of release 1.1, two sessions at a time; the sign-off command does not read them
-  step eco1_views make -j2 handoff THREADS="$THREADS" || missed="$missed eco1_views"
-  own_check eco1_scan_shift make scan-sim THREADS="$THREADS" $netlist || missed="$missed eco1_scan_shift"
-  own_check eco1_xprop make xprop-sim THREADS="$THREADS" XPROP_SCAN_OUT=low $netlist || missed="$missed eco1_xprop"
-  for check in slvt_share hold_buffer_area utilization clock_tree clock_offsets gray_skew; do
-    own_check eco1_$check make layout-checks LAYOUT_ONLY=$check $layout || missed="$missed eco1_$check"
-    grep -h "^\(PASS\|FAIL\) " "$LOG_DIR/eco1_$check.log" || true
-  done
-  own_check eco1_handoff_model make handoff-check THREADS="$THREADS" || missed="$missed eco1_handoff_model"
-  own_check eco1_handoff_sdc make handoff-sdc-check THREADS="$THREADS" || missed="$missed eco1_handoff_sdc"
-  step eco1_xprop_scan_out_fault make xprop-sim-scan-out-fault THREADS="$THREADS" $netlist \
-    || missed="$missed eco1_xprop_scan_out_fault"
-  step eco1_handoff_sdc_fault make handoff-sdc-check-fault THREADS="$THREADS" || missed="$missed eco1_handoff_sdc_fault"
-  group_end "$missed"
-}
-
-# Release 1.0 views, built from its own final folder, which make has brought up to date before this script
-# Only the foreground make walks the stage stamps, so that no two make runs rewrite one stamp at once.
-RELEASE_VIEWS="HANDOFF_FROM=$FLOW_DIR/final HANDOFF_DIR=$FLOW_DIR/handoff_1.0 HANDOFF_FINAL="
-
-# Start the 1.0 sign-off and checks, and build ECO 1 beside them
-# SIGNOFF_PARTS=eco1 signs off ECO 1 alone, after a change that touches only ECO 1.
-SIGNOFF_PARTS=${SIGNOFF_PARTS:-release eco1}
-if [[ " $SIGNOFF_PARTS " == *" release "* ]]; then
-  beside release_signoff release_signoff
-  beside release_checks release_checks
-fi
-if [[ " $SIGNOFF_PARTS " == *" eco1 "* ]]; then
-  step eco1 make eco1 eco1-synth eco1-source THREADS="$THREADS" || failed="$failed eco1"
-fi
-
-# Sign off ECO 1 once the 1.0 run has read the record, which the ECO 1 run writes
-collect release_signoff
-if [[ " $SIGNOFF_PARTS " == *" eco1 "* && " $failed " != *" eco1 "* ]]; then
-  beside eco1_signoff eco1_signoff
-  beside eco1_checks eco1_checks
-fi
+beside release_signoff release_signoff
+beside release_checks release_checks
 collect
 
 echo "signoff: failed:${failed:- none}"

@@ -2,6 +2,8 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_leaves.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/hold_classes.tcl
 load_stage_corners place 0 {slow fast typical}
 set block [ord::get_db_block]
 set_dont_use $::env(PLACE_DONT_USE)
@@ -56,6 +58,12 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+# Restitch the scan chains by clock arrival, and count the hold endpoints under the repair margin before and after
+report_hold_classes $::env(STAGE_DIR)/hold_classes_placed_order.rpt $::env(CTS_HOLD_REPORT_MARGIN)
+restitch_scan_chains $::env(FLOW_DIR)/place/scan_chains.txt $::env(STAGE_DIR)/scan_chains.txt
+estimate_parasitics -placement
+report_hold_classes $::env(STAGE_DIR)/hold_classes.rpt $::env(CTS_HOLD_REPORT_MARGIN)
 report_offsets $::env(STAGE_DIR)/offsets.rpt
 report_clock_nets $::env(STAGE_DIR)/clock.rpt {slow typical fast}
 

@@ -1,7 +1,7 @@
 # Fill, final database, netlist and parasitics
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
-load_stage_corners eco
+load_stage_corners recover
 set block [ord::get_db_block]
 
 # Fill the empty sites and connect every supply pin

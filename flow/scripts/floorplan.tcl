@@ -36,6 +36,14 @@ set height_step $::env(FP_HEIGHT_STEP)
 set core_area [expr {($cell_area + $macro_area) / $::env(FP_UTILIZATION)}]
 set core_height [expr {round(sqrt($core_area * $::env(FP_ASPECT)) / $height_step) * $height_step}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# The chip holds the outline of release 1.0: a core given in FP_CORE_SIZE is taken as it is, and the size above only
+# reports how far the netlist would move it
+if {[info exists ::env(FP_CORE_SIZE)] && $::env(FP_CORE_SIZE) ne ""} {
+  utl::report [format "Floorplan: the netlist sizes the core %.3f x %.3f um; it is held at %s um" \
+    $core_width $core_height [join $::env(FP_CORE_SIZE) " x "]]
+  lassign $::env(FP_CORE_SIZE) core_width core_height
+}
 set margin $::env(FP_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

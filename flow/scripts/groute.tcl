@@ -1,6 +1,8 @@
 # Global routing
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/hold_classes.tcl
 load_stage_corners resize
 set_dont_use $::env(PLACE_DONT_USE)
 free_scan_enable
@@ -21,7 +23,7 @@ estimate_parasitics -global_routing
 set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(RESIZE_MAX_HOLD_PERCENT)
+repair_hold_by_class $::env(HOLD_MARGIN_CORE) $::env(HOLD_MARGIN_EDGE) $::env(RESIZE_MAX_HOLD_PERCENT)
 
 # Legalize the repairs and route their nets again
 global_route -start_incremental
@@ -40,7 +42,7 @@ repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100 -
 # to the extracted layout; the slew of one AOI221x1 net rose above the repair's aim after the first round.
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(RESIZE_MAX_HOLD_PERCENT)
+repair_hold_by_class $::env(HOLD_MARGIN_CORE) $::env(HOLD_MARGIN_EDGE) $::env(RESIZE_MAX_HOLD_PERCENT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide \
@@ -53,6 +55,7 @@ check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 check_placement -verbose
 global_connect
 
+report_hold_buffers $::env(STAGE_DIR)/hold_buffers.rpt
 write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
 
 # Report in functional mode

@@ -1,6 +1,7 @@
 # Placement with scan
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/spares.tcl
 load_stage pdn
 set block [ord::get_db_block]
 set_dont_use $::env(PLACE_DONT_USE)
@@ -22,6 +23,9 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PLACE_PORT_BUFFER)
 estimate_parasitics -placement
 set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+
+# Add the spare cells where the repaired logic lies, kept out of later repair
+insert_spare_cells
 
 # Legalize
 detailed_placement

@@ -1,6 +1,8 @@
 # Timing and hold repair after the clock tree
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/hold_classes.tcl
 load_stage_corners cts
 set_dont_use $::env(PLACE_DONT_USE)
 free_scan_enable
@@ -13,7 +15,8 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 
 # Repair setup at the slow corner, then hold at both; the scan enable stays free, so shift paths get hold buffers too
 repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(RESIZE_HOLD_MARGIN) -max_buffer_percent $::env(RESIZE_MAX_HOLD_PERCENT)
+repair_hold_by_class $::env(HOLD_MARGIN_CORE) $::env(HOLD_MARGIN_EDGE) $::env(RESIZE_MAX_HOLD_PERCENT)
+report_hold_buffers $::env(STAGE_DIR)/hold_buffers.rpt
 
 # Legalize
 detailed_placement

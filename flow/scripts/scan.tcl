@@ -132,13 +132,37 @@ proc connect_chain {index flops} {
       set old $next
     }
   }
-  $out_port connect $net
+
+  # Gate the chain's end with the scan enable, so that scan_out reads 0 in functional mode, as the RTL states
+  # The gate starts at the last flop of the chain; buffer_ports and detailed placement then place it and its port buffer.
+  set enable_net [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)] "scan_out_gate_$index"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $gate_net
+  lassign [[lindex $flops end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $out_port connect $gate_net
+}
+
+# Find synchronizer first stages: flops that take a reset pin or a flop of another domain
+proc synchronizer_first_stages {domain_of} {
+  set first_stages {}
+  dict for {inst root} $domain_of {
+    lassign [data_source [$inst findITerm D]] kind source
+    if {($kind eq "port" && $source in $::env(SCAN_RESETS)) ||
+        ($kind eq "flop" && [dict get $domain_of $source] ne $root)} {
+      dict set first_stages $inst 1
+    }
+  }
+  return $first_stages
 }
 
 # Stitch chains by placement: core_clk in equal strips from west to east, then ring_clk and tb_clk
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
-  set resets $::env(SCAN_RESETS)
   set domains {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -154,15 +178,7 @@ proc stitch_scan_chains {} {
     dict set domain_of $inst $root
   }
 
-  # Synchronizer first stages take a reset pin or a flop of another domain
-  set first_stages {}
-  dict for {inst root} $domain_of {
-    lassign [data_source [$inst findITerm D]] kind source
-    if {($kind eq "port" && $source in $resets) ||
-        ($kind eq "flop" && [dict get $domain_of $source] ne $root)} {
-      dict set first_stages $inst 1
-    }
-  }
+  set first_stages [synchronizer_first_stages $domain_of]
 
   set chains {}
   set core [dict get $domains core_clk]
@@ -206,4 +222,144 @@ proc stitch_scan_chains {} {
     incr index
   }
   close $report
+}
+
+# Restitch each chain after the clock tree, keeping its flops, so that skew helps hold
+# The chain visits its clock leaves from the latest mean arrival to the earliest, so every hop that crosses leaves
+# goes from a later clock to an earlier one. Inside a leaf it takes the nearest flop next.
+proc restitch_scan_chains {chains_in chains_out} {
+  set block [ord::get_db_block]
+  set clocks {}
+  set chains {}
+  set domain_of {}
+  set file [open $chains_in]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> chain clock]} {
+      dict set clocks $chain $clock
+      dict set chains $chain {}
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 25 "$chains_in names $name, which the database lacks"
+      }
+      dict lappend chains $chain $inst
+      dict set domain_of $inst [dict get $clocks $chain]
+    }
+  }
+  close $file
+
+  # Note each flop's early clock arrival
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set arrivals [sta::sta_to_db_inst [get_cells -of_objects $pin]] [get_property $pin arrival_min_rise]
+  }
+  set first_stages [synchronizer_first_stages $domain_of]
+
+  set report [open $chains_out w]
+  set hops 0
+  set crossing 0
+  dict for {chain flops} $chains {
+    set clock [dict get $clocks $chain]
+
+    # Group the flops by clock leaf, with the leaf's mean early arrival
+    set leaves {}
+    foreach inst $flops {
+      dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set order {}
+    foreach {net members} $leaves {
+      set total 0.0
+      foreach inst $members {
+        set total [expr {$total + [dict get $arrivals $inst]}]
+      }
+      lappend order [list $members [expr {$total / [llength $members]}]]
+    }
+
+    # Walk the leaves from the latest to the earliest, nearest flop first inside each
+    set head [[[lindex $flops 0] findITerm SI] getNet]
+    lassign [[lindex $flops 0] getLocation] x y
+    set chained {}
+    foreach leaf [lsort -real -decreasing -index 1 $order] {
+      set members [lindex $leaf 0]
+      while {[llength $members]} {
+        set best 0
+        set best_distance inf
+        set position 0
+        foreach inst $members {
+          lassign [$inst getLocation] member_x member_y
+          set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+          if {$distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+          }
+          incr position
+        }
+        set inst [lindex $members $best]
+        set members [lreplace $members $best $best]
+        lappend chained $inst
+        lassign [$inst getLocation] x y
+      }
+    }
+
+    # Never end a chain on a synchronizer's first stage
+    set last [expr {[llength $chained] - 1}]
+    while {$last >= 0 && [dict exists $first_stages [lindex $chained $last]]} {
+      incr last -1
+    }
+    set chained [concat [lreplace $chained $last $last] [list [lindex $chained $last]]]
+
+    # Reconnect the scan inputs and the scan_out gate
+    set gate [$block findInst "scan_out_gate_$chain"]
+    set old_nets [list [[$gate findITerm A] getNet]]
+    foreach inst $chained {
+      lappend old_nets [[$inst findITerm SI] getNet]
+      [$inst findITerm SI] disconnect
+    }
+    [$gate findITerm A] disconnect
+    set net $head
+    set previous ""
+    foreach inst $chained {
+      [$inst findITerm SI] connect $net
+      if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+        incr crossing
+      }
+      incr hops
+      set net [[$inst findITerm QN] getNet]
+      set previous $inst
+    }
+    [$gate findITerm A] connect $net
+    remove_dangling_buffers $old_nets
+
+    puts $report "chain $chain $clock [llength $chained]"
+    foreach inst $chained {
+      puts $report "  [$inst getName]"
+    }
+  }
+  close $report
+  utl::report "Scan: restitched [dict size $chains] chains by clock arrival, $crossing of $hops hops cross leaves"
+}
+
+# Remove buffers left with no load, and their nets, back towards the driver
+proc remove_dangling_buffers {nets} {
+  set removed 0
+  set gone {}
+  set nets [lsort -unique $nets]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $gone $net] || [$net getBTermCount]} continue
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict set gone $net 1
+    lappend nets $input
+    incr removed
+  }
+  if {$removed} {
+    utl::report "Scan: removed $removed buffers left without a load"
+  }
 }

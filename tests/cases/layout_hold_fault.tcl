@@ -12,8 +12,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Add unconnected buffers named as repair_timing names hold buffers, 15% of the cell area
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+# Add unconnected buffers named and sized as repair_timing's hold buffers, 15% of the cell area
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set count [expr {int(ceil(0.15 * $cell_area / [master_area $block $master]))}]
 for {set index 0} {$index < $count} {incr index} {
   odb::dbInst_create $block $master hold_fault$index

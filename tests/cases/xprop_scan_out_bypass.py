@@ -19,7 +19,7 @@ def main():
 
     for chain in chains:
         # Find the gate and its A and Y nets
-        name = f"eco1_scan_out_gate_{chain}"
+        name = f"scan_out_gate_{chain}"
         gate = re.search(r"^\s*(\w+)\s+" + name + r"\s*\((.*?)\);", netlist, re.M | re.S)
         if gate is None:
             sys.exit(f"fault: no instance {name} in {netlist_path}")
@@ -39,10 +39,19 @@ def main():
                                        netlist[gate.end():])
         netlist = before + gate.group(0) + after
 
-        # Check that the buffer of the port now takes the A net
-        port = re.search(r"\(([^;]*\.Y\(\s*scan_out\[" + str(chain) + r"\]\s*\)[^;]*)\);", netlist)
-        if port is None or pins(port.group(1)).get("A", "").strip() != source_net.strip():
-            sys.exit(f"fault: {gated_net} does not feed the buffer of scan_out[{chain}]")
+        # Check that the port now takes the A net, through the port buffer and any buffers that repair added
+        drivers = {}
+        for buffer in re.finditer(r"^\s*(?:BUF|HB)\w*\s+\S+\s*\((.*?)\);", netlist, re.M | re.S):
+            buffer_pins = pins(buffer.group(1))
+            if "A" in buffer_pins and "Y" in buffer_pins:
+                drivers[buffer_pins["Y"].strip()] = buffer_pins["A"].strip()
+        net = f"scan_out[{chain}]"
+        hops = 0
+        while net in drivers and net != source_net.strip() and hops < 100:
+            net = drivers[net]
+            hops += 1
+        if net != source_net.strip() or hops == 0:
+            sys.exit(f"fault: {gated_net} does not feed the buffers of scan_out[{chain}]")
         print(f"fault: scan_out[{chain}] takes {source_net.strip()} past {name} "
               f"({count_before + count_after} connections moved from {gated_net})")
 

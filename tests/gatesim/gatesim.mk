@@ -2,18 +2,15 @@
 
 GATESIM_DIR ?= $(FLOW_DIR)/gatesim
 NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
-SCAN_CHAINS ?= $(FLOW_DIR)/place/scan_chains.txt
+# The chains as restitched after the clock tree; the placed netlist in CI takes the placement order
+SCAN_CHAINS ?= $(FLOW_DIR)/cts/scan_chains.txt
 SCAN_FAULT_BYPASS := 9
 SCAN_FAULT_TIE := 16
 XPROP_FAULT_PORT := cpl_out_valid
-XPROP_SCAN_OUT ?=
 XPROP_SCAN_OUT_FAULT_CHAINS := 0 3 17
 
-# Scan outputs in the reset run: listed (empty) or held at 0 (low)
-ifneq ($(filter-out low,$(XPROP_SCAN_OUT)),)
-$(error XPROP_SCAN_OUT is '$(XPROP_SCAN_OUT)', not empty or low)
-endif
-XPROP_SCAN_OUT_ARGS := $(if $(XPROP_SCAN_OUT),+scan_out_low)
+# Scan outputs in the reset run are held at 0: each chain ends in an AND2 with scan_en
+XPROP_SCAN_OUT_ARGS := +scan_out_low
 
 .PHONY: scan-sim scan-sim-fault xprop-sim xprop-sim-fault xprop-sim-scan-out-fault gatesim-force
 gatesim-force:
@@ -111,7 +108,7 @@ $(GATESIM_DIR)/xprop/xprop.vvp: $(GATESIM_DIR)/netlist.sha tests/gatesim/xprop_t
 xprop-sim: $(GATESIM_DIR)/xprop/xprop.vvp $(SCAN_CHAINS)
 	$(call xprop_run,$(NETLIST),$(GATESIM_DIR)/xprop,$(XPROP_SCAN_OUT_ARGS))
 	@grep -qx 'XPROP PASS' $(GATESIM_DIR)/xprop/xprop.log
-	@test -z '$(XPROP_SCAN_OUT)' || test $$(grep -c '^scan_out\[[0-9]*\] .* PASS$$' $(GATESIM_DIR)/xprop/report.txt) -eq 18 || \
+	@test $$(grep -c '^scan_out\[[0-9]*\] .* PASS$$' $(GATESIM_DIR)/xprop/report.txt) -eq 18 || \
 	  { echo "xprop-sim: the report lacks a passing row for each of the 18 scan outputs"; exit 1; }
 
 # Reset fault case: cpl_out_valid from a flop with no reset

@@ -41,5 +41,9 @@ puts [format "hold_buffer_area: %.1f um2 of hold buffers in %.1f um2 of standard
   $hold_area $cell_area]
 
 set share [expr {100.0 * $hold_area / $cell_area}]
+set max_count $::env(LAYOUT_HOLD_MAX_COUNT)
+set max_area $::env(LAYOUT_HOLD_MAX_AREA)
+verdict hold_buffer_count [expr {[llength $holds] <= $max_count}] [llength $holds] <=$max_count
+verdict hold_buffer_area_um2 [expr {$hold_area <= $max_area}] [format %.1f $hold_area] <=$max_area
 verdict hold_buffer_area [expr {$share < 10.0}] [format %.2f%% $share] <10%
 finish

@@ -23,4 +23,5 @@ dict with counts {
   set share [expr {100.0 * $slvt / $cell}]
 }
 verdict slvt_share [expr {$share <= 28.0}] [format %.2f%% $share] <=28%
+verdict slvt_share_release [expr {$share <= $::env(LAYOUT_SLVT_MAX_PCT)}] [format %.2f%% $share] <=$::env(LAYOUT_SLVT_MAX_PCT)%
 finish
