@@ -11,6 +11,7 @@ include tests/layout/layout.mk
 include tests/formal/formal.mk
 include tests/faults/faults.mk
 include tests/power/power.mk
+include tests/repeat/repeat.mk
 
 export THREADS FLOW_DIR
 export SDC_FUNC := flow/sdc/func.sdc
@@ -87,10 +88,11 @@ PLACE_ODB := $(FLOW_DIR)/place/$(DESIGN_NAME).odb
 PLACE_SETTINGS := DESIGN_NAME SS_LIBS MACRO_LIBS SETRC_TCL REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN REPAIR_MAX_FANOUT \
   TIE_LO $(sort $(filter-out SCAN_CHAINS SCAN_FAULT_% SCAN_VERILATOR,$(filter PLACE_% SCAN_% SPARE_%,$(.VARIABLES))))
 $(FLOW_DIR)/place/inputs.sha: FORCE | $(PDN_ODB)
-	$(call stamp,$(PDN_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl scan.tcl spares.tcl place.tcl report.tcl),$(PLACE_SETTINGS))
+	$(call stamp,$(PDN_ODB) $(SDC_FUNC) $(addprefix $(SCRIPTS)/,common.tcl scan.tcl spares.tcl place.tcl place_mirror.tcl report.tcl),$(PLACE_SETTINGS))
 
 $(PLACE_ODB): $(FLOW_DIR)/place/inputs.sha
 	$(call timed,place,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/place.log $(SCRIPTS)/place.tcl > /dev/null)
+	$(call timed,mirror,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/mirror.log $(SCRIPTS)/place_mirror.tcl > /dev/null)
 	@cat $(@D)/summary.rpt
 
 place: $(PLACE_ODB)
@@ -115,10 +117,11 @@ RESIZE_SETTINGS := DESIGN_NAME SS_LIBS FF_LIBS MACRO_LIBS SETRC_TCL PLACE_DONT_U
   $(sort $(filter RESIZE_% HOLD_%,$(.VARIABLES)))
 $(FLOW_DIR)/resize/inputs.sha: FORCE | $(CTS_ODB)
 	$(call stamp,$(CTS_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(addprefix $(SCRIPTS)/,common.tcl corners.tcl scan.tcl hold_classes.tcl resize.tcl \
-	  report_corners.tcl report_shift.tcl),$(RESIZE_SETTINGS))
+	  mirror.tcl report_corners.tcl report_shift.tcl),$(RESIZE_SETTINGS))
 
 $(RESIZE_ODB): $(FLOW_DIR)/resize/inputs.sha
 	$(call timed,resize,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/resize.log $(SCRIPTS)/resize.tcl > /dev/null)
+	$(call timed,mirror,STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/mirror.log $(SCRIPTS)/mirror.tcl > /dev/null)
 	$(call shift_report,$(@D),$(@D)/estimate_%c.spef)
 	@cat $(@D)/summary.rpt
 

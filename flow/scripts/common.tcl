@@ -68,3 +68,14 @@ proc to_um {dbu} {
 proc to_dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Set the global router's grid on a routed database and open an incremental route, so that cells can be swapped
+proc start_routing_grid {} {
+  lassign $::env(FP_SIGNAL_LAYERS) bottom top
+  lassign $::env(FP_CLOCK_LAYERS) clock_bottom clock_top
+  set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}

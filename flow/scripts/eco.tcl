@@ -16,13 +16,7 @@ foreach corner {slow fast} {
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 
 # Give the global router its grid again; without it a swap of a routed cell crashes in its callback
-lassign $::env(FP_SIGNAL_LAYERS) bottom top
-lassign $::env(FP_CLOCK_LAYERS) clock_bottom clock_top
-set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+start_routing_grid
 
 # Note every cell's master and connections, which the repair must keep
 set before {}

@@ -27,25 +27,6 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 # Add the spare cells where the repaired logic lies, kept out of later repair
 insert_spare_cells
 
-# Legalize
+# Legalize; place_mirror.tcl mirrors, checks and reports in a session of its own, as mirror.tcl does after the tree
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-# Stop on an unconnected supply pin
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      utl::error FLW 30 "[$inst getName] [[$iterm getMTerm] getName] is not connected"
-    }
-  }
-}
-
-# Report timing in functional mode at the slow corner, and stop on an unconstrained endpoint
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-estimate_parasitics -placement
-source [file dirname [info script]]/report.tcl
-
-write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
-write_def $::env(STAGE_DIR)/$::env(DESIGN_NAME).def
+write_db $::env(STAGE_DIR)/legalized.odb

@@ -42,13 +42,7 @@ foreach scene {func_SS func_FF shift_SS shift_FF func_TT} {
 utl::report "Recovery: loaded in [expr {[clock seconds] - $started}] s"
 
 # Give the global router its grid again; without it a swap of a routed cell crashes in its callback
-lassign $::env(FP_SIGNAL_LAYERS) bottom top
-lassign $::env(FP_CLOCK_LAYERS) clock_bottom clock_top
-set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+start_routing_grid
 
 # Measure slack, leakage and flavours
 proc worst_slack {scene delay} {

@@ -18,16 +18,7 @@ repair_timing -setup -setup_margin $::env(RESIZE_SETUP_MARGIN) -repair_tns 100
 repair_hold_by_class $::env(HOLD_MARGIN_CORE) $::env(HOLD_MARGIN_EDGE) $::env(RESIZE_MAX_HOLD_PERCENT)
 report_hold_buffers $::env(STAGE_DIR)/hold_buffers.rpt
 
-# Legalize
+# Legalize; mirror.tcl mirrors and reports in a session of its own
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
-
-# Report in functional mode
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-estimate_parasitics -placement -spef_file $::env(STAGE_DIR)/estimate.spef
-source [file dirname [info script]]/report_corners.tcl
+write_db $::env(STAGE_DIR)/repaired.odb
 

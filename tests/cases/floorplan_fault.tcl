@@ -43,6 +43,9 @@ foreach inst [$block getInsts] {
     dict set removed $group 1
   }
 }
+foreach group [dict keys $removed] {
+  [$block findNet spare_${group}_low] setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_} [$inst getName] -> group] && [dict exists $removed $group]} {
     $inst setDoNotTouch 0

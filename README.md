@@ -19,38 +19,42 @@ The picture shows the routed layout of release 1.1.
 Release 1.0 (commit `65d20d7`) and release 1.1 (commit `dc55b97`) are
 **signed off**, with tags `v1.0` and `v1.1` where tags are kept. Release 1.1
 is 1.0 with ECO 1, a change made on the routed 1.0 layout. Release 1.2 is
-being built on main and is **not signed off**. Resynthesis of its RTL gives
-77,617 cells and 10,222.8 um2 against 1.0's 76,435 cells and 10,114.5 um2
-(+1,182 cells, +108.3 um2, 1.1% more area), because ABC maps the whole
-design differently once one constant (the ID) changes, not only the changed
-cone. With the core held at 271.350 x 133.920 um, the starting utilization
-at floorplan is 52.3% (1.0: 52.0%). These figures come from the synthesis
-and floorplan stages of a 1.2 build on 2026-12-28 of the working tree on
-top of `7eb18b7`, and no later stage has run. The records of 1.0 and 1.1
-are in [Releases](runs/releases.rst).
+being built on main and is **not signed off**. Its first development build
+(commit `d4cd052` and the working tree after it) reached global route with
+no overflow, setup +9.8 ps at SS and hold +15.1 ps at FF, and 1,558 hold
+cells in 159.0 um2 against 1.0's 9,094 buffers in 663.0 um2
+([Release 1.2 respin](runs/respin_1.2.rst)). The records of 1.0 and 1.1 are
+in [Releases](runs/releases.rst).
 
 ## Release 1.2
 
 Release 1.2 is the block rebuilt from its sources with ECO 1 in the RTL, in
 the same outline (die 275.670 x 138.240 um) and against the same limits.
-The RTL was frozen at `2fd3284`, and 1.2 changes it with ECO 1 as the
-reason. The `ID` register reads `32'h494e5602`, and the scan stitching ends
-every chain in an AND2 with `scan_en`, so that every `scan_out` reads 0 in
+The RTL was frozen at `2fd3284`, and 1.2 changes it after freeze with ECO 1
+as the only reason: the `ID` register reads `32'h494e5602`. Resynthesis
+gives 77,617 cells and 10,222.8 um2 against 1.0's 76,435 cells and
+10,114.5 um2, because ABC maps the whole design differently once one
+constant changes. With the core held at 1.0's 271.350 x 133.920 um, the
+starting utilization is 52.3% (1.0: 52.0%). The scan stitching ends every
+chain in an AND2 with `scan_en`, so that every `scan_out` reads 0 in
 functional mode, as in 1.1. The ECO 1 stage, its patches and its sign-off
 configuration have left main and stay at `dc55b97`. The testbench is locked
-as it stands after ECO 1. Besides closure at every target of the
-specification, 1.2 aims at:
+as it stands after ECO 1. Beyond ECO 1, 1.2 changes the implementation only:
 
-- at most half of 1.0's hold buffers, in count and in area,
-- hold fixed at its cause, with the scan chains restitched in clock-leaf
-  order after the tree, slower flavours or hold cells on short functional
-  paths, and repair margins set by class of path,
-- power reported by group and by kind,
-- a threshold-flavour recovery pass after closure,
-- cell area (spare cells included) and power under 1.0's, and an SLVT
-  share not above 1.0's,
-- groups of spare cells, so that a later fix can be made in metal only,
-- a flow that repeats its results at eight threads.
+- The scan chains are stitched again after the clock tree, each chain's
+  clock leaves from the latest arrival to the earliest, so that skew helps
+  hold on every hop that crosses leaves.
+- Hold repair uses the kit's hold cells, with margins by class of path set
+  from the drift measured on 1.0 (*Hollandite-INV design*, section Hold
+  repair).
+- 96 groups of spare cells (140.0 um2) stand ready for metal-only fixes
+  (*Hollandite-INV integration*, section Spare cells).
+- A recovery stage moves cells to slower flavours after the timing ECO
+  where setup and hold allow.
+- Power is reported by group and kind from the sign-off run
+  (`make power-groups`).
+- Cell mirroring runs in a session of its own, so that the stages repeat at
+  eight threads.
 
 ## Targets
 
