@@ -254,3 +254,22 @@ SHA-256, and ``make compare-digests OTHER=file`` compares two builds stage by
 stage, failing on any difference (``make compare-digests-fault`` shows it
 failing on a changed placement). Two whole builds of one commit have not yet
 been compared through detailed routing.
+
+The first development build placed with the mirroring still in the
+placement session, and a second build of the same netlist and settings
+(``54840e1``'s flow) placed with it split off. Their placement DEFs differ
+in one line, the orientation of one repair buffer (``place7532``, FS against
+S). The DEFs after the tree, after its repair (in-session against split
+mirroring) and after global route were equal:
+
+.. list-table:: Stage DEF digests of the two development builds
+   :header-rows: 1
+
+   * - stage
+     - compared
+   * - floorplan, grid
+     - equal
+   * - placement
+     - different in one cell's orientation
+   * - tree, repair after the tree, global route
+     - equal

@@ -152,8 +152,9 @@ The whole sign-off, outside CI:
     make signoff THREADS=8
 
 It builds release 1.2 from a clean checkout to GDS, then runs `signoff run
-signoff/hollandite_inv.toml` beside the hand-off views, the project's own
-checks and their fault cases (`tests/signoff.sh`). The run is held to the
+signoff/hollandite_inv.toml` and the power report by group beside the
+hand-off views, the project's own checks and their fault cases
+(`tests/signoff.sh`). The run is held to the
 record in `runs/signoff.csv`, which still holds 1.0's figures, and
 `SIGNOFF_RECORD=1` renews it. An own check that fails is open only if
 `tb/pending` lists it under `own:NAME`. Keep `THREADS=8`, since the placer
@@ -166,13 +167,15 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth floorplan pdn place cts resize groute droute eco final` | the flow stages, each saving a database under `build/flow/`, and a stage reruns only when the content of its inputs changes |
+| `make synth floorplan pdn place cts resize groute droute eco recover final` | the flow stages, each saving a database under `build/flow/`, and a stage reruns only when the content of its inputs changes |
+| `make stage-digests`, `make compare-digests OTHER=file` | writes each stage's database as DEF and lists its SHA-256 in `build/flow/digests.txt`, and compares two builds stage by stage (`make compare-digests-fault` shows the compare failing on a changed placement) |
+| `make power-groups`, `make power-groups-fault` | power by group and kind from the sign-off run's instance table, and the report refusing a damaged table |
 | `make handoff` | the hand-off views under `build/flow/handoff/`, from `build/flow/final`: GDS streamed with the kit's layer map, LEF abstract, SS, TT and FF timing models (one corner a session), netlists with and without supply pins, SPEF and the plain SDCs of both modes (*Hollandite-INV integration*) |
 | `make handoff-sdc-check`, `make handoff-sdc-check-fault` | reads each hand-off SDC in OpenSTA alone and compares the worst setup and hold slack of every port with the flow's constraints, and shows the check failing on three damaged copies |
 | `make handoff-check`, `make handoff-check-fault` | compares the SS model with the block's routed timing at four ports, and shows the compare failing on a wrong model |
-| `make layout-checks`, `make layout-checks-fault` | SLVT share, hold-buffer area, utilization, insertion delay and skew, the offset table and the Gray bus skew of the final layout, and their fault cases |
+| `make layout-checks`, `make layout-checks-fault` | SLVT share, hold-buffer count and area, utilization, insertion delay and skew, the offset table, the Gray bus skew and the spare groups of the final layout, and their fault cases |
 | `make scan-sim`, `make xprop-sim` (and `-fault`) | gate-level scan shift and four-state reset runs (NETLIST, default the final netlist), in which every `scan_out` must read 0 after reset, and `make xprop-sim-scan-out-fault`, which must fail with three gates bypassed |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets, with a `scan_en` gate at the end of each chain |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets, with a `scan_en` gate at the end of each chain, and the spare groups' count, reach and spread |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make proofs` | proves with sby that entry 5 of the held-write buffer is never written and that the scoreboard allocates only with `init_ready` high, and shows the first proof failing under a looser spacing (in CI) |
 | `make faults` | the allocation proof on a scoreboard patched to ignore `init_ready`, and the bench on copies with one faulted done-decode line, each of which must fail (in CI) |
