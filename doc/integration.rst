@@ -13,11 +13,10 @@ Figures on this page come from the build of commit 65d20d7 (fourth whole
 sign-off run, ``runs/fourth_route.rst``), which sign-off passed, that is
 from release 1.0. Where a table says so, its figures were made by the
 ``make handoff`` or ``make handoff-check`` step of that run, on the run's own
-final folder. The sizes of the plain SDC files come from the ECO 1
-development run (``runs/eco1.rst``). Release 1.1 is signed off (commit
-``dc55b97``, ``runs/eco1.rst``, Fourth release build); its views were built
-and checked there (``make handoff-check``, ``make handoff-sdc-check``), but
-the figures on this page were not made again from them.
+final folder. Release 1.1 (commit ``dc55b97``) was signed off with its views
+built and checked, but the figures on this page were not made again from
+them. Release 1.2 is not yet signed off, and its figures will replace these
+once it is. Its outline, pins and supply straps are those of 1.0.
 
 Revisions
 ---------

@@ -131,6 +131,40 @@ Stages
      - 12,253.3 um2
      - 1,558
 
+The first build went on from global route to the final layout:
+
+.. list-table:: Routed stages of the first development build
+   :header-rows: 1
+
+   * - stage
+     - figures
+     - 1.0 (fifth release build)
+   * - detailed route
+     - 6,791 s (113 min), 30,445 markers after the first pass, 0 after the
+       sixth, 661.9 mm of wire, 34.5 GB peak
+     - 6,716 s, 29,531 markers after the first pass, 612.1 mm
+   * - timing ECO (extracted)
+     - 17 SRAM clock pairs tuned, worst offset error 24.9 ps to 3.8 ps; 43
+       cells swapped; setup +5.0 ps at SS, hold +8.6 ps at FF
+     - setup +7.3 ps, hold +11.7 ps
+   * - flavour recovery
+     - 11,356 cells one flavour slower (2,604 SLVT to LVT, 3,807 SLVT to
+       RVT, 4,945 LVT to RVT) in 1,385 s; SLVT cells 11,212 to 4,801, SLVT
+       area 11.7% to 6.1%; leakage at TT without the workload 2.618 to
+       2.563 mW; setup +5.041 to +5.058 ps, hold unchanged; but four pins
+       of one net over the 320 ps slew limit (352.6 ps), which the pass
+       measured and did not guard
+     - not run
+   * - final (extracted)
+     - setup +5.1 ps at SS, hold +8.6 ps at FF, shift setup +822.8 ps,
+       83,238 cells, 12,253.3 um2, 1,558 hold cells
+     - setup +7.3 ps, hold +11.3 ps, 88,265 cells, 12,504.9 um2, 9,094
+       hold buffers
+
+The recovery pass now undoes any swap that drives a pin over its slew or
+capacitance limit, widening into the fan-in as the timing guard does, and
+stops with an error if it leaves more such pins than it found.
+
 Placement starts 43 ps further from closure than 1.0's, on the resynthesized
 netlist. The worst path after the tree runs from ``u_collector.ack_port[0]``
 through six levels of repair buffers into the drain comparator

@@ -173,6 +173,35 @@ proc guard_breakers {guards levels} {
   return [list $paths [lsort -unique $names]]
 }
 
+# Name the drivers of the nets with a pin over its slew or capacitance limit, and the cells that many levels into
+# their fan-in
+# A slower driver slews its net more, and a slower cell upstream slews the driver's input.
+proc electrical_breakers {levels} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name] && [string first / $name] >= 0} {
+      lappend pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+  }
+  set names {}
+  set drivers {}
+  foreach pin [lsort -unique $pins] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      lappend names [get_full_name [get_cells -of_objects $driver]]
+      lappend drivers $driver
+    }
+  }
+  if {$levels > 0 && [llength $drivers]} {
+    foreach cell [get_fanin -to $drivers -levels $levels -only_cells] {
+      lappend names [get_full_name $cell]
+    }
+  }
+  return [list [llength $pins] [lsort -unique $names]]
+}
+
 # Swap one flavour slower in rounds, from the cells with the most setup slack down
 # Each round swaps every cell whose worst setup slack lies that far above its floor, then undoes the swaps on every
 # path that breaks a guard and keeps those cells out of later rounds. Where a broken path holds no swap, the search
@@ -226,6 +255,29 @@ foreach thresholds {{150 80 40 20 10} {40 20 10}} {
         set levels [expr {max(2, 2 * $levels)}]
       }
     }
+
+    # Undo the swaps that drive a pin over its slew or capacitance limit
+    set levels 0
+    while {!$paths && $levels <= 8} {
+      lassign [electrical_breakers $levels] violations names
+      if {!$violations} break
+      set undone 0
+      foreach name $names {
+        if {[dict exists $round $name]} {
+          replace_cell $name [dict get $round $name]
+          dict unset round $name
+          dict set left_out $name 1
+          incr undone
+        }
+      }
+      utl::report "Recovery:   $violations pins over a slew or capacitance limit, undid $undone swaps within $levels fan-in levels"
+      if {!$undone} {
+        set levels [expr {max(1, 2 * $levels)}]
+      }
+    }
+    if {!$paths && $levels > 8} {
+      set paths $violations
+    }
     if {$paths} {
       utl::warn FLW 92 "round at $threshold ps left $paths paths under a guard; undoing its [dict size $round] swaps"
       dict for {name master_name} $round {
@@ -271,6 +323,11 @@ if {$paths} {
   utl::error FLW 98 "$paths paths break a guard after the recovery"
 }
 set after [measure]
+foreach kind {slew cap} {
+  if {[dict get $after ${kind}_violations] > [dict get $before ${kind}_violations]} {
+    utl::error FLW 99 "the recovery left [dict get $after ${kind}_violations] $kind violations, against [dict get $before ${kind}_violations]"
+  }
+}
 
 # Write the swaps, the summary and the database
 set stem $::env(STAGE_DIR)/$::env(DESIGN_NAME)
