@@ -440,8 +440,8 @@ The groups are spread over the standard-cell area by the placed logic, more
 densely at ``regs``, ``timeout``, ``scoreboard`` and ``collector``, and every
 cell lies within 40 um of a group (*Hollandite-INV design*, section Spare
 cells). ``make layout-checks`` checks that every group is still whole,
-tied and open in the final layout, and writes their places to
-``doc/spare_cells.rst``.
+tied and open in the final layout, and writes a table of their places
+(``build/flow/layout/spare_cells.rst``).
 
 Views
 -----

@@ -490,6 +490,39 @@ cells, taps and SRAMs over the core.
      - 88,292
      - 12,507
      - 56.4%
+   * - release 1.2, first development build (two build folders), placement
+     - 2fd3284 with ECO 1, flow d4cd052
+     - placement
+     - -158.7
+     - -18.7
+     -
+     -
+     -
+     - 78,722
+     - 11,537
+     - 53.7%
+   * - same build, global route
+     - 2fd3284 with ECO 1, flow d4cd052
+     - global route
+     - +9.8 / +820.1
+     - 0
+     - +15.1 / +14.8
+     - none
+     -
+     - 83,238
+     - 12,253
+     - 55.7%
+   * - same build, final, recovery without the slew guard (SIGNOFF FAIL: electrical, 4 pins over 320 ps)
+     - 2fd3284 with ECO 1, flow f5232e5
+     - final, extracted
+     - +5.1 / +822.8
+     - 0
+     - +8.6 / +8.6
+     - none
+     - 0 (router), deck passes
+     - 83,238
+     - 12,253
+     - 55.7%
 
 The records, each named by its title:
 
@@ -513,9 +546,11 @@ The records, each named by its title:
 - `ECO 1 <eco1.rst>`_, the forms of the ECO 1 stage and the five release
   builds, the fourth of which made release 1.1.
 - `Releases <releases.rst>`_, the sign-off records of releases 1.0 and 1.1.
+- `Release 1.2 respin <respin_1.2.rst>`_, hold at its cause, spare cells,
+  flavour recovery, power by group and the repeatable flow.
 
-``placed.png`` shows the placement of the fourth route's run, standard cells
-in grey and the SRAMs in green. ``routed.png`` shows the routed layout of
-release 1.1, the fourth release build's ECO 1 database, with its signal and
-clock wires. It was drawn at ``dfb29af`` by ``make runs/routed.png
-ROUTED_DB=build/flow/eco1/hollandite_inv.odb``.
+``placed.png`` shows the placement of release 1.2's first development build,
+spare groups included, standard cells in grey and the SRAMs in green.
+``routed.png`` shows the routed layout of the same build after the guarded
+recovery, with its signal and clock wires. Both were drawn from that build's
+databases with ``flow/scripts/picture.tcl``, as ``make picture`` draws them.

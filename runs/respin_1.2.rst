@@ -163,7 +163,100 @@ The first build went on from global route to the final layout:
 
 The recovery pass now undoes any swap that drives a pin over its slew or
 capacitance limit, widening into the fan-in as the timing guard does, and
-stops with an error if it leaves more such pins than it found.
+stops with an error if it leaves more such pins than it found. Run again on
+a copy of the same ECO database, it undid one swap in its second sweep::
+
+    Recovery:   4 pins over a slew or capacitance limit, undid 1 swaps within 0 fan-in levels
+
+and left no pin over a limit, with the same slacks, 11,356 cells moved and
+SLVT area 6.1% (1,268 s). The final stage's report on that layout lists no
+slew violation.
+
+Sign-off
+--------
+
+The sign-off command ran on the first build's final layout, the one with
+the unguarded recovery (``tests/signoff.sh`` with ``SIGNOFF_RECORD=1``, 36
+min, record written and not committed, since the release build renews it)::
+
+    SIGNOFF FAIL hollandite_inv (not signed off): 27 passed; failed: electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail slew/func/SS: 4 pins over; worst _116791_/A 0.3526 ns (at most 0.32), place8381/A 0.3474 ns (at most 0.32)
+
+``slack`` passed 36 of 36, ``goals`` 6 of 6, and ``drc``, ``lvs``,
+``routing``, ``ir``, ``power``, ``equiv``, ``gatesim``, ``mutants`` and
+``coverage`` passed. Every own check passed: scan shift of all 18 chains,
+the four-state run with every ``scan_out`` at 0, the seven layout checks,
+``handoff-check`` and ``handoff-sdc-check``. Of the fault cases, the scan,
+four-state, scan-out, hand-off and power ones failed as they must. The
+layout fault cases stopped at the SLVT one, whose damage script could not
+swap the spare cells, which are marked do not touch. The script now skips
+them, and the SLVT fault case then failed on both of its figures as it
+must.
+
+Before and after
+----------------
+
+.. list-table:: Release 1.0 (fifth release build) against 1.2 (first development build)
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.2
+   * - hold cells, count and area
+     - 9,094 BUFx2, 663.0 um2
+     - 1,558 HB4xp67, 159.0 um2
+   * - hold cells by class (repair after the tree)
+     - 5,898 scan across leaves, 2,390 ports, 243 functional, 146 scan in
+       a leaf, 1 SRAM
+     - 168 scan across leaves, 1,037 ports, 195 functional, 1 scan in a
+       leaf, 0 SRAM
+   * - standard cells, cell area
+     - 88,265, 12,504.9 um2
+     - 83,238, 12,253.3 um2 with 96 spare groups (140.0 um2)
+   * - SLVT share of cells
+     - 13.28%
+     - 5.77% (13.5% before the recovery)
+   * - setup, func, SS / TT / FF
+     - +7.3 / +236.6 / +306.6 ps
+     - +5.1 / +176.1 / +260.3 ps
+   * - hold, func and shift, SS / TT / FF
+     - +42.0 / +25.7 / +11.3 ps
+     - +38.6 / +21.8 / +8.6 ps
+   * - power at TT (sign-off, with 38 mW of SRAM allowance)
+     - 142.66 mW
+     - 142.64 mW
+   * - power by kind (table sum)
+     - leakage 2.683, internal 96.005, switching 5.974 mW
+     - leakage 2.596, internal 96.035, switching 6.012 mW
+   * - power by group (table sum)
+     - registers 7.968, combinational 2.597, clock tree 9.220, hold
+       0.116, spares 0, SRAMs 84.761 mW
+     - registers 7.982, combinational 2.472, clock tree 9.406, hold
+       0.021, spares 0.000, SRAMs 84.762 mW
+   * - detailed route
+     - 112 min, 29,531 first-pass markers
+     - 113 min, 30,445 first-pass markers
+   * - wire
+     - 612.1 mm
+     - 661.9 mm
+
+What failed on the way:
+
+- The first placement with spares put them before placement's repair, so
+  the buffers of the south-east corner lay 69.6 um from any group; the
+  groups now follow the repair.
+- A hold margin set as a false path between the flops and removed again
+  took the timer above 40 GB, and the kernel killed the stage.
+- A placement run ended with exit status 1 and no message after writing its
+  reports; it was not seen again.
+- The unguarded recovery left four pins over the slew limit, the one
+  sign-off failure.
+- The SLVT layout fault case could not plant its fault on the spare cells.
+
+Not run: a whole build from a clean clone, the release run, a second whole
+build for the digest compare, and sign-off of the layout with the guarded
+recovery.
 
 Placement starts 43 ps further from closure than 1.0's, on the resynthesized
 netlist. The worst path after the tree runs from ``u_collector.ack_port[0]``

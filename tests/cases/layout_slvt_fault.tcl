@@ -21,7 +21,7 @@ set target [expr {int(0.4 * [llength $cells])}]
 foreach inst $cells {
   if {$slvt >= $target} break
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_(R|L)$} $name -> stem]} continue
+  if {![regexp {^(.*)_(R|L)$} $name -> stem] || [$inst isDoNotTouch]} continue
   set twin [$db findMaster ${stem}_SL]
   if {$twin eq "NULL"} continue
   $inst swapMaster $twin

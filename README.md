@@ -12,7 +12,7 @@ clocks (core_clk, ring_clk, tb_clk).
 
 ![Routed layout: standard cells grey, SRAMs green](runs/routed.png)
 
-The picture shows the routed layout of release 1.1.
+The picture shows the routed layout of release 1.2's first development build, which is not signed off.
 
 ## Status
 
@@ -20,11 +20,16 @@ Release 1.0 (commit `65d20d7`) and release 1.1 (commit `dc55b97`) are
 **signed off**, with tags `v1.0` and `v1.1` where tags are kept. Release 1.1
 is 1.0 with ECO 1, a change made on the routed 1.0 layout. Release 1.2 is
 being built on main and is **not signed off**. Its first development build
-(commit `d4cd052` and the working tree after it) reached global route with
-no overflow, setup +9.8 ps at SS and hold +15.1 ps at FF, and 1,558 hold
-cells in 159.0 um2 against 1.0's 9,094 buffers in 663.0 um2
-([Release 1.2 respin](runs/respin_1.2.rst)). The records of 1.0 and 1.1 are
-in [Releases](runs/releases.rst).
+(the flow of `f5232e5`, stages in two build folders) ran to the final
+layout, and the sign-off command on it gave `SIGNOFF FAIL hollandite_inv:
+27 passed; failed: electrical`. The one failure is four pins of one net at
+352.6 ps against the 320 ps slew limit, left by the flavour recovery, which
+now guards slew and capacitance (`656cba8`). On that build setup is
++5.1 ps and hold +8.6 ps in the worst corner, 1,558 hold cells take
+159.0 um2 against 1.0's 9,094 buffers in 663.0 um2, cell area is
+12,253 um2 and power 142.64 mW, both under 1.0's, and every own check
+passed ([Release 1.2 respin](runs/respin_1.2.rst)). The records of 1.0 and
+1.1 are in [Releases](runs/releases.rst).
 
 ## Release 1.2
 
@@ -61,43 +66,60 @@ as it stands after ECO 1. Beyond ECO 1, 1.2 changes the implementation only:
 The limits are the specification's (*Hollandite-INV design*). The 1.0
 figures come from the fourth whole sign-off run (RTL `2fd3284`, flow
 `65d20d7`), recorded in [Fourth route](runs/fourth_route.rst) and
-[Releases](runs/releases.rst). Estimates rest on the kit's typical-only
-SRAM views.
+[Releases](runs/releases.rst), except the hold-buffer count, which comes
+from the fifth release build. The 1.2 figures come from the first
+development build (flow of `f5232e5`, [Release 1.2
+respin](runs/respin_1.2.rst)), which is not signed off. Estimates rest on
+the kit's typical-only SRAM views.
 
 | target | limit | 1.0 | measured by | 1.2 |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +9.6 / +235.9 / +307.2 ps | sign-off `slack` | not yet run |
-| setup, shift, SS / TT / FF | >= 0 | +810.2 / +908.1 / +961.6 ps | sign-off `slack` | not yet run |
-| hold, func and shift, SS / TT / FF | >= 0 | +42.5 / +26.3 / +10.8 ps in each mode | sign-off `slack` | not yet run |
-| core_clk insertion delay | <= 350 ps | 309.6 ps at SS (192.2 at FF) | layout check `clock_tree` | not yet run |
-| skew among unscheduled flops | <= 80 ps | 60.5 ps at SS (37.9 at FF) | layout check `clock_tree` | not yet run |
-| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | at most 3.6 ps from plan, largest 93.2 ps | layout check `clock_offsets` | not yet run |
-| Gray count bus skew | < 1111 ps | 39.0 ps | layout check `gray_skew` | not yet run |
-| SLVT share | <= 28% of cells (1.2 goal: <= 13.28%) | 13.28% | layout check `slvt_share` | not yet run |
-| hold buffers, area | < 10% of standard-cell area | 5.30% | layout check `hold_buffer_area` | not yet run |
-| hold buffers, count | 1.2 goal: <= 4,547 | 9,094 | release 1.0 layout | not yet run |
-| worst signal slew | Liberty and SDC limits (320 ps) | 271.8 ps at SS | sign-off `electrical` | not yet run |
-| final utilization | <= 70% | 56.34% | layout check `utilization_final` | not yet run |
-| static IR drop | <= 3% | 1.32% on VDD, 1.57% on VSS (an estimate) | sign-off `ir` | not yet run |
-| cell area after routing | 1.2 goal: < 12,504.9 um2 with spare cells | 12,504.9 um2 | sign-off record | not yet run |
-| power at TT over `test=workload` | 1.2 goal: < 142.66 mW | 142.66 mW (an estimate) | sign-off `power` | not yet run |
-| routing, DRC, LVS | no marker, no open or short, every pin on its net | 0 router markers, pass | sign-off `routing`, `drc`, `lvs` | not yet run |
-| bench, mutants, coverage | all pass, >= 85% of 30 (>= 70% of 20 in control), >= 90% | 12 of 12 runs, 29 of 30 and 20 of 20, 99.32% of lines and 98.47% of branches | sign-off `bench`, `mutants`, `coverage` | not yet run |
+| setup, func, SS / TT / FF | >= 0 | +9.6 / +235.9 / +307.2 ps | sign-off `slack` | +5.1 / +176.1 / +260.3 ps |
+| setup, shift, SS / TT / FF | >= 0 | +810.2 / +908.1 / +961.6 ps | sign-off `slack` | +822.8 / +921.6 / +975.4 ps |
+| hold, func and shift, SS / TT / FF | >= 0 | +42.5 / +26.3 / +10.8 ps in each mode | sign-off `slack` | +38.6 / +21.8 / +8.6 ps in each mode |
+| core_clk insertion delay | <= 350 ps | 309.6 ps at SS (192.2 at FF) | layout check `clock_tree` | 311.3 ps at SS |
+| skew among unscheduled flops | <= 80 ps | 60.5 ps at SS (37.9 at FF) | layout check `clock_tree` | 65.8 ps at SS |
+| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | at most 3.6 ps from plan, largest 93.2 ps | layout check `clock_offsets` | at most 4.3 ps from plan, largest 93.8 ps |
+| Gray count bus skew | < 1111 ps | 39.0 ps | layout check `gray_skew` | 55.0 ps |
+| SLVT share | <= 28% of cells (1.2 goal: <= 13.28%) | 13.28% | layout check `slvt_share` | 5.77% (13.5% before the recovery) |
+| hold buffers, area | < 10% of standard-cell area | 5.30% | layout check `hold_buffer_area` | 1.30%, 159.0 um2 of hold cells |
+| hold buffers, count | 1.2 goal: <= 4,547 | 9,094 | release 1.0 layout | 1,558 |
+| worst signal slew | Liberty and SDC limits (320 ps) | 271.8 ps at SS | sign-off `electrical` | **352.6 ps at SS, 4 pins over (fails)**; 0 over after the guarded recovery (flow report) |
+| final utilization | <= 70% | 56.34% | layout check `utilization_final` | 55.65% |
+| static IR drop | <= 3% | 1.32% on VDD, 1.57% on VSS (an estimate) | sign-off `ir` | 1.32% on VDD, 1.57% on VSS (an estimate) |
+| cell area after routing | 1.2 goal: < 12,504.9 um2 with spare cells | 12,504.9 um2 | sign-off record | 12,253.3 um2 |
+| power at TT over `test=workload` | 1.2 goal: < 142.66 mW | 142.66 mW (an estimate) | sign-off `power` | 142.64 mW (an estimate) |
+| routing, DRC, LVS | no marker, no open or short, every pin on its net | 0 router markers, pass | sign-off `routing`, `drc`, `lvs` | 0 router markers, pass |
+| bench, mutants, coverage | all pass, >= 85% of 30 (>= 70% of 20 in control), >= 90% | 12 of 12 runs, 29 of 30 and 20 of 20, 99.32% of lines and 98.47% of branches | sign-off `bench`, `mutants`, `coverage` | 17 of 17 items, 29 of 30 and 20 of 20, 99.32% of lines and 98.47% of branches |
 
 ## Open
 
-Every goal of 1.2 is open, since nothing after floorplan has run. These
-weaknesses of 1.1 still apply:
+Release 1.2 is not signed off. Open are:
 
-- Detailed routing takes 91 to 127 minutes at 8 threads (91 and 112 on the
-  fourth and fifth release builds, 106 in the third run). The M2 and M3
-  global-route adjustments cut the first pass's markers from 35,648 to
-  29,769, but not the time.
-- The flow does not repeat exactly at eight threads. Global route has given
-  88,265 or 88,281 cells from the same inputs, and the fifth release build's
-  repair stage mirrored 30,062 instances against the fourth's 30,063, which
-  left +7.3 ps of setup at SS against +9.6. Every such layout has passed
-  sign-off held to release 1.0's record.
+- A whole `make signoff THREADS=8 SIGNOFF_RECORD=1` from a clean clone with
+  an empty build folder, and the release run `signoff run
+  signoff/hollandite_inv.toml --release` on that build. The first
+  development build failed sign-off only on the slew of one net, which the
+  recovery stage now guards; the guarded recovery was run again on that
+  build's ECO database and its final layout reports no slew violation, but
+  sign-off has not judged that layout in full.
+- Two builds of one commit compared through detailed routing by
+  `make stage-digests` and `make compare-digests`. The mirroring that made
+  builds differ now runs in a session of its own, and two development
+  builds agreed from the tree to global route, but no whole build has been
+  repeated.
+- Power is 142.64 mW against the goal of 142.66 mW, a margin of 0.02 mW,
+  and the clock tree draws 0.19 mW more than in 1.0.
+- Hold at FF is +8.6 ps, against +11.3 ps in 1.0, since the margins by
+  class are smaller.
+- `runs/signoff.csv` still holds 1.0's record until the release build
+  renews it.
+
+These weaknesses of 1.1 still apply:
+
+- Detailed routing takes 91 to 127 minutes at 8 threads; 1.2's first build
+  took 113 minutes, with 30,445 markers after the first pass against
+  29,531 in 1.0's fifth release build.
 - The hand-off GDS has no metal fill, since the kit gives no density rules.
 - The 64x64 banks stand 0.032 um below the core's top edge so that their
   pins land on M4 tracks, and the floorplan check counts this as flush.
@@ -143,9 +165,11 @@ On the placed database it then runs `signoff run --early`, the floorplan
 and scan check, and the scan shift and four-state reset runs with every
 `scan_out` held at 0, each with its fault cases. Steps beside the flow log
 under `build/signoff/`. CI has nine steps and ends with a line `ci: N
-passed, N failed`. It has not been timed on main. With the ECO 1 function
-checks as a tenth step it took 1,264 to 1,708 s on clean clones of 1.1
-commits ([Releases](runs/releases.rst), Build and CI times).
+passed, N failed`. `.ci/run` on a clean clone of `f5232e5` passed 9 of 9 in
+1,823 s (30.4 min), the flow through placement 1,568 s of it, on a host
+that ran an 8-thread flow stage beside it. On quiet hosts the ten steps of
+1.1 took 1,264 to 1,708 s ([Releases](runs/releases.rst), Build and CI
+times).
 
 The whole sign-off, outside CI:
 
