@@ -170,7 +170,12 @@ a copy of the same ECO database, it undid one swap in its second sweep::
 
 and left no pin over a limit, with the same slacks, 11,356 cells moved and
 SLVT area 6.1% (1,268 s). The final stage's report on that layout lists no
-slew violation.
+slew violation, and the sign-off command's ``electrical`` and ``slack``
+checks alone on it (``--only electrical,slack``, 8 min) passed 13 of 13 and
+36 of 36, the worst slew 316.2 ps at SS on
+``empty_requester_id[0]$_DFF_P_/D`` against 320 ps::
+
+    SIGNOFF PARTIAL hollandite_inv (not signed off): 2 passed
 
 Sign-off
 --------
@@ -255,8 +260,10 @@ What failed on the way:
 - The SLVT layout fault case could not plant its fault on the spare cells.
 
 Not run: a whole build from a clean clone, the release run, a second whole
-build for the digest compare, and sign-off of the layout with the guarded
-recovery.
+build for the digest compare, and a whole sign-off of the layout with the
+guarded recovery, of which only ``electrical`` and ``slack`` ran. The guard
+holds slew to the limit and keeps no margin under it, so the worst pin sits
+3.8 ps under 320 ps.
 
 Placement starts 43 ps further from closure than 1.0's, on the resynthesized
 netlist. The worst path after the tree runs from ``u_collector.ack_port[0]``

@@ -24,7 +24,10 @@ being built on main and is **not signed off**. Its first development build
 layout, and the sign-off command on it gave `SIGNOFF FAIL hollandite_inv:
 27 passed; failed: electrical`. The one failure is four pins of one net at
 352.6 ps against the 320 ps slew limit, left by the flavour recovery, which
-now guards slew and capacitance (`656cba8`). On that build setup is
+now guards slew and capacitance (`656cba8`). Run again on the same ECO
+database, the guarded recovery left no pin over a limit, and sign-off's
+`electrical` and `slack` checks alone passed on that layout (13 of 13 and
+36 of 36, worst slew 316.2 ps). On that build setup is
 +5.1 ps and hold +8.6 ps in the worst corner, 1,558 hold cells take
 159.0 um2 against 1.0's 9,094 buffers in 663.0 um2, cell area is
 12,253 um2 and power 142.64 mW, both under 1.0's, and every own check
@@ -84,7 +87,7 @@ the kit's typical-only SRAM views.
 | SLVT share | <= 28% of cells (1.2 goal: <= 13.28%) | 13.28% | layout check `slvt_share` | 5.77% (13.5% before the recovery) |
 | hold buffers, area | < 10% of standard-cell area | 5.30% | layout check `hold_buffer_area` | 1.30%, 159.0 um2 of hold cells |
 | hold buffers, count | 1.2 goal: <= 4,547 | 9,094 | release 1.0 layout | 1,558 |
-| worst signal slew | Liberty and SDC limits (320 ps) | 271.8 ps at SS | sign-off `electrical` | **352.6 ps at SS, 4 pins over (fails)**; 0 over after the guarded recovery (flow report) |
+| worst signal slew | Liberty and SDC limits (320 ps) | 271.8 ps at SS | sign-off `electrical` | **352.6 ps at SS, 4 pins over (fails)**; 316.2 ps after the guarded recovery (sign-off `electrical` alone) |
 | final utilization | <= 70% | 56.34% | layout check `utilization_final` | 55.65% |
 | static IR drop | <= 3% | 1.32% on VDD, 1.57% on VSS (an estimate) | sign-off `ir` | 1.32% on VDD, 1.57% on VSS (an estimate) |
 | cell area after routing | 1.2 goal: < 12,504.9 um2 with spare cells | 12,504.9 um2 | sign-off record | 12,253.3 um2 |
@@ -101,8 +104,10 @@ Release 1.2 is not signed off. Open are:
   signoff/hollandite_inv.toml --release` on that build. The first
   development build failed sign-off only on the slew of one net, which the
   recovery stage now guards; the guarded recovery was run again on that
-  build's ECO database and its final layout reports no slew violation, but
-  sign-off has not judged that layout in full.
+  build's ECO database, and sign-off's `electrical` and `slack` checks
+  passed on its final layout, but sign-off has not judged that layout in
+  full. The guard keeps no margin under the slew limit: the worst pin is at
+  316.2 ps against 320 ps.
 - Two builds of one commit compared through detailed routing by
   `make stage-digests` and `make compare-digests`. The mirroring that made
   builds differ now runs in a session of its own, and two development
