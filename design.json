@@ -87,7 +87,12 @@
       "+test=core_reset",
       "+test=side_resets",
       "+test=reset_min",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=reset_quiet",
+      "+test=held_drain",
+      "+test=full_intake",
+      "+test=issue_rate",
+      "+test=tx_queue"
     ]
   },
   "spec": "doc/interface.rst",

@@ -249,6 +249,11 @@ the capturing edge. Every minimum is 0, counted from the same arrival.
      - 555 ps
      - 2.0 ns
 
+``scan_en`` reaches every scan flop, clock gate, SRAM write gate and
+``scan_out`` gate. Sign-off times it in shift mode against its 2.0 ns
+budget, and holds it low in functional mode. The flow times it against the
+610 ps budget at the functional clock.
+
 The block was signed off with its inputs driven by BUFx4_ASAP7_75t_R and its
 outputs loaded with 10 fF.
 
@@ -297,7 +302,10 @@ After a core reset, program the block in this order:
    speaks for. Downstream ports answer to it.
 #. Write ``TIMEOUT_INTERVAL`` and ``QUIET_INTERVAL`` if the reset values
    (1,024 and 256 ticks) do not suit. ``QUIET_INTERVAL`` must exceed the
-   slowest answer that any downstream port gives.
+   slowest answer that any downstream port gives. After a core reset the
+   first Invalidate Request leaves only once the ticks since the reset reach
+   the value written here, so answers to sends from before the reset are
+   dropped.
 #. Program each window that you use: write the staging base, limit and
    enable, then write ``WIN_COMMIT`` with the window and port.
 #. Set ``CTRL.WINDOWS_READY``. Requests that arrived since the reset are
@@ -320,7 +328,7 @@ order and in hex.
      - response frame
    * - read ``ID``
      - ``00 01 00 00``
-     - ``ff 81 00 00 49 4e 56 01``
+     - ``ff 81 00 00 49 4e 56 02``
    * - write ``FUNCTION_ID``, ``16'h0100``
      - ``00 02 00 05 00 00 01 00``
      - ``ff 82 00 05``
@@ -363,10 +371,11 @@ After a reset
      - what to check and do
    * - ``core_rst_n``
      - Until the core is out of reset the ring node refuses all requests,
-       so repeat refused reads. ``ID`` reads ``32'h494e5601``, ``CTRL`` reads
+       so repeat refused reads. ``ID`` reads ``32'h494e5602``, ``CTRL`` reads
        0, the counters and ``LOG_STATUS`` read 0. ``STATUS[0]`` stays set
-       for the quiet wait, 256 ticks (5.12 us) after the reset, and then
-       clears. Program the block again as above. Requests that were
+       for the quiet wait, until the ticks since the reset reach
+       ``QUIET_INTERVAL`` (256 ticks, 5.12 us, unless you write it), and
+       then clears. Program the block again as above. Requests that were
        outstanding at the reset get no completion, and the host's own
        completion timeout must recover them. Answers still in flight count
        in ``ACK_DROPPED``.

@@ -180,7 +180,8 @@ the request covers the whole 64-bit space.
 ``inv_out_port`` gives the target port. Every target port of a request gets
 exactly one Invalidate Request, ports in rising order, before any reissue of
 that request. A reissue after a timeout carries the same ITAG as the first
-send.
+send. A send or completion in flight when ``FUNCTION_ID`` is written may
+carry the old or the new value.
 
 .. list-table:: ``cpl_in_data``, Invalidate Completion with sideband
    :header-rows: 1
@@ -213,6 +214,9 @@ ITAG vector is zero, is taken, dropped and counted in ``CPL_MALFORMED``.
 Each set bit of the ITAG vector is one acknowledgement, with the completion's
 CC and stamp. The block takes one acknowledgement per cycle, so after a
 completion with n bits set it takes no other completion for n - 1 cycles.
+The acknowledgements are taken one a cycle from the completion's transfer,
+lowest ITAG first. After a malformed completion the block may take no other
+completion in the next cycle.
 
 .. list-table:: ``cpl_out_data``, completion to the host
    :header-rows: 1
@@ -276,9 +280,22 @@ that are bound upstream and were received ahead of the completion.
 ``pd_count`` counts those of them already sent upstream. Both are 12-bit
 counts that wrap. The answering acknowledgement has drained when
 ``(pd_count[p] - stamp) mod 4096 < 2048``. Until then it is parked, and the
-target stays pending. It takes effect within a few cycles of the drain, in
-the order of its port's stamps. A parked target is never reissued and never
-dropped (see Timeouts).
+target stays pending. A parked target is never reissued and never dropped
+(see Timeouts).
+
+A port's parked answers take effect in groups, in the order of its stamps.
+The answers parked while an earlier group of the port waits form the next
+group, and a group takes effect within 16 cycles of the drain of its newest
+answer, plus 5 for each other answer of the same drain, not counting cycles
+in which the staging memory is full. For example, when three answers of one
+port park with stamps s + 10, s + 20 and s + 30, and ``pd_count`` then steps
+to s + 10, s + 20 and s + 30, the second takes effect only at s + 30.
+
+``pd_count[p]`` must lie less than 2,048 behind, and must not run 2,048 or
+more past, the stamp of every completion of port p that has not yet been
+taken on ``cpl_in``. ``pd_count[p]`` advances by at most 256 in one cycle.
+Once the block has taken an answer, a drain that came while it held the
+answer is kept, and ``pd_count[p]`` may run on freely.
 
 Tags. Up to 256 requests with targets are outstanding at once. A request
 waits in the request FIFO while no tag is free, and a target waits for the
@@ -287,7 +304,7 @@ issue unit while its port has no free ITAG.
 Completion. When the last pending target of a request is answered and
 drained, or dropped by the timeout engine, the request's completion is formed
 and its tag is freed. ``cpl_out_valid`` rises at most 8 cycles after the cycle
-in which the last acknowledgement is taken on ``cpl_in``, when that
+in which the request's last acknowledgement is taken on ``cpl_in``, when that
 acknowledgement has drained, ``cpl_out_ready`` is high and no other completion
 waits. Completions leave in the order in which they are formed. That order is
 free with respect to request order. While ``cpl_out_ready`` is low,
@@ -299,7 +316,9 @@ Timeouts
 
 ``TIMEOUT_INTERVAL`` (T ticks) and ``QUIET_INTERVAL`` (Q ticks) are
 registers. A request's age starts when its last target has been sent on
-``inv_out``. A request with unsent targets is never timed out.
+``inv_out``. A request with unsent targets is never timed out. A request's
+age runs while ``cpl_in_ready`` is low, so a target whose answer waits at
+``cpl_in`` can be reissued. The first answer to either send then answers it.
 
 A target that has had no acknowledgement at all is
 reissued once the request's age reaches T, with its original ITAG, and the
@@ -318,22 +337,28 @@ targets silent at once the first steps of the others come later than the
 bound. Targets that already hold a place keep stepping meanwhile, and their
 drops free the places. Because the age belongs to the request, the later steps
 of a request whose first reissues were split by a full quarantine also come
-later than the bound.
+later than the bound, and later by the time in which the staging memory was
+full or a decided reissue waited for ``inv_out_ready``. The timeout unit
+works on one target at a time, so a stall on ``inv_out`` delays its later
+steps, drops of other requests included.
 
 A target that has had some but not all of its CC completions is never
 reissued. It is dropped and logged like a silent target (kind 0) when the
 drop would have come, four intervals after its first send, and its ITAG is
 quarantined.
 
-A parked target whose drain has not come four intervals after the first send
-is logged once, as kind 1, and ``LATE_DRAINS`` counts. It stays pending
+A parked target that has not taken effect four intervals after the first
+send is logged once, as kind 1, and ``LATE_DRAINS`` counts. It stays pending
 until its drain comes, because the host must not see the completion ahead of
 the posted writes.
 
 An ITAG whose target was reissued or dropped is quarantined when its target
 is answered or dropped, and returns to the free map between Q and 2Q + 4
-ticks later. Any acknowledgement to it in that time is dropped and counted. The quarantine's clock pauses while ``cpl_in_ready`` is low, so an
-acknowledgement held back outside the block cannot outlive it.
+ticks later. Any acknowledgement to it in that time is dropped and counted.
+The quarantine's clock pauses while ``cpl_in_ready`` is low, so an
+acknowledgement held back outside the block cannot outlive it. A tick is
+skipped when ``cpl_in_ready`` is low in the core_clk cycle before the tick
+reaches the core, 3 to 4 core_clk cycles after its tb_clk edge.
 Q must exceed the slowest answer that a port can give, and so must T. The
 block cannot tell apart the answers to two sends of one ITAG. With T above
 the slowest answer, a target is reissued only when its send or every
@@ -342,7 +367,7 @@ after the reissue and be counted towards it. An ITAG that was sent
 once returns to the free map as soon as its target is answered.
 
 ITAGs of a port are drawn round-robin: after ITAG i, the next free one above
-i, wrapping at 32.
+i, wrapping at 32. After a core reset each port draws ITAG 0 first.
 
 Where requests meet
 -------------------
@@ -441,12 +466,14 @@ least one cycle with frame low.
 A node takes a request whose hop count is 0 and forwards any other request
 with the hop count less one. Responses, and frames with a command that the
 node does not know, pass unchanged. A byte sampled on ``ring_in`` at a
-ring_clk edge is launched on ``ring_out`` by the second edge after it. A
-request frame of the wrong length is dropped.
+ring_clk edge is launched on ``ring_out`` by the second edge after it. The
+node drops a request frame of the wrong length that it takes (hop count 0).
+It forwards other frames whatever their length.
 
 The node answers its own request with a response frame, sent at the first gap
 of at least one cycle in the forwarded traffic once the register access is
-done. It holds one access at a time. It refuses (``8'h8f``) a request that
+done and at most 6 bytes wait in the node's buffer. With the ring idle, the
+response starts 8 ring_clk cycles after the request's last byte. It holds one access at a time. It refuses (``8'h8f``) a request that
 arrives while an access is held, and any request while core_clk's logic is in
 reset. A held access that a core reset cuts off is answered with its normal
 response if the core finished it, and with ``8'h8f`` otherwise. Frames that
@@ -458,7 +485,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reads of an address not listed,
-of a write-only register and of bits not listed return 0. Writes to them do
+of a write-only register and of bits not listed return 0. Writes to an
+address not listed, to a read-only register and to bits not listed do
 nothing. Every register resets with core_rst_n.
 
 .. list-table::
@@ -576,7 +604,8 @@ nothing. Every register resets with core_rst_n.
      - ``TIMEOUTS``
      - RO
      - 0
-     - targets dropped after three reissues
+     - targets dropped by the timeout engine, after three reissues or with a
+       partial completion count
    * - ``16'h0019``
      - ``LATE_DRAINS``
      - RO
@@ -594,6 +623,8 @@ nothing. Every register resets with core_rst_n.
      - RO
      - 0
      - [4:0] entries waiting (up to 16), [31:16] entries lost while full
+       since the last core reset, wrapping at 16 bits. Reads of ``LOG`` do
+       not clear it
 
 Counters are 32 bits and wrap.
 
@@ -629,15 +660,19 @@ asynchronous and enters a synchronizer of its own domain.
      - everything on core_clk: request FIFO, windows and ``WINDOWS_READY``,
        tags, ITAG free maps, parked queues, counters, log, registers. The
        memories keep their contents but are never read before they are
-       written. After the reset the issue unit waits Q ticks (the reset
-       value, 256 ticks, whatever is written to ``QUIET_INTERVAL``
-       meanwhile) before its first issue, so that answers still in flight
-       meet no reused ITAG. The ring node refuses requests while
-       core_clk's logic is in reset
+       written. After the reset the issue unit sends nothing until the
+       ticks since the reset reach ``QUIET_INTERVAL`` as it stands (256
+       until software writes it), so that answers still in flight meet no
+       reused ITAG. Writing ``QUIET_INTERVAL`` does not restart the wait.
+       The ring node refuses requests while core_clk's logic is in reset.
+       Transfers at the first three core_clk edges after ``core_rst_n``
+       falls may still be taken, and are lost with the reset
    * - ``ring_rst_n``
      - 32 ns (four ring_clk periods)
      - the ring node: frames in flight are lost, and an access in progress
-       is finished by the core side and its response discarded
+       is finished by the core side and its response discarded. After
+       ``ring_rst_n`` rises, send the first frame no earlier than the third
+       ring_clk edge. A frame that starts earlier may be cut
    * - ``tb_rst_n``
      - 80 ns (four tb_clk periods)
      - the Gray counter. The core-side count pauses while the timebase is in

@@ -132,6 +132,7 @@ module collector (
   logic [4:0]  ack_itag;
   logic [2:0]  ack_cc;
   logic [11:0] ack_stamp;
+  logic        ack_drained;
   logic        ack_take;
 
   collector_intake u_intake (
@@ -141,12 +142,15 @@ module collector (
     .cpl_in_valid    (cpl_in_valid),
     .cpl_in_ready    (cpl_in_ready),
     .cpl_in_data     (cpl_in_data),
+    .drain_count     (drain_count),
+    .cpl_stop        (cpl_stop),
     .take            (ack_take),
     .ack_valid       (ack_valid),
     .ack_port        (ack_port),
     .ack_itag        (ack_itag),
     .ack_cc          (ack_cc),
     .ack_stamp       (ack_stamp),
+    .ack_drained     (ack_drained),
     .event_malformed (event_cpl_malformed)
   );
 
@@ -233,8 +237,8 @@ module collector (
   assign check_itag        = s1_itag;
   assign s1_outstanding    = itag_busy[s1_key] && !check_quarantined;
 
-  // Compare the stamp with the registered drain count
-  assign s1_drained = ((drain_count[12 * ack_port +: 12] - ack_stamp) < 12'd2048);
+  // Drain state kept by the intake since the transfer
+  assign s1_drained = ack_drained;
 
   // An ITAG released in this cycle or the last is not yet seen in the state
   assign s1_kill = (map_write_valid && ({map_write_port, map_write_itag} == s1_key)) ||

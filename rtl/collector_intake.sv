@@ -9,6 +9,10 @@ module collector_intake (
   output logic         cpl_in_ready,
   input  logic [255:0] cpl_in_data,
 
+  // Registered drain counts and the completion stop
+  input  logic [383:0] drain_count,
+  input  logic         cpl_stop,
+
   // Acknowledgement at the head
   input  logic         take,
   output logic         ack_valid,
@@ -16,6 +20,7 @@ module collector_intake (
   output logic [4:0]   ack_itag,
   output logic [2:0]   ack_cc,
   output logic [11:0]  ack_stamp,
+  output logic         ack_drained,
 
   output logic         event_malformed
 );
@@ -93,6 +98,13 @@ module collector_intake (
   // wait. The bit count of the incoming vector is the only logic between
   // cpl_in and a flop.
   logic one_waiting;
+  logic ready;
+
+  // Close the port whenever cpl_stop is high, so that no completion is taken
+  // while the staging memory is full. The issue unit's quarantine clock then
+  // pauses for the answers held here. The gate after the two flops is the
+  // only logic on this output.
+  assign cpl_in_ready = ready && !cpl_stop;
 
   always_comb begin
     if (count_next == 2'd0)
@@ -110,12 +122,12 @@ module collector_intake (
   always_ff @(posedge clk) begin
     if (rst) begin
       count           <= 2'd0;
-      cpl_in_ready    <= 1'b0;
+      ready           <= 1'b0;
       taken           <= 32'd0;
       event_malformed <= 1'b0;
     end else begin
       count           <= count_next;
-      cpl_in_ready    <= one_waiting;
+      ready           <= one_waiting;
       event_malformed <= (count != 2'd0) && !format_ok;
       if (pop)
         taken <= 32'd0;
@@ -132,6 +144,34 @@ module collector_intake (
 
   assign head_load   = pop || (push && (count == 2'd0));
   assign second_load = push && (pop || (count == 2'd1));
+
+  // Drain state of both entries, compared every cycle and kept once seen. An
+  // entry is first compared in the cycle after its transfer, against the
+  // count of the transfer cycle, and the count may run on freely after that.
+  logic head_drained;
+  logic second_drained;
+  logic head_drained_now;
+  logic second_drained_now;
+
+  assign head_drained_now   = ((drain_count[12 * head.port +: 12] - head.stamp) < 12'd2048);
+  assign second_drained_now = ((drain_count[12 * second.port +: 12] - second.stamp) < 12'd2048);
+  assign ack_drained        = head_drained || head_drained_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_drained   <= 1'b0;
+      second_drained <= 1'b0;
+    end else begin
+      if (head_load)
+        head_drained <= (count == 2'd2) && (second_drained || second_drained_now);
+      else
+        head_drained <= ack_drained;
+      if (second_load)
+        second_drained <= 1'b0;
+      else
+        second_drained <= second_drained || second_drained_now;
+    end
+  end
 
   inv_clock_gate u_head_gate (
     .clk       (clk),

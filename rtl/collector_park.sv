@@ -37,6 +37,7 @@ module collector_park (
   logic [31:0][5:0]  tail;
   logic [31:0][5:0]  closed_end;
   logic [31:0][11:0] closed_stamp;
+  logic [31:0][11:0] open_stamp;
   logic [31:0]       open_any;
   logic [31:0]       closed_any;
   logic [31:0]       drained;
@@ -184,26 +185,41 @@ module collector_park (
     assign tail[p]         = tail_value;
     assign closed_end[p]   = closed_end_value;
     assign closed_stamp[p] = closed_value;
+    assign open_stamp[p]   = open_value;
   end
 
-  // Eight shared comparators check a group of eight ports each cycle; a
-  // set is drained once the count has passed its newest stamp, modulo 4096
-  logic [7:0] group_drained;
+  // Check the closed and open sets of eight ports a cycle. A set's drained
+  // flag is kept once seen, because pd_count may run on freely while the block
+  // holds an answer and would later read as not drained. Each port is checked
+  // every fourth cycle, within 1,024 counts, so its drain cannot be skipped.
+  logic [7:0]  group_drained;
+  logic [7:0]  group_open_drained;
+  logic [31:0] open_drained;
 
   always_comb begin
-    for (int k = 0; k < 8; k++)
-      group_drained[k] = ((drain_count[12 * {phase, 3'(k)} +: 12] - closed_stamp[{phase, 3'(k)}]) < 12'd2048);
+    for (int k = 0; k < 8; k++) begin
+      group_drained[k]      = ((drain_count[12 * {phase, 3'(k)} +: 12] - closed_stamp[{phase, 3'(k)}]) < 12'd2048);
+      group_open_drained[k] = ((drain_count[12 * {phase, 3'(k)} +: 12] - open_stamp[{phase, 3'(k)}]) < 12'd2048);
+    end
   end
 
+  // Start a set undrained when an answer joins it, since a parked answer had
+  // not drained at its stage 1 compare. A closing open set brings its flag.
   always_ff @(posedge clk) begin
     if (rst) begin
-      drained <= 32'd0;
+      drained      <= 32'd0;
+      open_drained <= 32'd0;
     end else begin
       for (int p = 0; p < 32; p++) begin
-        if (close[p])
-          drained[p] <= 1'b0;
+        if (park_hit[p])
+          open_drained[p] <= 1'b0;
         else if (2'(p / 8) == phase)
-          drained[p] <= group_drained[p % 8];
+          open_drained[p] <= open_drained[p] | group_open_drained[p % 8];
+
+        if (close[p])
+          drained[p] <= !park_hit[p] && (open_drained[p] || ((2'(p / 8) == phase) && group_open_drained[p % 8]));
+        else if (2'(p / 8) == phase)
+          drained[p] <= drained[p] | group_drained[p % 8];
       end
     end
   end

@@ -112,14 +112,15 @@ module collector_pending (
   end
 
   // Room for the merge writes of the cycles in flight, each initial word
-  // meeting at most one lane, and for one reissue or drop. Counted from
-  // registered state only, without this cycle's drains: an upper bound
+  // meeting at most one lane, and for one reissue or drop. Entries that
+  // drain or go stale in this cycle are not counted, and the late hold_valid
+  // is replaced by hold_bound from registered state.
   logic [2:0] count_bound;
 
   always_comb begin
     count_bound = 3'(hold_bound[0]) + 3'(hold_bound[1]);
     for (int e = 0; e < DEPTH; e++)
-      count_bound = count_bound + 3'(held[e]);
+      count_bound = count_bound + 3'(held[e] && !drained[e] && !stale[e]);
   end
 
   always_ff @(posedge clk) begin

@@ -370,11 +370,13 @@ module cpl_tx (
   assign cpl_out_data = {31'd0, out_head.timed_out, out_head.requester_id, 13'd0, 3'd1, out_head.itag_vector,
                          out_head.function_id, inv_pkg::CPL_MSG_CODE, inv_pkg::CPL_FMT_TYPE};
 
-  // Stop intake once 256 completions wait; the 14 places left take the
-  // completions already formed or in the merge pipeline, at most 12. The
-  // input queue stops intake at four: both merge lanes and the empty path can
-  // add three in one cycle, then five more arrive from the pipeline while the
-  // queue moves at least one a cycle on to the output or the staging memory
+  // Stop intake once 256 completions wait. At most ten more come after that,
+  // and 14 places are left. The input queue stops intake at four. It then
+  // holds at most three, takes three more in that cycle and five from the
+  // pipeline over the next three, since the primary lane is three stages deep,
+  // the replay lane two and the empty-mask path none. A staging read never
+  // comes in two cycles running, so a pair spills in one of those three
+  // cycles and the queue peaks at exactly eight, its depth.
   logic [8:0] held_total;
 
   assign held_total = {stage_words, 1'b0} + 9'(queue_count) + 9'(buffer_count) + 9'(out_count) +
@@ -402,8 +404,32 @@ module cpl_tx (
     if (rst)
       reset_seen <= 1'b1;
 
-  // The input queue never overflows
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) ((queue_count + queue_added) <= 4'(QUEUE_DEPTH)));
+  // A queue entry is written only once it has been read
+  logic [QUEUE_DEPTH-1:0] entry_unread;
+  logic [QUEUE_DEPTH-1:0] entry_read;
+  logic [QUEUE_DEPTH-1:0] entry_written;
+
+  always_comb begin
+    entry_read    = '0;
+    entry_written = '0;
+    if (push_queue || spill)
+      entry_read[queue_read] = 1'b1;
+    if (spill)
+      entry_read[queue_read + 3'd1] = 1'b1;
+    for (int j = 0; j < 3; j++) begin
+      if (queue_write[j])
+        entry_written[queue_write_index[j]] = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      entry_unread <= '0;
+    else
+      entry_unread <= (entry_unread & ~entry_read) | entry_written;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) ((entry_written & entry_unread & ~entry_read) == '0));
 `endif
 
 endmodule

@@ -433,11 +433,14 @@ module issue
   // Quiet wait after reset, then a flip every QUIET_INTERVAL for the quarantine
   logic [15:0] quiet_count;
 
-  // The wait after reset is always the reset value of QUIET_INTERVAL. After
-  // it, the quarantine clock pauses while cpl_in_ready is low, so an
-  // acknowledgement held outside the block cannot outlive its quarantine.
+  // The wait counts ticks from the reset and ends once they reach
+  // QUIET_INTERVAL as it stands, so a value written during the wait applies
+  // without restarting it. After the wait the quarantine clock pauses while
+  // cpl_in_ready is low, so an acknowledgement held outside the block cannot
+  // outlive its quarantine.
   logic quarantine_paused;
   logic quiet_tick;
+  logic quiet_reached;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -446,8 +449,9 @@ module issue
       quarantine_paused <= !cpl_in_ready;
   end
 
-  assign quiet_tick = tb_tick && (quiet_active || !quarantine_paused);
-  assign flip       = quiet_tick && ((quiet_count + 16'd1) >= (quiet_active ? 16'd256 : cfg_quiet_interval));
+  assign quiet_tick    = tb_tick && (quiet_active || !quarantine_paused);
+  assign quiet_reached = ({1'b0, quiet_count} + 17'(quiet_tick)) >= {1'b0, cfg_quiet_interval};
+  assign flip          = quiet_reached && (quiet_tick || quiet_active);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -21,9 +21,9 @@ proc load_stage_corners {stage {tree_built 1} {corners {slow fast}}} {
 }
 
 
-# Leave the scan enable free, so that hold repair sees the shift paths through SI
-# Its own paths reach flops of all three clocks and are timed at sign-off in shift mode only, so the flow drops them.
+# Leave the scan enable free, so that repair sees the shift paths through SI
+# Its own paths to the scan flops, clock gates, SRAM write gates and scan_out gates are then timed against the
+# func budget, the tighter of its two.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-  set_false_path -from [get_ports $::env(SCAN_ENABLE)]
 }

@@ -20,8 +20,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Shift mode has the scan enable high, so every scan flop takes SI, the clock gates pass the clock and the SRAM write enables are held off.
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -58,6 +56,8 @@ set_output_delay {*}$ring -max 2000 [get_ports {ring_out_data* ring_out_frame}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data* ring_out_frame}]
 
 # Scan ports
+# The scan enable has no case analysis in this mode, so its own paths are timed against its budget, and the D and SI
+# inputs of the scan flops are both timed at the shift clocks.
 set_input_delay {*}$core -max 2000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 for {set chain 0} {$chain < 18} {incr chain} {

@@ -4,7 +4,8 @@ FORMAL_DIR ?= $(FLOW_DIR)/formal
 
 .PHONY: proofs
 
-# Prove the spacing, the allocation rule and the bound, reach five entries, and see the bound fail with the looser spacing
+# Prove the spacing, the allocation rule and the bound, reach five entries, and see the bound fail with the looser spacing;
+# prove that the cpl_tx input queue never overwrites an unread entry, reach all eight, and see it fail one stage deeper
 proofs:
 	@mkdir -p $(FORMAL_DIR)
 	sby -f -d $(FORMAL_DIR)/spacing tests/formal/timeout_op_spacing.sby prove
@@ -15,3 +16,9 @@ proofs:
 	  echo "proofs: slot 5 stayed empty with the looser spacing"; exit 1; fi
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/loose.log || { echo "proofs: the looser run did not end in FAIL"; tail -5 $(FORMAL_DIR)/loose.log; exit 1; }
 	@echo "proofs: slot 5 is written with the looser spacing, as it must be"
+	sby -f -d $(FORMAL_DIR)/tx_queue tests/formal/tx_queue.sby prove
+	sby -f -d $(FORMAL_DIR)/tx_queue_cover tests/formal/tx_queue.sby cover
+	@if sby -f -d $(FORMAL_DIR)/tx_queue_deep tests/formal/tx_queue.sby deep > $(FORMAL_DIR)/tx_deep.log 2>&1; then \
+	  echo "proofs: the cpl_tx queue held with one more stage behind the stop"; exit 1; fi
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/tx_deep.log || { echo "proofs: the deeper run did not end in FAIL"; tail -5 $(FORMAL_DIR)/tx_deep.log; exit 1; }
+	@echo "proofs: the cpl_tx queue overflows with one more stage behind the stop, as it must"
