@@ -238,9 +238,14 @@ the capturing edge. Every minimum is 0, counted from the same arrival.
      - ``ring_clk``
      - 3.6 ns
      - 2.0 ns
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_en``
      - in
-     - the chain's clock, ``core_clk`` for ``scan_en``
+     - ``core_clk``
+     - held low
+     - 2.0 ns
+   * - ``scan_in``
+     - in
+     - the chain's clock
      - 610 ps
      - 2.0 ns
    * - ``scan_out``
@@ -251,8 +256,8 @@ the capturing edge. Every minimum is 0, counted from the same arrival.
 
 ``scan_en`` reaches every scan flop, clock gate, SRAM write gate and
 ``scan_out`` gate. Sign-off times it in shift mode against its 2.0 ns
-budget, and holds it low in functional mode. The flow times it against the
-610 ps budget at the functional clock.
+budget, setup and hold. In functional operation it must be held low, and it
+is not timed against the functional clock.
 
 The block was signed off with its inputs driven by BUFx4_ASAP7_75t_R and its
 outputs loaded with 10 fF.

@@ -21,9 +21,10 @@ proc load_stage_corners {stage {tree_built 1} {corners {slow fast}}} {
 }
 
 
-# Leave the scan enable free, so that repair sees the shift paths through SI
-# Its own paths to the scan flops, clock gates, SRAM write gates and scan_out gates are then timed against the
-# func budget, the tighter of its two.
+# Leave the scan enable free, so that repair sees the shift paths through SI and the hold of scan_en itself
+# scan_en is held low in functional operation and switches only between shift cycles, so its setup is timed in shift
+# mode against its 2.0 ns budget (report_shift.tcl and sign-off) and not against the functional clock here.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set_false_path -setup -from [get_ports $::env(SCAN_ENABLE)]
 }

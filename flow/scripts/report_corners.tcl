@@ -51,20 +51,6 @@ foreach inst [$block getInsts] {
   if {[regexp {^(clkbuf|clkload|clkoffset)} [$inst getName]]} {dict incr counts clock_buffers}
 }
 set core [$block getCoreArea]
-
-# Time the scan enable against its func budget, as repair does, and hold it low again for the callers
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-foreach {corner delay key} {slow max scan_enable_setup_ps fast min scan_enable_hold_ps} {
-  set paths [find_timing_paths -from [get_ports $::env(SCAN_ENABLE)] -path_delay $delay -corner $corner \
-    -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    utl::error FLW 43 "no $delay paths from $::env(SCAN_ENABLE) at the $corner corner"
-  }
-  dict set figures $key [get_property [lindex $paths 0] slack]
-}
-report_checks -from [get_ports $::env(SCAN_ENABLE)] -path_delay max -corner slow -digits 1 >> $report
-report_checks -from [get_ports $::env(SCAN_ENABLE)] -path_delay min -corner fast -digits 1 >> $report
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 dict for {key value} $counts {dict set figures $key $value}
 dict set figures cell_area_um2 [dict get $areas cell]
 dict set figures slvt_pct [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]

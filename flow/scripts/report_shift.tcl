@@ -31,4 +31,16 @@ foreach {corner delay key} {slow max shift_setup_wns_slow_ps fast max shift_setu
   puts $summary $line
   utl::report $line
 }
+
+# Add the scan enable's own worst slacks, which no other mode times
+foreach {corner delay key} {slow max scan_enable_setup_slow_ps fast min scan_enable_hold_fast_ps} {
+  set paths [find_timing_paths -from [get_ports $::env(SCAN_ENABLE)] -path_delay $delay -corner $corner \
+    -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    utl::error FLW 85 "no shift-mode $delay paths from $::env(SCAN_ENABLE) at the $corner corner"
+  }
+  set line [format "%s %.1f" $key [get_property [lindex $paths 0] slack]]
+  puts $summary $line
+  utl::report $line
+}
 close $summary

@@ -80,6 +80,7 @@ set_output_delay {*}$ring -max 3600 [get_ports {ring_out_data* ring_out_frame}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data* ring_out_frame}]
 
 # Scan ports, idle in this mode
+# The case analysis above holds scan_en low here. Its delays serve the flow, which frees it to repair its hold.
 set_input_delay {*}$core -max 610 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 for {set chain 0} {$chain < 18} {incr chain} {
