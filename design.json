@@ -77,22 +77,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=targets",
-      "+test=backpressure",
+      "+test=targets,issue_rate",
+      "+test=backpressure,full_intake,tx_queue",
       "+test=exhaust",
       "+test=cc",
       "+test=timeout",
-      "+test=drain",
+      "+test=drain,held_drain",
       "+test=ring",
-      "+test=core_reset",
+      "+test=core_reset,reset_quiet",
       "+test=side_resets",
       "+test=reset_min",
-      "+test=random +seed=1",
-      "+test=reset_quiet",
-      "+test=held_drain",
-      "+test=full_intake",
-      "+test=issue_rate",
-      "+test=tx_queue"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

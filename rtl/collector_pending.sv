@@ -39,7 +39,7 @@ module collector_pending (
   output logic            room
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 7;
 
   logic [DEPTH-1:0]       held;
   logic [DEPTH-1:0][7:0]  held_tag;
@@ -54,7 +54,7 @@ module collector_pending (
   logic [DEPTH-1:0] free_slot;
   logic [DEPTH-1:0] insert0;
   logic [DEPTH-1:0] insert1;
-  logic [2:0]       count_next;
+  logic [3:0]       count_next;
 
   // Clears, timed-out flags and reissue records held for each lane's tag
   always_comb begin
@@ -104,10 +104,10 @@ module collector_pending (
   always_comb begin
     insert0 = hold_valid[0] ? (free_slot & ~(free_slot - DEPTH'(1))) : '0;
     insert1 = hold_valid[1] ? ((free_slot & ~insert0) & ~((free_slot & ~insert0) - DEPTH'(1))) : '0;
-    count_next = 3'd0;
+    count_next = 4'd0;
     for (int e = 0; e < DEPTH; e++) begin
       if ((held[e] && !drained[e] && !stale[e]) || insert0[e] || insert1[e])
-        count_next = count_next + 3'd1;
+        count_next = count_next + 4'd1;
     end
   end
 
@@ -115,12 +115,14 @@ module collector_pending (
   // meeting at most one lane, and for one reissue or drop. Entries that
   // drain or go stale in this cycle are not counted, and the late hold_valid
   // is replaced by hold_bound from registered state.
-  logic [2:0] count_bound;
+  // Allow three entries, so that three writes waiting on busy banks do not
+  // stop allocation. The seventh entry is margin and is never written.
+  logic [3:0] count_bound;
 
   always_comb begin
-    count_bound = 3'(hold_bound[0]) + 3'(hold_bound[1]);
+    count_bound = 4'(hold_bound[0]) + 4'(hold_bound[1]);
     for (int e = 0; e < DEPTH; e++)
-      count_bound = count_bound + 3'(held[e] && !drained[e] && !stale[e]);
+      count_bound = count_bound + 4'(held[e] && !drained[e] && !stale[e]);
   end
 
   always_ff @(posedge clk) begin
@@ -129,7 +131,7 @@ module collector_pending (
       room <= 1'b0;
     end else begin
       held <= (held & ~drained & ~stale) | insert0 | insert1;
-      room <= (count_bound <= 3'd2);
+      room <= (count_bound <= 4'd3);
     end
   end
 
@@ -177,7 +179,11 @@ module collector_pending (
       reset_seen <= 1'b1;
 
   // The buffer never overflows
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) (count_next <= 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (count_next <= 4'(DEPTH)));
+
+  // Every held write finds a free slot
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+                   ((!hold_valid[0] || (insert0 != '0)) && (!hold_valid[1] || (insert1 != '0))));
 `endif
 
 endmodule

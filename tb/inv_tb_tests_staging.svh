@@ -344,11 +344,10 @@
       while (cpl_hold_low > 0)
         @(posedge core_clk);
       wait_idle(40000, $sformatf("tx_queue hold %0d", hold));
-      note($sformatf("tx_queue: hold %0d of %0d cycles done, input queue peak %0d of 8", hold, length, tx_queue_peak));
+      note($sformatf("tx_queue: hold %0d of %0d cycles done", hold, length));
     end
 
     formed = model.request_count - model.request_malformed;
-    note($sformatf("tx_queue: cpl_tx input queue peak %0d of 8", tx_queue_peak));
     check(completions_taken - cpl_base == formed && model.error_count() == 0, "completion queue",
           $sformatf("%0d completions on cpl_out for %0d requests, each exactly once", completions_taken - cpl_base,
                     formed));

@@ -1,4 +1,4 @@
-// Held-write buffer of the collector: slot 5 is never written
+// Held-write buffer of the collector: slot 6 is never written
 module pending_room_assumptions (
   input logic clk,
   input logic rst,
@@ -32,7 +32,7 @@ module pending_room_assumptions (
 
   // The timeout unit offers no operation in the three cycles after an accepted one
 `ifdef NEXT_CYCLE_ONLY
-  // Looser, the next cycle only: slot 5 then fills
+  // Looser, the next cycle only: slot 6 then fills
   always_comb
     if (started && accepted_recent[0])
       assume (!timeout_op_valid);
@@ -47,22 +47,22 @@ endmodule
 module pending_slot_check (
   input logic       clk,
   input logic       rst,
-  input logic [5:0] held,
-  input logic [5:0] insert0,
-  input logic [5:0] insert1
+  input logic [6:0] held,
+  input logic [6:0] insert0,
+  input logic [6:0] insert1
 );
 
-  // Slot 5 is never written, so it never holds an entry
+  // Slot 6 is never written, so it never holds an entry
   always_comb
     if (!rst) begin
-      assert (!insert0[5] && !insert1[5]);
-      assert (!held[5]);
+      assert (!insert0[6] && !insert1[6]);
+      assert (!held[6]);
     end
 
-  // Five entries at once are reachable
+  // Six entries at once are reachable
   always_comb
     if (!rst)
-      cover (held == 6'b011111);
+      cover (held == 7'b0111111);
 
 endmodule
 
