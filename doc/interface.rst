@@ -330,8 +330,9 @@ the previous send, plus 2 ticks for each other target that falls due in the
 same interval, because the block finds a target's ITAG by searching its
 port's ITAG map words. This bound holds while T is at least 2 ticks for each
 target that can fall due in one interval (at most 1,024, so any T of 2,048 or
-more). With a smaller T a backlog can build up, and the steps come later but
-in order. The quarantine holds 64 ITAGs. A target's first reissue or
+more). With a smaller T a backlog can build up, and the steps come later.
+The timeout unit then takes due requests lowest tag first, so a request with
+a high tag can wait several intervals. The quarantine holds 64 ITAGs. A target's first reissue or
 drop takes a place in it, and waits while none is free, so with more than 64
 targets silent at once the first steps of the others come later than the
 bound. Targets that already hold a place keep stepping meanwhile, and their
