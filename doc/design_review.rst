@@ -336,7 +336,7 @@ Changes during design work
        bank, which has one write port.
      - high
      - The initial words are written first, in the cycle after allocation.
-       A merge write that meets them waits in a six-entry held-write buffer,
+       A merge write that meets them waits in a seven-entry held-write buffer,
        which both lanes check beside their reads.
      - ``test=workload``, ``make model`` (inv_merge)
      - fixed, bench passes

@@ -309,7 +309,8 @@ acknowledgement has drained, ``cpl_out_ready`` is high and no other completion
 waits. Completions leave in the order in which they are formed. That order is
 free with respect to request order. While ``cpl_out_ready`` is low,
 completions queue in the staging memory (256 entries). When it is full, the
-block stops taking acknowledgements and requests.
+block stops taking acknowledgements and requests, and ``cpl_in_ready`` stays
+low until it has room.
 
 Timeouts
 --------

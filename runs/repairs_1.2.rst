@@ -1,0 +1,111 @@
+Release 1.2 functional repairs
+==============================
+
+Release 1.2 as laid out at ``7e339e6`` was checked from its ports against
+*Hollandite-INV interface*. Five faults of the RTL and one of the
+constraints came out of that check. This record gives each cause, the mend,
+the test that shows it, and the runs. The RTL, the testbench and the flow
+changes landed together, and the block was then rebuilt from its sources
+(section Rebuild).
+
+Faults and mends
+----------------
+
+Quiet wait after a core reset. The issue unit ended its wait after a core
+reset at the constant 256 ticks, so the ``QUIET_INTERVAL`` that software
+writes after the reset never governed the first issue. Answers to sends from
+before the reset then met reused ITAGs and completed new requests. The wait
+now ends when the ticks since the reset reach ``QUIET_INTERVAL`` as it
+stands.
+
+Drains of held answers. The block judged "drained" from the live 12-bit
+difference whenever it looked. A closed parked set lost a drain that came
+while both replay candidates were held by the stop, an open set was judged
+afresh when it closed, and an answer waiting in the intake was judged only at
+stage 1. When ``pd_count`` then ran 2,048 or more past the stamp, the request
+hung until the count wrapped. The intake entries and both parked sets now
+keep their drain once seen.
+
+Intake while the staging memory is full. ``cpl_in_ready`` came from the
+intake's own two-entry queue whatever the stop said, so the block took up to
+two answers while full and held them unjudged while the ITAG quarantine ran
+on. A second answer to a reissued ITAG could then outlive its quarantine and
+answer the next request on that ITAG. ``cpl_in_ready`` is now low whenever
+the stop is high.
+
+Issue rate. The held-write buffer's room flag counted entries that drained in
+the same cycle and stopped allocation whenever three writes stayed held, so
+one-target requests at one a cycle were sent at 984 to 997 a kilocycle. The
+buffer now has seven entries and allows allocation while at most three stay
+held through the cycle.
+
+The cpl_tx input queue. Its assertion compared the count plus the cycle's
+arrivals with the depth, which fires in a cycle that also spills two, and the
+queue's worst case was not derived. The derivation (*Hollandite-INV design*,
+section Staging memory) gives exactly eight, its depth, and a proof on the
+RTL shows that no unread entry is overwritten. The assertion now checks that
+directly. A stop at three entries was tried for a spare entry. With the
+spill threshold left at four it stalled intake whenever ``cpl_out`` was held
+(the full-intake test hung), and with the spill threshold at three as well
+the workload's phase on ports 0 to 7 fell to 922 issues and retires a
+kilocycle, so the stop stays at four.
+
+``scan_en`` timing. Both modes held ``scan_en`` by case analysis and the flow
+set a false path from it, so no run timed it. Shift mode now leaves it free,
+so sign-off times its setup and hold against the 2.0 ns budget, and the flow
+times its hold (only its setup is false in the functional sessions, with the
+reason in ``flow/scripts/corners.tcl``). Timed against the functional clock
+on the tree database of a trial build of ``7e339e6`` (``make cts``, flow of
+that commit), its setup missed by up to 1,105.1 ps at 12,743 endpoints and
+its hold by 43.7 ps (90 endpoints under 19 ps at FF), since the net had never
+been buffered for timing. In functional operation ``scan_en`` is held low, so
+the 610 ps functional budget left the integration page.
+
+Tests
+-----
+
+Each test was run on the RTL of ``7e339e6`` and on the mended RTL, built as
+the sign-off bench check builds it. The bench runs at most twelve runs, so
+the new tests follow older ones in four of them, each from its own bring-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - test (run)
+     - on ``7e339e6``
+     - mended
+   * - ``reset_quiet`` (``core_reset,reset_quiet``)
+     - first issue 256 ticks after the reset against Q = 500, 32 old answers
+       met new ITAGs, 32 of 32 requests completed before their own answer
+     - pass
+   * - ``held_drain`` (``drain,held_drain``)
+     - case a: 6 of 12 requests hung, case b: 8 of 8, case c: 6 of 6 pairs
+     - pass
+   * - ``full_intake`` (``backpressure,full_intake,tx_queue``)
+     - 1 answer taken while full, request B completed before its own
+       answer with the timed-out bit clear, 2 answers taken in 892 cycles
+       offered while full, ``ACK_DROPPED`` 1 against 2
+     - pass
+   * - ``issue_rate`` (``targets,issue_rate``)
+     - 993, 997, 997 and 989 sends in the four 1,000-cycle windows
+     - 1,000 in every window, seeds 1 to 8
+   * - ``tx_queue`` (``backpressure,full_intake,tx_queue``)
+     - stopped by the old assertion (queue 8, one more arriving, a spill of
+       two in the same cycle)
+     - pass, every completion exactly once
+
+``make proofs`` adds the cpl_tx queue proof (no unread entry overwritten,
+eight entries reachable, failing with one more stage behind the stop) and
+moves the held-write proof to the seventh entry, with its cover (six entries)
+and its looser-spacing fault case.
+
+The reference model's step allowance for the ``exhaust`` run changed with
+the repairs. The new allocation order gave a silent target tag 0x20 instead
+of 0x14, and with T = 40 ticks the timeout unit, which takes due tags lowest
+first, reached its first reissue 611 ticks after the send, past the model's
+bound of 459. The interface gives no bound when T is below two ticks for each
+target that the unit visits in an interval, and the model now checks only
+progress there (within 32 intervals). Its text "the steps come later but in
+order" was not true of the RTL and now says that due tags are taken lowest
+tag first.
