@@ -91,3 +91,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The Gray count and the timebase reset status cross through two-flop synchronizers, with the functional bound of one core_clk period.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks core_clk]
+
+# Scan enable to the register ring
+# scan_en is timed against core_clk and also reaches the ring_clk scan flops, clock gates and scan_out gate. It changes
+# only between shift cycles, so these paths are bounded by the 10 ns shift period instead of the core-to-ring bound of
+# one core_clk period. Their hold check is dropped with the other core-to-ring paths above.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

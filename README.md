@@ -206,7 +206,7 @@ Other targets:
 | `make scan-sim`, `make xprop-sim` (and `-fault`) | gate-level scan shift and four-state reset runs (NETLIST, default the final netlist), in which every `scan_out` must read 0 after reset, and `make xprop-sim-scan-out-fault`, which must fail with three gates bypassed |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, with a `scan_en` gate at the end of each chain, and the spare groups' count, reach and spread |
 | `make model` | runs the two Murphi models (outside CI) |
-| `make proofs` | proves with sby that entry 5 of the held-write buffer is never written and that the scoreboard allocates only with `init_ready` high, and shows the first proof failing under a looser spacing (in CI) |
+| `make proofs` | proves with sby that the seventh entry of the held-write buffer is never written, that the scoreboard allocates only with `init_ready` high and that the cpl_tx input queue never overwrites an unread entry, and shows the first and last proofs failing under a looser spacing and one more pipeline stage (in CI) |
 | `make faults` | the allocation proof on a scoreboard patched to ignore `init_ready`, and the bench on copies with one faulted done-decode line, each of which must fail (in CI) |
 
 `make picture` draws `runs/placed.png` and `runs/routed.png` with OpenROAD
