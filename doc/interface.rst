@@ -285,9 +285,10 @@ target stays pending. A parked target is never reissued and never dropped
 
 A port's parked answers take effect in groups, in the order of its stamps.
 The answers parked while an earlier group of the port waits form the next
-group, and a group takes effect within 16 cycles of the drain of its newest
-answer, plus 5 for each other answer of the same drain, not counting cycles
-in which the staging memory is full. For example, when three answers of one
+group, and a group takes effect within 19 cycles of the drain of its newest
+answer, plus 6 for each other parked answer of the block that drains in that
+time. Cycles in which the block stops taking completions, or in which a
+refused timeout step holds the collector, do not count. For example, when three answers of one
 port park with stamps s + 10, s + 20 and s + 30, and ``pd_count`` then steps
 to s + 10, s + 20 and s + 30, the second takes effect only at s + 30.
 
