@@ -14,19 +14,19 @@ of the model findings are in *Protocol models*, section Findings.
 
 Testbench runs are named by their plusarg, and ``make model`` runs the two
 Murphi models. A row stays open until the run that covers it passes. The
-bench results are those of all twelve runs on the current RTL. One mutant of
-the sign-off draw survives the bench: the timed-out flag of the sixth
-held-write entry (``u_collector.u_pending``), which no input sequence can
-reach. ``make proofs`` proves that slot 5 is never written, from two
-facts: the timeout unit offers no operation in the three cycles after the
-collector accepts one (proved on ``rtl/timeout.sv`` alone), and the
-scoreboard allocates only with ``init_ready`` high (proved on the top
-level, below). With only the next cycle kept free, the same proof
-fails and slot 5 fills, as it must. The two other survivors of the first
-draw, the done decode of the timeout unit (``u_timeout.done_hit``) and the
-tag guard of an abandoned pass (``u_timeout.finish``), are now caught by
-``test=timeout`` (check ``stale tags``) and ``test=exhaust`` (check
-``R3-5``).
+bench results are those of all twelve runs on the current RTL. In the
+sign-off draw on the current RTL no mutant survives the bench. The draw sets
+aside the retry flag of the seventh held-write entry (``u_collector.u_pending``),
+which ``make proofs`` shows is never written: the timeout unit offers no
+operation in the three cycles after the collector accepts one (proved on
+``rtl/timeout.sv`` alone), and the scoreboard allocates only with
+``init_ready`` high (proved on the top level, below). With only the next
+cycle kept free, the same proof fails and the seventh entry fills, as it
+must. The sixth entry is reachable, and the ``exhaust`` run fills it with
+drops that carry the timed-out flag. The done decode of the timeout unit
+(``u_timeout.done_hit``) and the tag guard of an abandoned pass
+(``u_timeout.finish``) are caught by ``test=timeout`` (check ``stale tags``)
+and ``test=exhaust`` (check ``R3-5``).
 
 The allocation rule is proved by ``tests/formal/init_ready.sby``, which
 ``make proofs`` runs. It reads the whole block, cuts every unit other than the
