@@ -109,3 +109,95 @@ target that the unit visits in an interval, and the model now checks only
 progress there (within 32 intervals). Its text "the steps come later but in
 order" was not true of the RTL and now says that due tags are taken lowest
 tag first.
+
+Rebuild
+-------
+
+The block was rebuilt with ``make signoff THREADS=8 SIGNOFF_RECORD=1`` on a
+clean clone with an empty build folder, started at ``0938465``. At global
+route the stage's shift report read -3,841.7 ps: the shift constraints bound
+``scan_en`` to the ring_clk registers and ``scan_out[16]`` by the
+core-to-ring crossing bound of 1,111 ps, which its 2.0 ns budget alone
+exceeds. ``1eff7b5`` bounds those paths by the 10 ns shift period. On the
+same database the report then read +796.2 ps (``scan_en`` setup +4,503.8 ps,
+hold +43.0 ps at FF). The clone was moved forward and make reran from the
+repair stage. Later commits change only the testbench, documents and the
+sign-off configuration.
+
+.. list-table:: Stages of the release build, functional mode, SS setup and FF hold
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - synthesis
+     - 78,922 cells, 10,370.8 um2 (first 1.2 build: 77,617, 10,222.8 um2), 118 s
+   * - placement
+     - -156.9 ps ideal, 79,648 cells, starting utilization 52.7%, 970 s
+   * - repair after the tree
+     - +11.2 ps, hold +14.0 ps, 1,133 hold cells, 250 s
+   * - global route
+     - +10.1 ps, hold +15.0 ps, 83,637 cells, 12,320.3 um2, 1,271 hold
+       cells, no overflow, 502 s
+   * - detailed route
+     - 5,723 s, 30,383 markers after the first pass, 0 at the end, 632.9 mm,
+       33.7 GB peak
+   * - timing ECO
+     - +6.2 ps, hold +8.6 ps, 143 s
+   * - flavour recovery
+     - 12,258 cells one flavour slower, SLVT area 12.5% to 6.0%, leakage
+       2.629 to 2.565 mW, setup +6.197 to +6.274 ps, no slew or capacitance
+       pin over its limit, 907 s
+   * - final
+     - +6.3 ps, hold +8.6 ps, shift setup +797.8 ps, ``scan_en`` setup
+       +4,541.1 ps and hold +40.8 ps in shift
+
+The sign-off command ran on the final layout (1,995 s)::
+
+    SIGNOFF FAIL hollandite_inv (not signed off): 26 passed; failed: crossings, goals;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail power_mw: 142.79 (at most 142.66)
+    fail unlisted/shift: 3 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to
+      u_core_rst_sync.reset_sync_stage1 (core_clk), ring_rst_n ..., tb_rst_n ...
+
+The reset crossings appear in shift mode now that ``scan_en`` is free there,
+and their entries named only ``func``. With ``shift`` added, ``signoff run
+--only crossings`` on the same layout passed 12 of 12. Power rose 0.15 mW over
+the first 1.2 build (clock tree 9.25 mW, registers 8.03 mW, combinational
+2.73 mW, from ``make power-groups``), and the starting utilization
+(52.79% against 51.5 to 52.5%) is the one own check that failed. Both stand
+in ``tb/pending``. Every other own check and fault case passed, among them
+insertion delay 306.3 ps, skew 52.1 ps, offsets within 6.1 ps of plan, Gray
+skew 43.9 ps, 1,271 hold cells in 129.7 um2, SLVT 5.53% and the hand-off
+model and constraint compares.
+
+.. list-table:: Before and after the repairs
+   :header-rows: 1
+
+   * - figure
+     - first 1.2 build (``f5232e5``)
+     - release build
+   * - setup SS / hold FF
+     - +5.1 / +8.6 ps
+     - +6.3 / +8.6 ps
+   * - shift setup SS
+     - +822.8 ps, ``scan_en`` held
+     - +797.8 ps, ``scan_en`` timed
+   * - cells, cell area
+     - 83,238, 12,253.3 um2
+     - 83,637, 12,320.3 um2
+   * - hold cells
+     - 1,558, 159.0 um2
+     - 1,271, 129.7 um2
+   * - power
+     - 142.64 mW
+     - 142.79 mW
+   * - worst slew
+     - 352.6 ps (unguarded recovery)
+     - 284.2 ps
+   * - bench, mutants
+     - 12 runs, 29 of 30 and 20 of 20
+     - 12 runs with the five new tests, 30 of 30 and 20 of 20
+
+Not run: the whole sign-off with the crossing entries changed, the release
+run, a second build for the stage digests, and any measurement of the
+parked-group bound.

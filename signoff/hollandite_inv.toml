@@ -204,23 +204,24 @@ scheme = "qualified"
 from = ["ring_access_rdata"]
 reason = "read data, held on core_clk from the acknowledge until the request falls; ring_clk takes it once the synchronized acknowledge is seen"
 
+# The reset pins cross in shift mode too, since scan_en is left free there and the synchronizers' D paths are timed
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_rst_sync.reset_sync_stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous core reset pin into its two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_rst_sync.reset_sync_stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous ring reset pin into its two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["tb_rst_n"]
 to = ["u_tb_rst_sync.reset_sync_stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous timebase reset pin into its two-stage synchronizer"

@@ -12,42 +12,75 @@ clocks (core_clk, ring_clk, tb_clk).
 
 ![Routed layout: standard cells grey, SRAMs green](runs/routed.png)
 
-The picture shows the routed layout of release 1.2's first development build, which is not signed off.
+The picture shows the routed layout of release 1.2's release build (flow of `1eff7b5`).
 
 ## Status
 
 Release 1.0 (commit `65d20d7`) and release 1.1 (commit `dc55b97`) are
 **signed off**, with tags `v1.0` and `v1.1` where tags are kept. Release 1.1
 is 1.0 with ECO 1, a change made on the routed 1.0 layout. Release 1.2 is
-being built on main and is **not signed off**. Its first development build
-(the flow of `f5232e5`, stages in two build folders) ran to the final
-layout, and the sign-off command on it gave `SIGNOFF FAIL hollandite_inv:
-27 passed; failed: electrical`. The one failure is four pins of one net at
-352.6 ps against the 320 ps slew limit, left by the flavour recovery, which
-now guards slew and capacitance (`656cba8`). Run again on the same ECO
-database, the guarded recovery left no pin over a limit, and sign-off's
-`electrical` and `slack` checks alone passed on that layout (13 of 13 and
-36 of 36, worst slew 316.2 ps). On that build setup is
-+5.1 ps and hold +8.6 ps in the worst corner, 1,558 hold cells take
-159.0 um2 against 1.0's 9,094 buffers in 663.0 um2, cell area is
-12,253 um2 and power 142.64 mW, both under 1.0's, and every own check
-passed ([Release 1.2 respin](runs/respin_1.2.rst)). The records of 1.0 and
-1.1 are in [Releases](runs/releases.rst).
+built on main and is **not signed off**.
+
+The release build of 1.2 ran `make signoff THREADS=8 SIGNOFF_RECORD=1` on a
+clean clone with an empty build folder. It started at `0938465`. After a
+shift-mode constraint fix the clone was moved forward to `1eff7b5` and make
+reran from the repair stage, since the stage stamps showed the earlier
+stages' inputs unchanged. Later commits change only the testbench, the
+documents and the sign-off configuration, and the clone was moved forward to
+`5a421ec` before sign-off ran. The sign-off command on its final layout
+gave:
+
+    SIGNOFF FAIL hollandite_inv (not signed off): 26 passed; failed: crossings, goals
+
+- `goals`: power is 142.79 mW against the project's goal of 142.66 mW,
+  release 1.0's figure. The functional repairs grew synthesis by 148 um2.
+  The row stands in `tb/pending`.
+- `crossings`: with `scan_en` free in shift mode the three reset pins cross
+  into their synchronizers in that mode too, and their `[[crossing]]`
+  entries named only `func`. With `shift` added, `signoff run --only
+  crossings` on the same layout passed 12 of 12. The whole run has not been
+  repeated with the change.
+- The own layout check `utilization` fails at 52.79% starting utilization
+  against 51.5 to 52.5%, for the same growth, and stands in `tb/pending`.
+  Every other own check and fault case of `tests/signoff.sh` passed.
+
+Setup is +6.3 ps at SS and hold +8.6 ps at FF, shift setup +797.8 ps, cell
+area 12,320.3 um2 with 1,271 hold cells in 129.7 um2, SLVT 5.53% of cells,
+static IR drop 1.57% (an estimate), and the sign-off figures are in
+`runs/signoff.csv`, renewed by that run ([Functional
+repairs](runs/repairs_1.2.rst), [Release 1.2 respin](runs/respin_1.2.rst)).
+The records of 1.0 and 1.1 are in [Releases](runs/releases.rst).
 
 ## Release 1.2
 
-Release 1.2 is the block rebuilt from its sources with ECO 1 in the RTL, in
-the same outline (die 275.670 x 138.240 um) and against the same limits.
-The RTL was frozen at `2fd3284`, and 1.2 changes it after freeze with ECO 1
-as the only reason: the `ID` register reads `32'h494e5602`. Resynthesis
-gives 77,617 cells and 10,222.8 um2 against 1.0's 76,435 cells and
-10,114.5 um2, because ABC maps the whole design differently once one
-constant changes. With the core held at 1.0's 271.350 x 133.920 um, the
-starting utilization is 52.3% (1.0: 52.0%). The scan stitching ends every
-chain in an AND2 with `scan_en`, so that every `scan_out` reads 0 in
-functional mode, as in 1.1. The ECO 1 stage, its patches and its sign-off
-configuration have left main and stay at `dc55b97`. The testbench is locked
-as it stands after ECO 1. Beyond ECO 1, 1.2 changes the implementation only:
+Release 1.2 is the block rebuilt from its sources with ECO 1 and a set of
+functional repairs in the RTL, in the same outline (die 275.670 x
+138.240 um) and against the same limits. The RTL was frozen at `2fd3284`.
+1.2 changes it after freeze for two reasons. ECO 1 makes the `ID` register
+read `32'h494e5602`. The repairs mend faults found by checking 1.2 from its
+ports against *Hollandite-INV interface* ([Functional
+repairs](runs/repairs_1.2.rst)):
+
+- After a core reset the first issue waits until the ticks since the reset
+  reach `QUIET_INTERVAL` as programmed, not a fixed 256 ticks.
+- A drain seen while the block holds an answer is kept, in the intake and
+  in both parked sets, so a request no longer hangs when `pd_count` runs on
+  while the staging memory is full.
+- `cpl_in_ready` is low whenever the staging memory stops intake, so no
+  answer is taken while it is full.
+- The held-write buffer has seven entries and allows allocation while three
+  writes stay held, so one-target requests are issued at one a cycle.
+- The cpl_tx input queue's worst case is derived and proved (eight, its
+  depth), and its assertion checks overwrites.
+- `scan_en` is timed in shift mode against its 2.0 ns budget, and the flow
+  repairs its hold. It is held low in functional operation.
+
+Synthesis gives 78,922 cells and 10,370.8 um2 (first 1.2 build: 77,617 and
+10,222.8 um2), and the starting utilization is 52.7% (target 52 +- 1%). The
+scan stitching ends every chain in an AND2 with `scan_en`, so that every
+`scan_out` reads 0 in functional mode, as in 1.1. The ECO 1 stage, its
+patches and its sign-off configuration have left main and stay at
+`dc55b97`. Beside the RTL, 1.2 changes the implementation:
 
 - The scan chains are stitched again after the clock tree, each chain's
   clock leaves from the latest arrival to the earliest, so that skew helps
@@ -70,66 +103,66 @@ The limits are the specification's (*Hollandite-INV design*). The 1.0
 figures come from the fourth whole sign-off run (RTL `2fd3284`, flow
 `65d20d7`), recorded in [Fourth route](runs/fourth_route.rst) and
 [Releases](runs/releases.rst), except the hold-buffer count, which comes
-from the fifth release build. The 1.2 figures come from the first
-development build (flow of `f5232e5`, [Release 1.2
-respin](runs/respin_1.2.rst)), which is not signed off. Estimates rest on
+from the fifth release build. The 1.2 figures come from the release build
+(flow of `1eff7b5`, sign-off at `5a421ec`, [Functional
+repairs](runs/repairs_1.2.rst)), which is not signed off. Estimates rest on
 the kit's typical-only SRAM views.
 
 | target | limit | 1.0 | measured by | 1.2 |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +9.6 / +235.9 / +307.2 ps | sign-off `slack` | +5.1 / +176.1 / +260.3 ps |
-| setup, shift, SS / TT / FF | >= 0 | +810.2 / +908.1 / +961.6 ps | sign-off `slack` | +822.8 / +921.6 / +975.4 ps |
-| hold, func and shift, SS / TT / FF | >= 0 | +42.5 / +26.3 / +10.8 ps in each mode | sign-off `slack` | +38.6 / +21.8 / +8.6 ps in each mode |
-| core_clk insertion delay | <= 350 ps | 309.6 ps at SS (192.2 at FF) | layout check `clock_tree` | 311.3 ps at SS |
-| skew among unscheduled flops | <= 80 ps | 60.5 ps at SS (37.9 at FF) | layout check `clock_tree` | 65.8 ps at SS |
-| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | at most 3.6 ps from plan, largest 93.2 ps | layout check `clock_offsets` | at most 4.3 ps from plan, largest 93.8 ps |
-| Gray count bus skew | < 1111 ps | 39.0 ps | layout check `gray_skew` | 55.0 ps |
-| SLVT share | <= 28% of cells (1.2 goal: <= 13.28%) | 13.28% | layout check `slvt_share` | 5.77% (13.5% before the recovery) |
-| hold buffers, area | < 10% of standard-cell area | 5.30% | layout check `hold_buffer_area` | 1.30%, 159.0 um2 of hold cells |
-| hold buffers, count | 1.2 goal: <= 4,547 | 9,094 | release 1.0 layout | 1,558 |
-| worst signal slew | Liberty and SDC limits (320 ps) | 271.8 ps at SS | sign-off `electrical` | **352.6 ps at SS, 4 pins over (fails)**; 316.2 ps after the guarded recovery (sign-off `electrical` alone) |
-| final utilization | <= 70% | 56.34% | layout check `utilization_final` | 55.65% |
+| setup, func, SS / TT / FF | >= 0 | +9.6 / +235.9 / +307.2 ps | sign-off `slack` | +6.3 / +215.9 / +297.5 ps |
+| setup, shift, SS / TT / FF | >= 0 | +810.2 / +908.1 / +961.6 ps | sign-off `slack` | +797.8 / +904.9 / +964.5 ps, `scan_en` now timed |
+| hold, func and shift, SS / TT / FF | >= 0 | +42.5 / +26.3 / +10.8 ps in each mode | sign-off `slack` | +41.5 / +23.9 / +8.6 ps in each mode |
+| core_clk insertion delay | <= 350 ps | 309.6 ps at SS (192.2 at FF) | layout check `clock_tree` | 306.3 ps at SS |
+| skew among unscheduled flops | <= 80 ps | 60.5 ps at SS (37.9 at FF) | layout check `clock_tree` | 52.1 ps at SS |
+| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | at most 3.6 ps from plan, largest 93.2 ps | layout check `clock_offsets` | at most 6.1 ps from plan, largest 94.4 ps |
+| Gray count bus skew | < 1111 ps | 39.0 ps | layout check `gray_skew` | 43.9 ps |
+| SLVT share | <= 28% of cells (1.2 goal: <= 13.28%) | 13.28% | layout check `slvt_share` | 5.53% (14.5% before the recovery) |
+| hold buffers, area | < 10% of standard-cell area | 5.30% | layout check `hold_buffer_area` | 1.05%, 129.7 um2 of hold cells |
+| hold buffers, count | 1.2 goal: <= 4,547 | 9,094 | release 1.0 layout | 1,271 |
+| worst signal slew | Liberty and SDC limits (320 ps) | 271.8 ps at SS | sign-off `electrical` | 284.2 ps at SS |
+| starting utilization | 51.5 to 52.5% | 52.0% | layout check `utilization` | **52.79% (fails, listed in `tb/pending`)** |
+| final utilization | <= 70% | 56.34% | layout check `utilization_final` | 55.84% |
 | static IR drop | <= 3% | 1.32% on VDD, 1.57% on VSS (an estimate) | sign-off `ir` | 1.32% on VDD, 1.57% on VSS (an estimate) |
-| cell area after routing | 1.2 goal: < 12,504.9 um2 with spare cells | 12,504.9 um2 | sign-off record | 12,253.3 um2 |
-| power at TT over `test=workload` | 1.2 goal: < 142.66 mW | 142.66 mW (an estimate) | sign-off `power` | 142.64 mW (an estimate) |
+| cell area after routing | 1.2 goal: < 12,504.9 um2 with spare cells | 12,504.9 um2 | sign-off record | 12,320.3 um2 |
+| power at TT over `test=workload` | 1.2 goal: < 142.66 mW | 142.66 mW (an estimate) | sign-off `power` | **142.79 mW (an estimate, fails, listed in `tb/pending`)** |
 | routing, DRC, LVS | no marker, no open or short, every pin on its net | 0 router markers, pass | sign-off `routing`, `drc`, `lvs` | 0 router markers, pass |
-| bench, mutants, coverage | all pass, >= 85% of 30 (>= 70% of 20 in control), >= 90% | 12 of 12 runs, 29 of 30 and 20 of 20, 99.32% of lines and 98.47% of branches | sign-off `bench`, `mutants`, `coverage` | 17 of 17 items, 29 of 30 and 20 of 20, 99.32% of lines and 98.47% of branches |
+| bench, mutants, coverage | all pass, >= 85% of 30 (>= 70% of 20 in control), >= 90% | 12 of 12 runs, 29 of 30 and 20 of 20, 99.32% of lines and 98.47% of branches | sign-off `bench`, `mutants`, `coverage` | 17 of 17 items, 30 of 30 and 20 of 20, 99.33% of lines and 98.52% of branches |
 
 ## Open
 
 Release 1.2 is not signed off. Open are:
 
-- A whole `make signoff THREADS=8 SIGNOFF_RECORD=1` from a clean clone with
-  an empty build folder, and the release run `signoff run
-  signoff/hollandite_inv.toml --release` on that build. The first
-  development build failed sign-off only on the slew of one net, which the
-  recovery stage now guards; the guarded recovery was run again on that
-  build's ECO database, and sign-off's `electrical` and `slack` checks
-  passed on its final layout, but sign-off has not judged that layout in
-  full. The guard keeps no margin under the slew limit: the worst pin is at
-  316.2 ps against 320 ps.
+- Power: 142.79 mW against the goal of 142.66 mW. The clock tree draws
+  9.25 mW, the registers 8.03 mW and the combinational logic 2.73 mW.
+- Starting utilization 52.79% against 51.5 to 52.5%, in release 1.0's
+  outline, which the die area limit holds.
+- A whole sign-off run with the reset crossings listed for shift mode, and
+  the release run `signoff run signoff/hollandite_inv.toml --release`.
 - Two builds of one commit compared through detailed routing by
-  `make stage-digests` and `make compare-digests`. The mirroring that made
-  builds differ now runs in a session of its own, and two development
-  builds agreed from the tree to global route, but no whole build has been
+  `make stage-digests` and `make compare-digests`. No whole build has been
   repeated.
-- Power is 142.64 mW against the goal of 142.66 mW, a margin of 0.02 mW,
-  and the clock tree draws 0.19 mW more than in 1.0.
+- `scan_en` is not timed against the functional clock. Timed so on the tree
+  database of a trial build of `7e339e6`, its setup missed by up to
+  1,105.1 ps, since the net is buffered for the shift clock only. It must
+  be held low in functional operation.
+- The parked-group bound of *Hollandite-INV interface* (19 cycles, plus 6
+  for each other answer) is derived from the RTL and has not been measured.
 - Hold at FF is +8.6 ps, against +11.3 ps in 1.0, since the margins by
-  class are smaller.
-- `runs/signoff.csv` still holds 1.0's record until the release build
-  renews it.
+  class are smaller, and setup at SS is +6.3 ps.
+- The recovery's slew guard keeps no margin under the 320 ps limit.
+- Only the default `WINDOWS_PER_PORT` = 1 is run by the bench. With 3,
+  `targets` and `random` fail on reference-model errors about window
+  targets and ITAG order, on the repaired RTL and on `7e339e6` alike.
 
 These weaknesses of 1.1 still apply:
 
-- Detailed routing takes 91 to 127 minutes at 8 threads; 1.2's first build
-  took 113 minutes, with 30,445 markers after the first pass against
-  29,531 in 1.0's fifth release build.
+- Detailed routing takes 91 to 127 minutes at 8 threads; 1.2's release
+  build took 95 minutes (33.7 GB peak), with 30,383 markers after the first
+  pass against 29,531 in 1.0's fifth release build.
 - The hand-off GDS has no metal fill, since the kit gives no density rules.
 - The 64x64 banks stand 0.032 um below the core's top edge so that their
   pins land on M4 tracks, and the floorplan check counts this as flush.
-- One mutant survives, the timed-out flag of entry 5 of the held-write
-  buffer, which `make proofs` shows is never written.
 - The routed ECO's hold guard looks only at the worst hold path of each
   endpoint (up to 10,000 a path group) at FF.
 
@@ -170,9 +203,9 @@ On the placed database it then runs `signoff run --early`, the floorplan
 and scan check, and the scan shift and four-state reset runs with every
 `scan_out` held at 0, each with its fault cases. Steps beside the flow log
 under `build/signoff/`. CI has nine steps and ends with a line `ci: N
-passed, N failed`. `.ci/run` on a clean clone of `f5232e5` passed 9 of 9 in
-1,823 s (30.4 min), the flow through placement 1,568 s of it, on a host
-that ran an 8-thread flow stage beside it. On quiet hosts the ten steps of
+passed, N failed`. `.ci/run` on a clean clone of `0478be1` passed 9 of 9 in about
+1,540 s (25.7 min), pinned to seven cores beside the sign-off run of the
+release build. On quiet hosts the ten steps of
 1.1 took 1,264 to 1,708 s ([Releases](runs/releases.rst), Build and CI
 times).
 
