@@ -144,7 +144,7 @@ sign-off configuration.
    * - timing ECO
      - +6.2 ps, hold +8.6 ps, 143 s
    * - flavour recovery
-     - 12,258 cells one flavour slower, SLVT area 12.5% to 6.0%, leakage
+     - 12,260 cells one flavour slower, SLVT area 12.5% to 6.0%, leakage
        2.629 to 2.565 mW, setup +6.197 to +6.274 ps, no slew or capacitance
        pin over its limit, 907 s
    * - final

@@ -217,8 +217,8 @@ It builds release 1.2 from a clean checkout to GDS, then runs `signoff run
 signoff/hollandite_inv.toml` and the power report by group beside the
 hand-off views, the project's own checks and their fault cases
 (`tests/signoff.sh`). The run is held to the
-record in `runs/signoff.csv`, which still holds 1.0's figures, and
-`SIGNOFF_RECORD=1` renews it. An own check that fails is open only if
+record in `runs/signoff.csv`, which holds the figures of 1.2's release
+build, and `SIGNOFF_RECORD=1` renews it. An own check that fails is open only if
 `tb/pending` lists it under `own:NAME`. Keep `THREADS=8`, since the placer
 and the router give the recorded results only at that count, and run
 nothing large beside detailed routing, which takes up to 34 GB. The ECO 1
