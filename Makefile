@@ -10,6 +10,7 @@ include tests/gatesim/gatesim.mk
 include tests/layout/layout.mk
 include tests/formal/formal.mk
 include tests/faults/faults.mk
+include tests/windows/windows.mk
 include tests/power/power.mk
 include tests/repeat/repeat.mk
 

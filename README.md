@@ -151,9 +151,9 @@ Release 1.2 is not signed off. Open are:
 - Hold at FF is +8.6 ps, against +11.3 ps in 1.0, since the margins by
   class are smaller, and setup at SS is +6.3 ps.
 - The recovery's slew guard keeps no margin under the 320 ps limit.
-- Only the default `WINDOWS_PER_PORT` = 1 is run by the bench. With 3,
-  `targets` and `random` fail on reference-model errors about window
-  targets and ITAG order, on the repaired RTL and on `7e339e6` alike.
+- Sign-off runs the bench at the built `WINDOWS_PER_PORT` of 1 only.
+  `make bench-windows3` runs its twelve runs at 3, where they all pass,
+  outside sign-off and CI.
 
 These weaknesses of 1.1 still apply:
 
@@ -241,6 +241,7 @@ Other targets:
 | `make model` | runs the two Murphi models (outside CI) |
 | `make proofs` | proves with sby that the seventh entry of the held-write buffer is never written, that the scoreboard allocates only with `init_ready` high and that the cpl_tx input queue never overwrites an unread entry, and shows the first and last proofs failing under a looser spacing and one more pipeline stage (in CI) |
 | `make faults` | the allocation proof on a scoreboard patched to ignore `init_ready`, and the bench on copies with one faulted done-decode line, each of which must fail (in CI) |
+| `make bench-windows3`, `make bench-windows3-fault` | the bench's twelve sign-off runs with the design built at `WINDOWS_PER_PORT` = 3 (the bench's define `WINDOWS_PER_PORT` sets the parameter), and `targets` on a copy whose windows 1 and 2 miss the last megabyte of their range, which must fail (outside CI) |
 
 `make picture` draws `runs/placed.png` and `runs/routed.png` with OpenROAD
 under `xvfb-run` and ImageMagick's `convert`. `build/` is a scratch folder.
