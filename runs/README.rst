@@ -523,6 +523,17 @@ cells, taps and SRAMs over the core.
      - 83,238
      - 12,253
      - 55.7%
+   * - release 1.2 release build with the functional repairs, final (SIGNOFF FAIL: crossings, goals)
+     - 0938465, flow 1eff7b5
+     - final, extracted
+     - +6.3 / +797.8
+     - 0
+     - +8.6 / +8.6
+     - none
+     - 0 (router), deck passes
+     - 83,637
+     - 12,320
+     - 55.8%
 
 The records, each named by its title:
 
@@ -548,6 +559,9 @@ The records, each named by its title:
 - `Releases <releases.rst>`_, the sign-off records of releases 1.0 and 1.1.
 - `Release 1.2 respin <respin_1.2.rst>`_, hold at its cause, spare cells,
   flavour recovery, power by group and the repeatable flow.
+- `Functional repairs <repairs_1.2.rst>`_, the faults found by checking 1.2
+  from its ports, their mends and tests, and the release builds of the
+  repaired 1.2.
 
 ``placed.png`` shows the placement of release 1.2's first development build,
 spare groups included, standard cells in grey and the SRAMs in green.
