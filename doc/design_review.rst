@@ -15,9 +15,14 @@ of the model findings are in *Protocol models*, section Findings.
 Testbench runs are named by their plusarg, and ``make model`` runs the two
 Murphi models. A row stays open until the run that covers it passes. The
 bench results are those of all twelve runs on the current RTL. In the
-sign-off draw on the current RTL no mutant survives the bench. The draw sets
-aside the retry flag of the seventh held-write entry (``u_collector.u_pending``),
-which ``make proofs`` shows is never written: the timeout unit offers no
+sign-off draw on the current RTL one mutant can survive the bench: the retry
+flag of the seventh held-write entry (``u_collector.u_pending``) stuck at 1.
+No run can catch it, since ``make proofs`` shows that the entry is never
+written. The sign-off command replaces such a mutant only when its own proof
+settles within its time limit. In the first release build of the repaired
+RTL it did (30 of 30). On the host of the repeat build it did not, and the
+mutant counted as a survivor (29 of 30) in a mutants run alone and in two CI
+runs. The entry is never written because the timeout unit offers no
 operation in the three cycles after the collector accepts one (proved on
 ``rtl/timeout.sv`` alone), and the scoreboard allocates only with
 ``init_ready`` high (proved on the top level, below). With only the next

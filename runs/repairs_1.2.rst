@@ -198,6 +198,61 @@ model and constraint compares.
      - 12 runs, 29 of 30 and 20 of 20
      - 12 runs with the five new tests, 30 of 30 and 20 of 20
 
+Repeat build
+------------
+
+The release build's commit was built again on another host, from a clean
+clone of ``c233bf5`` (the same RTL and flow as the release build) with an
+empty build folder: ``make signoff THREADS=8 SIGNOFF_RECORD=1``. A second
+clone of the same commit ran ``make groute THREADS=8`` beside it on other
+cores. The repeat build's stage reports gave the release build's figures at
+every stage it reached:
+
+.. list-table:: Repeat build against the release build
+   :header-rows: 1
+
+   * - stage
+     - figures of both builds
+   * - synthesis
+     - 78,922 cells, 13,197 flops, 10,370.8 um2
+   * - floorplan
+     - starting utilization 52.7% in the floorplan report
+   * - repair after the tree
+     - +11.2 ps, hold +14.0 ps, 1,133 hold cells, 83,262 cells
+   * - global route
+     - +10.1 ps, hold +15.0 ps, shift +796.2 ps, 83,637 cells,
+       12,320.3 um2, 1,271 hold cells
+   * - detailed route, first pass
+     - 30,383 markers
+
+``make stage-digests`` on both clones of ``c233bf5`` and ``make
+compare-digests`` gave::
+
+    floorplan equal
+    pdn equal
+    place equal
+    cts equal
+    resize equal
+    groute equal
+
+Detailed routing ran far slower on this host: the first pass took 57 min
+and the second 77 min (4,566 markers left), where the whole stage had taken
+95 min on the release build's host. The build had not reached sign-off when
+this record was written, and the second clone did not route, so neither the
+whole sign-off nor the digest compare of detailed routing was run.
+
+The sign-off draw's mutant on the seventh held-write entry survived on this
+host (29 of 30) in both CI runs and in ``signoff run --only mutants`` run
+alone, since the command's own proof that it changes no output did not
+settle in time. In the release build's run it was replaced (30 of 30).
+
+``make bench-windows3`` runs the twelve bench runs with the block built at
+``WINDOWS_PER_PORT`` = 3. The reference model had assumed one window a port,
+which gave the errors of ``targets`` and ``random`` at 3. With the model
+taking the count from the bench, all twelve pass at 3 and still pass at 1,
+and a copy whose windows 1 and 2 miss the last megabyte of their range fails
+``targets``.
+
 Not run: the whole sign-off with the crossing entries changed, the release
-run, a second build for the stage digests, and any measurement of the
+run, the digest compare of detailed routing, and any measurement of the
 parked-group bound.

@@ -44,6 +44,14 @@ gave:
   against 51.5 to 52.5%, for the same growth, and stands in `tb/pending`.
   Every other own check and fault case of `tests/signoff.sh` passed.
 
+A repeat build of `c233bf5`, the same RTL and flow, on another host gave the
+same figures at every stage through global route and the same 30,383
+markers after the first pass of detailed routing. A second build of that
+commit beside it gave equal stage digests from the floorplan to global
+route. Detailed routing ran far slower on that host, and the repeat build
+had not reached sign-off when this README was written ([Functional
+repairs](runs/repairs_1.2.rst), section Repeat build).
+
 Setup is +6.3 ps at SS and hold +8.6 ps at FF, shift setup +797.8 ps, cell
 area 12,320.3 um2 with 1,271 hold cells in 129.7 um2, SLVT 5.53% of cells,
 static IR drop 1.57% (an estimate), and the sign-off figures are in
@@ -127,7 +135,7 @@ the kit's typical-only SRAM views.
 | cell area after routing | 1.2 goal: < 12,504.9 um2 with spare cells | 12,504.9 um2 | sign-off record | 12,320.3 um2 |
 | power at TT over `test=workload` | 1.2 goal: < 142.66 mW | 142.66 mW (an estimate) | sign-off `power` | **142.79 mW (an estimate, fails, listed in `tb/pending`)** |
 | routing, DRC, LVS | no marker, no open or short, every pin on its net | 0 router markers, pass | sign-off `routing`, `drc`, `lvs` | 0 router markers, pass |
-| bench, mutants, coverage | all pass, >= 85% of 30 (>= 70% of 20 in control), >= 90% | 12 of 12 runs, 29 of 30 and 20 of 20, 99.32% of lines and 98.47% of branches | sign-off `bench`, `mutants`, `coverage` | 17 of 17 items, 30 of 30 and 20 of 20, 99.33% of lines and 98.52% of branches |
+| bench, mutants, coverage | all pass, >= 85% of 30 (>= 70% of 20 in control), >= 90% | 12 of 12 runs, 29 of 30 and 20 of 20, 99.32% of lines and 98.47% of branches | sign-off `bench`, `mutants`, `coverage` | 17 of 17 items, 30 of 30 (29 of 30 on another host, see Open) and 20 of 20, 99.33% of lines and 98.52% of branches |
 
 ## Open
 
@@ -139,9 +147,10 @@ Release 1.2 is not signed off. Open are:
   outline, which the die area limit holds.
 - A whole sign-off run with the reset crossings listed for shift mode, and
   the release run `signoff run signoff/hollandite_inv.toml --release`.
-- Two builds of one commit compared through detailed routing by
-  `make stage-digests` and `make compare-digests`. No whole build has been
-  repeated.
+- Two builds of one commit compared through detailed routing. Two builds
+  of `c233bf5` at `THREADS=8` on one host gave equal digests at every stage
+  from the floorplan to global route (`make compare-digests`); the second
+  build stopped there for time, so detailed routing was not compared.
 - `scan_en` is not timed against the functional clock. Timed so on the tree
   database of a trial build of `7e339e6`, its setup missed by up to
   1,105.1 ps, since the net is buffered for the shift clock only. It must
@@ -151,6 +160,12 @@ Release 1.2 is not signed off. Open are:
 - Hold at FF is +8.6 ps, against +11.3 ps in 1.0, since the margins by
   class are smaller, and setup at SS is +6.3 ps.
 - The recovery's slew guard keeps no margin under the 320 ps limit.
+- One mutant of the sign-off draw, the retry flag of the seventh held-write
+  entry stuck at 1, lies in an entry that `make proofs` shows is never
+  written, so no bench run can catch it. The sign-off command replaced it in
+  the release build's run (30 of 30), but on the host of the repeat build
+  its proof did not settle in time and it survived (29 of 30, above the bar
+  of 26) in CI and in a mutants run alone.
 - Sign-off runs the bench at the built `WINDOWS_PER_PORT` of 1 only.
   `make bench-windows3` runs its twelve runs at 3, where they all pass,
   outside sign-off and CI.
@@ -203,9 +218,10 @@ On the placed database it then runs `signoff run --early`, the floorplan
 and scan check, and the scan shift and four-state reset runs with every
 `scan_out` held at 0, each with its fault cases. Steps beside the flow log
 under `build/signoff/`. CI has nine steps and ends with a line `ci: N
-passed, N failed`. `.ci/run` on a clean clone of `0478be1` passed 9 of 9 in about
-1,540 s (25.7 min), pinned to seven cores beside the sign-off run of the
-release build. On quiet hosts the ten steps of
+passed, N failed`. `.ci/run` on a clean clone of `f89b66d` passed 9 of 9 in
+2,354 s (39.2 min), pinned to seven cores beside the repeat build's detailed
+routing on a slower host. On the release build's host, a clean clone of
+`0478be1` passed in about 1,540 s (25.7 min) beside a sign-off run. On quiet hosts the ten steps of
 1.1 took 1,264 to 1,708 s ([Releases](runs/releases.rst), Build and CI
 times).
 
