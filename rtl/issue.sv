@@ -430,17 +430,32 @@ module issue
     sent_reissue <= out_head.reissue;
   end
 
-  // Quiet wait after reset, then a flip every QUIET_INTERVAL for the quarantine
-  logic [15:0] quiet_count;
+  // Quiet wait after a core reset: no new send leaves while the ticks since
+  // the reset are below QUIET_INTERVAL as it stands, so a value written at any
+  // time before WINDOWS_READY applies. The count saturates at 65,535, the
+  // largest value the register holds.
+  logic [15:0] since_reset;
 
-  // The wait counts ticks from the reset and ends once they reach
-  // QUIET_INTERVAL as it stands, so a value written during the wait applies
-  // without restarting it. After the wait the quarantine clock pauses while
-  // cpl_in_ready is low, so an acknowledgement held outside the block cannot
-  // outlive its quarantine.
-  logic quarantine_paused;
-  logic quiet_tick;
-  logic quiet_reached;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      since_reset  <= 16'd0;
+      quiet_active <= 1'b1;
+    end else begin
+      if (tb_tick && (since_reset != 16'hffff))
+        since_reset <= since_reset + 16'd1;
+      quiet_active <= since_reset < cfg_quiet_interval;
+    end
+  end
+
+  // Quarantine clock: a flip every QUIET_INTERVAL. Its first period counts
+  // every tick from the reset; afterwards it pauses while cpl_in_ready is low,
+  // so an acknowledgement held outside the block cannot outlive its
+  // quarantine. A value written during a period applies to that period.
+  logic [15:0] quiet_count;
+  logic        first_period;
+  logic        quarantine_paused;
+  logic        quiet_tick;
+  logic        quiet_reached;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -449,18 +464,18 @@ module issue
       quarantine_paused <= !cpl_in_ready;
   end
 
-  assign quiet_tick    = tb_tick && (quiet_active || !quarantine_paused);
+  assign quiet_tick    = tb_tick && (first_period || !quarantine_paused);
   assign quiet_reached = ({1'b0, quiet_count} + 17'(quiet_tick)) >= {1'b0, cfg_quiet_interval};
-  assign flip          = quiet_reached && (quiet_tick || quiet_active);
+  assign flip          = quiet_reached && (quiet_tick || first_period);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       quiet_count  <= 16'd0;
-      quiet_active <= 1'b1;
+      first_period <= 1'b1;
     end else begin
       if (flip) begin
         quiet_count  <= 16'd0;
-        quiet_active <= 1'b0;
+        first_period <= 1'b0;
       end else if (quiet_tick) begin
         quiet_count <= quiet_count + 16'd1;
       end
