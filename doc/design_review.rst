@@ -176,8 +176,11 @@ Review of the plan
        answer from before the reset cleared a target of a new request.
      - high
      - Whether an ITAG is outstanding is kept in flops that reset. The issue
-       unit waits one quiet interval after a core reset.
-     - ``test=core_reset``, also in gate simulation from all-ones memories
+       unit sends nothing while the ticks since a core reset are below
+       ``QUIET_INTERVAL`` as it stands, whenever software writes it.
+     - ``test=core_reset``, also in gate simulation from all-ones memories;
+       ``test=reset_quiet`` with the register written at once and 300 ticks
+       after the reset
      - fixed, bench passes
    * - DR-9
      - A timeout drop read a mask word before a merge and wrote it back

@@ -377,10 +377,12 @@ After a reset
    * - ``core_rst_n``
      - Until the core is out of reset the ring node refuses all requests,
        so repeat refused reads. ``ID`` reads ``32'h494e5602``, ``CTRL`` reads
-       0, the counters and ``LOG_STATUS`` read 0. ``STATUS[0]`` stays set
-       for the quiet wait, until the ticks since the reset reach
-       ``QUIET_INTERVAL`` (256 ticks, 5.12 us, unless you write it), and
-       then clears. Program the block again as above. Requests that were
+       0, the counters and ``LOG_STATUS`` read 0. ``STATUS[0]`` reads 1 for
+       the quiet wait, while the ticks since the reset are below
+       ``QUIET_INTERVAL`` as it stands: it clears at 256 ticks (5.12 us) if
+       you have not written the register by then, and reads 1 again once
+       you write a larger value, until the ticks reach it. Program the
+       block again as above. Requests that were
        outstanding at the reset get no completion, and the host's own
        completion timeout must recover them. Answers still in flight count
        in ``ACK_DROPPED``.
