@@ -9,7 +9,8 @@ POWER_DIR ?= $(FLOW_DIR)/power
 power-groups:
 	@mkdir -p $(POWER_DIR)
 	python3 tests/power/power_groups.py $(POWER_TABLE) --netlist $(POWER_NETLIST) --limits signoff/$(DESIGN_NAME).limits.toml \
-	  | tee $(POWER_DIR)/groups.txt
+	  > $(POWER_DIR)/groups.txt || { cat $(POWER_DIR)/groups.txt; echo "power-groups: the report stopped"; exit 1; }
+	@cat $(POWER_DIR)/groups.txt
 
 # Fault case: a copy of the table with one line cut short, which the report must refuse
 power-groups-fault:

@@ -14,7 +14,7 @@ GROUPS = ["registers", "combinational", "clock tree", "hold buffers", "spare cel
 # Sort by instance name or cell; the first rule that matches wins
 # Names come from the steps that made the cells: clock_tree_synthesis (clkbuf, clkload, delaybuf), clock_leaves.tcl
 # (clkbuf_..._splitN), offsets.tcl (clkoffset pairs), repair_timing -hold (hold), repair_design and repair_timing
-# (place, load_slew, wire, rebuffer, fanout, split, clone), buffer_ports (input, output) and synthesis (_N_).
+# (place, load_slew, max_length, wire, rebuffer, fanout, split, clone), buffer_ports (input, output) and synthesis (_N_).
 RULES = [
     ("fill and taps", None, r"^(FILLER|TAPCELL)"),
     ("spare cells", r"^spare_", None),
@@ -23,7 +23,7 @@ RULES = [
     ("clock tree", None, r"^ICG"),
     ("hold buffers", r"^(eco_)?hold\d+$", None),
     ("registers", None, r"^(SDF|DFF|DHL|DLL)"),
-    ("combinational", r"^(_\d+_|(place|load_slew|wire|rebuffer|fanout|split|clone|input|output)\d*)$", None),
+    ("combinational", r"^(_\d+_|(place|load_slew|max_length|wire|rebuffer|fanout|split|clone|input|output)\d*)$", None),
     ("combinational", None, r"^TIE(HI|LO)"),
 ]
 
