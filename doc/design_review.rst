@@ -22,7 +22,9 @@ written. The sign-off command replaces such a mutant only when its own proof
 settles within its time limit. In the first release build of the repaired
 RTL it did (30 of 30). On the host of the repeat build it did not, and the
 mutant counted as a survivor (29 of 30) in a mutants run alone and in two CI
-runs. The entry is never written because the timeout unit offers no
+runs, and it survived again in the sign-off run of the rebuild with the
+quiet-wait mend and in CI on that RTL (29 of 30, with the command's note "1
+set aside"). The entry is never written because the timeout unit offers no
 operation in the three cycles after the collector accepts one (proved on
 ``rtl/timeout.sv`` alone), and the scoreboard allocates only with
 ``init_ready`` high (proved on the top level, below). With only the next

@@ -534,6 +534,17 @@ cells, taps and SRAMs over the core.
      - 83,637
      - 12,320
      - 55.8%
+   * - release 1.2 rebuild with the quiet-wait mend, final (SIGNOFF OPEN: goals, listed)
+     - 3ef0394
+     - final, extracted
+     - +7.0 / +810.3
+     - 0
+     - +9.8 / +9.8
+     - none
+     - 0 (router), deck passes
+     - 83,786
+     - 12,334
+     - 55.9%
 
 The records, each named by its title:
 
@@ -562,9 +573,12 @@ The records, each named by its title:
 - `Functional repairs <repairs_1.2.rst>`_, the faults found by checking 1.2
   from its ports, their mends and tests, and the release builds of the
   repaired 1.2.
+- `Quiet wait repair <quiet_wait_1.2.rst>`_, the quiet wait after a core
+  reset when software writes ``QUIET_INTERVAL`` late, its test and the
+  rebuild of 1.2 with the mend.
 
-``placed.png`` shows the placement of release 1.2's first development build,
-spare groups included, standard cells in grey and the SRAMs in green.
-``routed.png`` shows the routed layout of the same build after the guarded
-recovery, with its signal and clock wires. Both were drawn from that build's
-databases with ``flow/scripts/picture.tcl``, as ``make picture`` draws them.
+``placed.png`` shows the placement of the rebuild with the quiet-wait mend
+(``3ef0394``), spare groups included, standard cells in grey and the SRAMs
+in green. ``routed.png`` shows the final layout of the same build, with its
+signal and clock wires. Both were drawn from that build's databases with
+``flow/scripts/picture.tcl``, with the commands of ``make picture``.

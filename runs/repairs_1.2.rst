@@ -14,9 +14,10 @@ Faults and mends
 Quiet wait after a core reset. The issue unit ended its wait after a core
 reset at the constant 256 ticks, so the ``QUIET_INTERVAL`` that software
 writes after the reset never governed the first issue. Answers to sends from
-before the reset then met reused ITAGs and completed new requests. The wait
-now ends when the ticks since the reset reach ``QUIET_INTERVAL`` as it
-stands.
+before the reset then met reused ITAGs and completed new requests. This mend
+ended the wait when the ticks since the reset reached ``QUIET_INTERVAL`` as
+it stood, which covered only a value written within the first 256 ticks;
+*Quiet wait repair* gives the rest of the fault and its mend.
 
 Drains of held answers. The block judged "drained" from the live 12-bit
 difference whenever it looked. A closed parked set lost a drain that came

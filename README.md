@@ -12,7 +12,7 @@ clocks (core_clk, ring_clk, tb_clk).
 
 ![Routed layout: standard cells grey, SRAMs green](runs/routed.png)
 
-The picture shows the routed layout of release 1.2's release build (flow of `1eff7b5`).
+The picture shows the routed layout of release 1.2's rebuild with the quiet-wait mend (`3ef0394`).
 
 ## Status
 
@@ -21,42 +21,34 @@ Release 1.0 (commit `65d20d7`) and release 1.1 (commit `dc55b97`) are
 is 1.0 with ECO 1, a change made on the routed 1.0 layout. Release 1.2 is
 built on main and is **not signed off**.
 
-The release build of 1.2 ran `make signoff THREADS=8 SIGNOFF_RECORD=1` on a
-clean clone with an empty build folder. It started at `0938465`. After a
-shift-mode constraint fix the clone was moved forward to `1eff7b5` and make
-reran from the repair stage, since the stage stamps showed the earlier
-stages' inputs unchanged. Later commits change only the testbench, the
-documents and the sign-off configuration, and the clone was moved forward to
-`5a421ec` before sign-off ran. The sign-off command on its final layout
+The latest build of 1.2 ran `make signoff THREADS=8 SIGNOFF_RECORD=1` on a
+clean clone of `3ef0394` with an empty build folder. Later commits change
+only documents, records, `tb/pending` and the power report by group, none of
+them an input of a flow stage. The sign-off command on its final layout
 gave:
 
-    SIGNOFF FAIL hollandite_inv (not signed off): 26 passed; failed: crossings, goals
+    SIGNOFF OPEN hollandite_inv (not signed off): 27 passed; open: goals
 
-- `goals`: power is 142.79 mW against the project's goal of 142.66 mW,
-  release 1.0's figure. The functional repairs grew synthesis by 148 um2.
-  The row stands in `tb/pending`.
-- `crossings`: with `scan_en` free in shift mode the three reset pins cross
-  into their synchronizers in that mode too, and their `[[crossing]]`
-  entries named only `func`. With `shift` added, `signoff run --only
-  crossings` on the same layout passed 12 of 12. The whole run has not been
-  repeated with the change.
-- The own layout check `utilization` fails at 52.79% starting utilization
-  against 51.5 to 52.5%, for the same growth, and stands in `tb/pending`.
-  Every other own check and fault case of `tests/signoff.sh` passed.
+- `goals`: power is 143.01 mW at TT (an estimate) against the project's
+  goal of 142.66 mW, release 1.0's figure. The row stands in `tb/pending`,
+  which makes the check open rather than failed. Every other goal passes.
+- The own layout check `utilization` fails at 52.68% starting utilization
+  against 51.5 to 52.5% and stands in `tb/pending`. Every other own check
+  and fault case of `tests/signoff.sh` passed.
+- The release run, `signoff run signoff/hollandite_inv.toml --release`,
+  allows nothing open and was not run.
+- In this run the power report by group (`make power-groups`) stopped on
+  a buffer name that no rule knew, and its step still read passed, since
+  the report's status was lost in a pipe. The target now fails when the
+  report stops, and the rule knows the name; on the same table it gave the
+  groups in [Quiet wait repair](runs/quiet_wait_1.2.rst).
 
-A repeat build of `c233bf5`, the same RTL and flow, on another host gave the
-same figures at every stage through global route and the same 30,383
-markers after the first pass of detailed routing. A second build of that
-commit beside it gave equal stage digests from the floorplan to global
-route. Detailed routing ran far slower on that host, and the repeat build
-had not reached sign-off when this README was written ([Functional
-repairs](runs/repairs_1.2.rst), section Repeat build).
-
-Setup is +6.3 ps at SS and hold +8.6 ps at FF, shift setup +797.8 ps, cell
-area 12,320.3 um2 with 1,271 hold cells in 129.7 um2, SLVT 5.53% of cells,
+Setup is +7.0 ps at SS and hold +9.8 ps at FF, shift setup +810.3 ps, cell
+area 12,334.0 um2 with 1,221 hold cells in 124.6 um2, SLVT 5.98% of cells,
 static IR drop 1.57% (an estimate), and the sign-off figures are in
-`runs/signoff.csv`, renewed by that run ([Functional
-repairs](runs/repairs_1.2.rst), [Release 1.2 respin](runs/respin_1.2.rst)).
+`runs/signoff.csv`, renewed by that run ([Quiet wait
+repair](runs/quiet_wait_1.2.rst)). The earlier release build of 1.2 (flow
+of `1eff7b5`) is recorded in [Functional repairs](runs/repairs_1.2.rst).
 The records of 1.0 and 1.1 are in [Releases](runs/releases.rst).
 
 ## Release 1.2
@@ -69,8 +61,10 @@ read `32'h494e5602`. The repairs mend faults found by checking 1.2 from its
 ports against *Hollandite-INV interface* ([Functional
 repairs](runs/repairs_1.2.rst)):
 
-- After a core reset the first issue waits until the ticks since the reset
-  reach `QUIET_INTERVAL` as programmed, not a fixed 256 ticks.
+- After a core reset no request is sent while the ticks since the reset
+  are below `QUIET_INTERVAL` as it stands, so a value that software writes
+  at any time before `WINDOWS_READY` holds the first send until the ticks
+  reach it ([Quiet wait repair](runs/quiet_wait_1.2.rst)).
 - A drain seen while the block holds an answer is kept, in the intake and
   in both parked sets, so a request no longer hangs when `pd_count` runs on
   while the staging memory is full.
@@ -83,12 +77,16 @@ repairs](runs/repairs_1.2.rst)):
 - `scan_en` is timed in shift mode against its 2.0 ns budget, and the flow
   repairs its hold. It is held low in functional operation.
 
-Synthesis gives 78,922 cells and 10,370.8 um2 (first 1.2 build: 77,617 and
-10,222.8 um2), and the starting utilization is 52.7% (target 52 +- 1%). The
+Synthesis gives 78,401 cells and 10,324.3 um2 (first 1.2 build: 77,617 and
+10,222.8 um2), and the starting utilization is 52.6% in the floorplan report
+and 52.68% in the layout check (target 51.5 to 52.5%). The
 scan stitching ends every chain in an AND2 with `scan_en`, so that every
-`scan_out` reads 0 in functional mode, as in 1.1. The ECO 1 stage, its
-patches and its sign-off configuration have left main and stay at
-`dc55b97`. Beside the RTL, 1.2 changes the implementation:
+`scan_out` reads 0 in functional mode, as in 1.1. 1.2 carries ECO 1 in its
+RTL and needs no ECO on its layout. The ECO 1 scripts and patches stay in
+`eco/`, outside the build and CI: no target includes them, and they run at
+`dc55b97`, with that commit's `Makefile` and its sign-off configuration
+`signoff/hollandite_inv_eco1.toml` (see Rebuilding releases 1.0 and 1.1).
+Beside the RTL, 1.2 changes the implementation:
 
 - The scan chains are stitched again after the clock tree, each chain's
   clock leaves from the latest arrival to the earliest, so that skew helps
@@ -111,70 +109,75 @@ The limits are the specification's (*Hollandite-INV design*). The 1.0
 figures come from the fourth whole sign-off run (RTL `2fd3284`, flow
 `65d20d7`), recorded in [Fourth route](runs/fourth_route.rst) and
 [Releases](runs/releases.rst), except the hold-buffer count, which comes
-from the fifth release build. The 1.2 figures come from the release build
-(flow of `1eff7b5`, sign-off at `5a421ec`, [Functional
-repairs](runs/repairs_1.2.rst)), which is not signed off. Estimates rest on
+from the fifth release build. The 1.2 figures come from the rebuild of
+`3ef0394` ([Quiet wait repair](runs/quiet_wait_1.2.rst)), which is not
+signed off. Estimates rest on
 the kit's typical-only SRAM views.
 
 | target | limit | 1.0 | measured by | 1.2 |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +9.6 / +235.9 / +307.2 ps | sign-off `slack` | +6.3 / +215.9 / +297.5 ps |
-| setup, shift, SS / TT / FF | >= 0 | +810.2 / +908.1 / +961.6 ps | sign-off `slack` | +797.8 / +904.9 / +964.5 ps, `scan_en` now timed |
-| hold, func and shift, SS / TT / FF | >= 0 | +42.5 / +26.3 / +10.8 ps in each mode | sign-off `slack` | +41.5 / +23.9 / +8.6 ps in each mode |
-| core_clk insertion delay | <= 350 ps | 309.6 ps at SS (192.2 at FF) | layout check `clock_tree` | 306.3 ps at SS |
-| skew among unscheduled flops | <= 80 ps | 60.5 ps at SS (37.9 at FF) | layout check `clock_tree` | 52.1 ps at SS |
-| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | at most 3.6 ps from plan, largest 93.2 ps | layout check `clock_offsets` | at most 6.1 ps from plan, largest 94.4 ps |
-| Gray count bus skew | < 1111 ps | 39.0 ps | layout check `gray_skew` | 43.9 ps |
-| SLVT share | <= 28% of cells (1.2 goal: <= 13.28%) | 13.28% | layout check `slvt_share` | 5.53% (14.5% before the recovery) |
-| hold buffers, area | < 10% of standard-cell area | 5.30% | layout check `hold_buffer_area` | 1.05%, 129.7 um2 of hold cells |
-| hold buffers, count | 1.2 goal: <= 4,547 | 9,094 | release 1.0 layout | 1,271 |
-| worst signal slew | Liberty and SDC limits (320 ps) | 271.8 ps at SS | sign-off `electrical` | 284.2 ps at SS |
-| starting utilization | 51.5 to 52.5% | 52.0% | layout check `utilization` | **52.79% (fails, listed in `tb/pending`)** |
-| final utilization | <= 70% | 56.34% | layout check `utilization_final` | 55.84% |
+| setup, func, SS / TT / FF | >= 0 | +9.6 / +235.9 / +307.2 ps | sign-off `slack` | +7.0 / +226.9 / +295.4 ps |
+| setup, shift, SS / TT / FF | >= 0 | +810.2 / +908.1 / +961.6 ps | sign-off `slack` | +810.3 / +914.5 / +970.1 ps, `scan_en` timed |
+| hold, func and shift, SS / TT / FF | >= 0 | +42.5 / +26.3 / +10.8 ps in each mode | sign-off `slack` | +45.5 / +24.7 / +9.8 ps in each mode |
+| core_clk insertion delay | <= 350 ps | 309.6 ps at SS (192.2 at FF) | layout check `clock_tree` | 318.6 ps at SS |
+| skew among unscheduled flops | <= 80 ps | 60.5 ps at SS (37.9 at FF) | layout check `clock_tree` | 74.5 ps at SS |
+| SRAM clock offsets | within 20 ps of plan, none beyond 150 ps | at most 3.6 ps from plan, largest 93.2 ps | layout check `clock_offsets` | at most 3.4 ps from plan, largest 93.4 ps |
+| Gray count bus skew | < 1111 ps | 39.0 ps | layout check `gray_skew` | 71.1 ps |
+| SLVT share | <= 28% of cells (1.2 goal: <= 13.28%) | 13.28% | layout check `slvt_share` | 5.98% (14.7% before the recovery) |
+| hold buffers, area | < 10% of standard-cell area | 5.30% | layout check `hold_buffer_area` | 1.01%, 124.6 um2 of hold cells |
+| hold buffers, count | 1.2 goal: <= 4,547 | 9,094 | release 1.0 layout | 1,221 |
+| worst signal slew | Liberty and SDC limits (320 ps) | 271.8 ps at SS | sign-off `electrical` | 314.4 ps at SS |
+| starting utilization | 51.5 to 52.5% | 52.0% | layout check `utilization` | **52.68% (fails, listed in `tb/pending`)** |
+| final utilization | <= 70% | 56.34% | layout check `utilization_final` | 55.87% |
 | static IR drop | <= 3% | 1.32% on VDD, 1.57% on VSS (an estimate) | sign-off `ir` | 1.32% on VDD, 1.57% on VSS (an estimate) |
-| cell area after routing | 1.2 goal: < 12,504.9 um2 with spare cells | 12,504.9 um2 | sign-off record | 12,320.3 um2 |
-| power at TT over `test=workload` | 1.2 goal: < 142.66 mW | 142.66 mW (an estimate) | sign-off `power` | **142.79 mW (an estimate, fails, listed in `tb/pending`)** |
+| cell area after routing | 1.2 goal: < 12,504.9 um2 with spare cells | 12,504.9 um2 | sign-off record | 12,334.0 um2 |
+| power at TT over `test=workload` | 1.2 goal: < 142.66 mW | 142.66 mW (an estimate) | sign-off `power` | **143.01 mW (an estimate, over the goal, listed in `tb/pending`)** |
 | routing, DRC, LVS | no marker, no open or short, every pin on its net | 0 router markers, pass | sign-off `routing`, `drc`, `lvs` | 0 router markers, pass |
-| bench, mutants, coverage | all pass, >= 85% of 30 (>= 70% of 20 in control), >= 90% | 12 of 12 runs, 29 of 30 and 20 of 20, 99.32% of lines and 98.47% of branches | sign-off `bench`, `mutants`, `coverage` | 17 of 17 items, 30 of 30 (29 of 30 on another host, see Open) and 20 of 20, 99.33% of lines and 98.52% of branches |
+| bench, mutants, coverage | all pass, >= 85% of 30 (>= 70% of 20 in control), >= 90% | 12 of 12 runs, 29 of 30 and 20 of 20, 99.32% of lines and 98.47% of branches | sign-off `bench`, `mutants`, `coverage` | 17 of 17 items, 29 of 30 and 20 of 20, 99.34% of lines and 98.53% of branches |
 
 ## Open
 
 Release 1.2 is not signed off. Open are:
 
-- Power: 142.79 mW against the goal of 142.66 mW. The clock tree draws
-  9.25 mW, the registers 8.03 mW and the combinational logic 2.73 mW.
-- Starting utilization 52.79% against 51.5 to 52.5%, in release 1.0's
+- Power: 143.01 mW against the goal of 142.66 mW. The clock tree draws
+  9.38 mW, the registers 8.05 mW and the combinational logic 2.80 mW.
+- Starting utilization 52.68% against 51.5 to 52.5%, in release 1.0's
   outline, which the die area limit holds.
-- A whole sign-off run with the reset crossings listed for shift mode, and
-  the release run `signoff run signoff/hollandite_inv.toml --release`.
+- The release run `signoff run signoff/hollandite_inv.toml --release`,
+  which allows nothing open.
 - Two builds of one commit compared through detailed routing. Two builds
   of `c233bf5` at `THREADS=8` on one host gave equal digests at every stage
   from the floorplan to global route (`make compare-digests`); the second
-  build stopped there for time, so detailed routing was not compared.
+  build stopped there for time, so detailed routing was not compared. The
+  rebuild of `3ef0394` was built once.
 - `scan_en` is not timed against the functional clock. Timed so on the tree
   database of a trial build of `7e339e6`, its setup missed by up to
   1,105.1 ps, since the net is buffered for the shift clock only. It must
   be held low in functional operation.
 - The parked-group bound of *Hollandite-INV interface* (19 cycles, plus 6
   for each other answer) is derived from the RTL and has not been measured.
-- Hold at FF is +8.6 ps, against +11.3 ps in 1.0, since the margins by
-  class are smaller, and setup at SS is +6.3 ps.
-- The recovery's slew guard keeps no margin under the 320 ps limit.
+- Hold at FF is +9.8 ps, against +10.8 ps in 1.0, since the margins by
+  class are smaller, and setup at SS is +7.0 ps.
+- The recovery's slew guard keeps no margin under the 320 ps limit: the
+  worst slew is 314.4 ps at SS. Skew among unscheduled flops is 74.5 ps
+  against the limit of 80 ps.
 - One mutant of the sign-off draw, the retry flag of the seventh held-write
   entry stuck at 1, lies in an entry that `make proofs` shows is never
   written, so no bench run can catch it. The sign-off command replaced it in
-  the release build's run (30 of 30), but on the host of the repeat build
-  its proof did not settle in time and it survived (29 of 30, above the bar
-  of 26) in CI and in a mutants run alone.
+  the earlier release build's run (30 of 30), but on the hosts of the repeat
+  build and of the rebuild of `3ef0394` its proof did not settle in time and
+  it survived (29 of 30, above the bar of 26) in CI, in a mutants run alone
+  and in the rebuild's sign-off run.
 - Sign-off runs the bench at the built `WINDOWS_PER_PORT` of 1 only.
   `make bench-windows3` runs its twelve runs at 3, where they all pass,
   outside sign-off and CI.
 
 These weaknesses of 1.1 still apply:
 
-- Detailed routing takes 91 to 127 minutes at 8 threads; 1.2's release
-  build took 95 minutes (33.7 GB peak), with 30,383 markers after the first
-  pass against 29,531 in 1.0's fifth release build.
+- Detailed routing takes 91 to 127 minutes at 8 threads; 1.2's earlier
+  release build took 95 minutes (33.7 GB peak), with 30,383 markers after
+  the first pass against 29,531 in 1.0's fifth release build, and the
+  rebuild of `3ef0394` took 108 minutes (34.4 GB peak), with 21,396.
 - The hand-off GDS has no metal fill, since the kit gives no density rules.
 - The 64x64 banks stand 0.032 um below the core's top edge so that their
   pins land on M4 tracks, and the floorplan check counts this as flush.
@@ -218,9 +221,9 @@ On the placed database it then runs `signoff run --early`, the floorplan
 and scan check, and the scan shift and four-state reset runs with every
 `scan_out` held at 0, each with its fault cases. Steps beside the flow log
 under `build/signoff/`. CI has nine steps and ends with a line `ci: N
-passed, N failed`. `.ci/run` on a clean clone of `f89b66d` passed 9 of 9 in
-2,354 s (39.2 min), pinned to seven cores beside the repeat build's detailed
-routing on a slower host. On the release build's host, a clean clone of
+passed, N failed`. `.ci/run` on a clean clone of `9081b62` passed 9 of 9 in
+1,892 s (31.5 min), pinned to seven cores beside the rebuild's placement and
+tree stages. On the earlier release build's host, a clean clone of
 `0478be1` passed in about 1,540 s (25.7 min) beside a sign-off run. On quiet hosts the ten steps of
 1.1 took 1,264 to 1,708 s ([Releases](runs/releases.rst), Build and CI
 times).
@@ -233,13 +236,13 @@ It builds release 1.2 from a clean checkout to GDS, then runs `signoff run
 signoff/hollandite_inv.toml` and the power report by group beside the
 hand-off views, the project's own checks and their fault cases
 (`tests/signoff.sh`). The run is held to the
-record in `runs/signoff.csv`, which holds the figures of 1.2's release
-build, and `SIGNOFF_RECORD=1` renews it. An own check that fails is open only if
+record in `runs/signoff.csv`, which holds the figures of 1.2's rebuild of
+`3ef0394`, and `SIGNOFF_RECORD=1` renews it. An own check that fails is open only if
 `tb/pending` lists it under `own:NAME`. Keep `THREADS=8`, since the placer
 and the router give the recorded results only at that count, and run
-nothing large beside detailed routing, which takes up to 34 GB. The ECO 1
+nothing large beside detailed routing, which takes up to 35 GB. The ECO 1
 targets and settings of 1.1, such as `make eco1` and `SIGNOFF_PARTS`, are
-gone from main.
+not in main's `Makefile`; the scripts in `eco/` run only at `dc55b97`.
 
 Other targets:
 
