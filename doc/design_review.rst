@@ -178,7 +178,7 @@ Review of the plan
        answer from before the reset cleared a target of a new request.
      - high
      - Whether an ITAG is outstanding is kept in flops that reset. The issue
-       unit sends nothing while the ticks since a core reset are below
+       unit sends no new request while the ticks since a core reset are below
        ``QUIET_INTERVAL`` as it stands, whenever software writes it.
      - ``test=core_reset``, also in gate simulation from all-ones memories;
        ``test=reset_quiet`` with the register written at once and 300 ticks

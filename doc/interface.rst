@@ -516,7 +516,7 @@ nothing. Every register resets with core_rst_n.
      - RO
      - 
      - [0] quiet wait: the ticks since the core reset are below
-       ``QUIET_INTERVAL``, and no request is sent; [1] timebase in reset;
+       ``QUIET_INTERVAL``, and no new request is sent; [1] timebase in reset;
        [2] request FIFO empty; [3] no tag in use
    * - ``16'h0003``
      - ``TIMEOUT_INTERVAL``
@@ -664,10 +664,11 @@ asynchronous and enters a synchronizer of its own domain.
      - everything on core_clk: request FIFO, windows and ``WINDOWS_READY``,
        tags, ITAG free maps, parked queues, counters, log, registers. The
        memories keep their contents but are never read before they are
-       written. After the reset the issue unit sends nothing while the
-       ticks since the reset are below ``QUIET_INTERVAL`` as it stands
+       written. After the reset the issue unit sends no new request while
+       the ticks since the reset are below ``QUIET_INTERVAL`` as it stands
        (256 until software writes it), so that answers still in flight meet
-       no reused ITAG. The count of ticks runs from the reset, stops at
+       no reused ITAG. Targets already sent are still reissued and dropped
+       as Timeouts says. The count of ticks runs from the reset, stops at
        65,535 and is not restarted by a write, so a value written at any
        time before ``WINDOWS_READY`` holds the first send until the ticks
        reach it.

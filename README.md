@@ -61,7 +61,7 @@ read `32'h494e5602`. The repairs mend faults found by checking 1.2 from its
 ports against *Hollandite-INV interface* ([Functional
 repairs](runs/repairs_1.2.rst)):
 
-- After a core reset no request is sent while the ticks since the reset
+- After a core reset no new request is sent while the ticks since the reset
   are below `QUIET_INTERVAL` as it stands, so a value that software writes
   at any time before `WINDOWS_READY` holds the first send until the ticks
   reach it ([Quiet wait repair](runs/quiet_wait_1.2.rst)).
