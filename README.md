@@ -221,8 +221,9 @@ On the placed database it then runs `signoff run --early`, the floorplan
 and scan check, and the scan shift and four-state reset runs with every
 `scan_out` held at 0, each with its fault cases. Steps beside the flow log
 under `build/signoff/`. CI has nine steps and ends with a line `ci: N
-passed, N failed`. `.ci/run` on a clean clone of `b74c6f7` passed 9 of 9 in
-1,732 s (28.9 min) on an otherwise idle host, and on a clean clone of
+passed, N failed`. `.ci/run` on a clean clone of `0d4a370` passed 9 of 9 in
+about 1,320 s (22 min) on an otherwise idle host, on `b74c6f7` in 1,732 s
+(28.9 min), and on a clean clone of
 `9081b62` in 1,892 s (31.5 min), pinned to seven cores beside the rebuild's
 placement and tree stages. On the earlier release build's host, a clean clone of
 `0478be1` passed in about 1,540 s (25.7 min) beside a sign-off run. On quiet hosts the ten steps of
