@@ -15,19 +15,3 @@ hollandite_inv,setup_slack_ns,0.006992
 hollandite_inv,synth_cells,78382
 hollandite_inv,timed_endpoints,71196
 hollandite_inv,wire_length_um,667832
-hollandite_inv_eco1,bench_ack_to_cpl_cycles,4
-hollandite_inv_eco1,bench_issue_per_kcycle,1000
-hollandite_inv_eco1,bench_retire_per_kcycle,1000
-hollandite_inv_eco1,cell_area_um2,12507.5
-hollandite_inv_eco1,core_area_um2,36339.2
-hollandite_inv_eco1,die_area_um2,38108.6
-hollandite_inv_eco1,excepted_endpoints,416
-hollandite_inv_eco1,exceptions,26
-hollandite_inv_eco1,hold_slack_ns,0.01087
-hollandite_inv_eco1,max_delays_ns,39.111
-hollandite_inv_eco1,period_ns,1.111
-hollandite_inv_eco1,power_mw,142.66
-hollandite_inv_eco1,setup_slack_ns,0.00958
-hollandite_inv_eco1,synth_cells,77598
-hollandite_inv_eco1,timed_endpoints,57551
-hollandite_inv_eco1,wire_length_um,612513

@@ -284,7 +284,10 @@ At `65d20d7`, `make signoff` writes its own record with `--record`, and
 1.0's record is `runs/signoff.csv` as committed in `4df8633`. For 1.1 use
 `dc55b97`. There `make signoff` signs off 1.0 held to its record and then
 ECO 1 with `--record`, so put the committed rows back before the release
-run, `signoff run signoff/hollandite_inv_eco1.toml --release`. The lock
+run, `signoff run signoff/hollandite_inv_eco1.toml --release`. Main's
+`runs/signoff.csv` holds only the rows of `hollandite_inv`, the one level
+that main's `make signoff` signs off; the `hollandite_inv_eco1` rows of 1.1
+are in `runs/signoff.csv` at `dc55b97`. The lock
 that the sign-off command compares against now holds the 1.2 testbench
 (`ID` `32'h494e5602`). The `lock` check of a 1.0 rebuild, and of the 1.0
 sign-off within a 1.1 rebuild, therefore reports the testbench as changed.
