@@ -19,7 +19,9 @@ The picture shows the routed layout of release 1.2's rebuild with the quiet-wait
 Release 1.0 (commit `65d20d7`) and release 1.1 (commit `dc55b97`) are
 **signed off**, with tags `v1.0` and `v1.1` where tags are kept. Release 1.1
 is 1.0 with ECO 1, a change made on the routed 1.0 layout. Release 1.2 is
-built on main and is **not signed off**.
+built on main and is **not signed off**. On two other hosts `make signoff`
+of `36b227b` stopped in the timing ECO stage with an error, for a cause not
+yet found (see Open).
 
 The latest build of 1.2 ran `make signoff THREADS=8 SIGNOFF_RECORD=1` on a
 clean clone of `3ef0394` with an empty build folder. Later commits change
@@ -139,6 +141,19 @@ the kit's typical-only SRAM views.
 
 Release 1.2 is not signed off. Open are:
 
+- `make signoff` on clean checkouts of `36b227b` stopped in the timing ECO
+  stage (`flow/scripts/eco.tcl` exited with an error, `Makefile` line 164)
+  on two hosts, so those runs signed nothing off. The cause is not found.
+  A rebuild of `36b227b` on one host of the same kind gave the recorded
+  figures of every stage through global route, at `THREADS=8` and at
+  `THREADS=4` alike. Its detailed routing at `THREADS=8` did not repeat the
+  rebuild of `3ef0394`: 31,204 markers after the first pass against
+  21,396, then 5,537 and 3,954, at 71 to 85 minutes a pass (peak 34.5 GB);
+  it had not ended after four hours, so the ECO stage was not reached there.
+  `eco.tcl` run on that build's global-route database (estimated
+  parasitics, setup margin raised to 40 ps so that it swaps) ended without
+  an error, with 137 threshold swaps; that probe did not exercise the hold
+  guard's undo, and says nothing of a routed layout.
 - Power: 143.01 mW against the goal of 142.66 mW. The clock tree draws
   9.38 mW, the registers 8.05 mW and the combinational logic 2.80 mW.
 - Starting utilization 52.68% against 51.5 to 52.5%, in release 1.0's
