@@ -152,8 +152,11 @@ Release 1.2 is not signed off. Open are:
   it had not ended after four hours, so the ECO stage was not reached there.
   `eco.tcl` run on that build's global-route database (estimated
   parasitics, setup margin raised to 40 ps so that it swaps) ended without
-  an error, with 137 threshold swaps; that probe did not exercise the hold
-  guard's undo, and says nothing of a routed layout.
+  an error, with 137 threshold swaps, and says nothing of a routed layout.
+  With the hold guard raised to 30 ps and to 250 ps the guard still undid
+  no swap, which is not yet explained: either no swapped cell lies on the
+  worst hold path of the endpoints that it reads, or it misses cells that
+  it should undo. Its undo was therefore not exercised.
 - Power: 143.01 mW against the goal of 142.66 mW. The clock tree draws
   9.38 mW, the registers 8.05 mW and the combinational logic 2.80 mW.
 - Starting utilization 52.68% against 51.5 to 52.5%, in release 1.0's
