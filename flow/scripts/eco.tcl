@@ -30,7 +30,8 @@ tune_offset_flavours $::env(ECO_OFFSET_TOLERANCE) ECO
 # Swap threshold flavours only: same footprint, same pins, same wires
 # A faster flavour shortens the early paths through it too, and the flow must not trade hold for setup: after each
 # round, the swaps on every path left with less hold slack than the guard at the fast corner are undone and those
-# cells are kept out of the next round.
+# cells are kept out of the next round. Cells are matched through the timer's own link to the database, since the
+# database keeps the bus index of a name escaped (a\[3\]) and a lookup by the timer's name (a[3]) finds nothing.
 for {set round 0} {$round < 4} {incr round} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
@@ -40,13 +41,17 @@ for {set round 0} {$round < 4} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
-      set name [get_full_name [get_cells -of_objects $pin]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![dict exists $before $name]} continue
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      set name [$inst getName]
+      # A cell that the ECO added stops the stage below (FLW 80)
+      if {![dict exists $before $name]} continue
       set master [lindex [dict get $before $name] 0]
       if {[$inst getMaster] ne $master} {
-        replace_cell $name [$master getName]
-        set_dont_touch [get_cells $name]
+        if {![replace_cell [get_full_name $cell] [$master getName]]} {
+          utl::error FLW 113 "the hold guard could not restore $name to [$master getName]"
+        }
+        set_dont_touch $cell
         lappend undone $name
       }
     }

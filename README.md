@@ -150,13 +150,15 @@ Release 1.2 is not signed off. Open are:
   rebuild of `3ef0394`: 31,204 markers after the first pass against
   21,396, then 5,537 and 3,954, at 71 to 85 minutes a pass (peak 34.5 GB);
   it had not ended after four hours, so the ECO stage was not reached there.
-  `eco.tcl` run on that build's global-route database (estimated
-  parasitics, setup margin raised to 40 ps so that it swaps) ended without
-  an error, with 137 threshold swaps, and says nothing of a routed layout.
-  With the hold guard raised to 30 ps and to 250 ps the guard still undid
-  no swap, which is not yet explained: either no swapped cell lies on the
-  worst hold path of the endpoints that it reads, or it misses cells that
-  it should undo. Its undo was therefore not exercised.
+  The ECO's steps were run on that build's global-route database, with
+  estimated parasitics in place of extraction, and none of them stopped:
+  with the setup margin raised to 40 ps, repair swapped 137 to 159 cells;
+  the hold guard, given 1,062 swaps forced onto cells of paths under a
+  30 ps guard (934 of them with bus-indexed names), restored every one,
+  and stopped with `FLW 113` on a cell whose recorded master could not be
+  restored; a second repair round left alone the cells that the guard
+  marks dont_touch. These runs say nothing of a routed layout, and the
+  guard's undo has not yet run on one.
 - Power: 143.01 mW against the goal of 142.66 mW. The clock tree draws
   9.38 mW, the registers 8.05 mW and the combinational logic 2.80 mW.
 - Starting utilization 52.68% against 51.5 to 52.5%, in release 1.0's
