@@ -85,11 +85,12 @@ utl::report "ECO: swapped the flavour of $swapped cells"
 source [file dirname [info script]]/report_corners.tcl
 
 # List the swaps; extraction dropped the router's patches, so they are made on a fresh copy of the routed database
+# Each line is a Tcl list, so that eco_apply.tcl reads an escaped name (a\[3\]) back whole.
 set file [open $::env(STAGE_DIR)/swaps.txt w]
 foreach inst [$block getInsts] {
   set master [lindex [dict get $before [$inst getName]] 0]
   if {[$inst getMaster] ne $master} {
-    puts $file "[$inst getName] [[$inst getMaster] getName]"
+    puts $file [list [$inst getName] [[$inst getMaster] getName]]
   }
 }
 close $file
