@@ -243,9 +243,10 @@ and scan check, and the scan shift and four-state reset runs with every
 under `build/signoff/`. CI has nine steps and ends with a line `ci: N
 passed, N failed`. `.ci/run` on a clean clone of `0d4a370` passed 9 of 9 in
 about 1,320 s (22 min) on an otherwise idle host, on `b74c6f7` in 1,732 s
-(28.9 min), and on a clean clone of
+(28.9 min), on a clean clone of
 `9081b62` in 1,892 s (31.5 min), pinned to seven cores beside the rebuild's
-placement and tree stages. On the earlier release build's host, a clean clone of
+placement and tree stages, and on a clean clone of `eca80fa` in about
+2,220 s (37 min), pinned to seven cores beside detailed routing. On the earlier release build's host, a clean clone of
 `0478be1` passed in about 1,540 s (25.7 min) beside a sign-off run. On quiet hosts the ten steps of
 1.1 took 1,264 to 1,708 s ([Releases](runs/releases.rst), Build and CI
 times).
