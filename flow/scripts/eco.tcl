@@ -33,8 +33,9 @@ tune_offset_flavours $::env(ECO_OFFSET_TOLERANCE) ECO
 # cells are kept out of the next round. Cells are matched through the timer's own link to the database, since the
 # database keeps the bus index of a name escaped (a\[3\]) and a lookup by the timer's name (a[3]) finds nothing.
 for {set round 0} {$round < 4} {incr round} {
+  # The closing pass of repair_timing sizes cells up whatever the sequence, so it is skipped
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
   set undone {}
   foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_GUARD) \
                   -group_path_count 10000 -endpoint_path_count 1] {
