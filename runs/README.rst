@@ -576,6 +576,9 @@ The records, each named by its title:
 - `Quiet wait repair <quiet_wait_1.2.rst>`_, the quiet wait after a core
   reset when software writes ``QUIET_INTERVAL`` late, its test and the
   rebuild of 1.2 with the mend.
+- `Timing ECO stage on a rebuild of 1.2 <eco_stage_1.2.rst>`_, the stop of
+  the timing ECO stage on a layout that misses setup once extracted, and
+  the mended stage on the same layout.
 
 ``placed.png`` shows the placement of the rebuild with the quiet-wait mend
 (``3ef0394``), spare groups included, standard cells in grey and the SRAMs

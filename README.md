@@ -19,9 +19,12 @@ The picture shows the routed layout of release 1.2's rebuild with the quiet-wait
 Release 1.0 (commit `65d20d7`) and release 1.1 (commit `dc55b97`) are
 **signed off**, with tags `v1.0` and `v1.1` where tags are kept. Release 1.1
 is 1.0 with ECO 1, a change made on the routed 1.0 layout. Release 1.2 is
-built on main and is **not signed off**. On two other hosts `make signoff`
-of `36b227b` stopped in the timing ECO stage with an error, for a cause not
-yet found (see Open).
+built on main and is **not signed off**. `make signoff` of `36b227b`
+stopped in the timing ECO stage on two other hosts, and on a rebuild here
+with `FLW-0082`, since `repair_timing`'s closing pass sized a cell up where
+the stage allows only flavour swaps. `91e65cb` skips that pass; the mended
+stage ran on the rebuild's routed layout, and the stages after it have not
+yet run on that layout (see Open).
 
 The latest build of 1.2 ran `make signoff THREADS=8 SIGNOFF_RECORD=1` on a
 clean clone of `3ef0394` with an empty build folder. Later commits change
@@ -141,24 +144,22 @@ the kit's typical-only SRAM views.
 
 Release 1.2 is not signed off. Open are:
 
-- `make signoff` on clean checkouts of `36b227b` stopped in the timing ECO
-  stage (`flow/scripts/eco.tcl` exited with an error, `Makefile` line 164)
-  on two hosts, so those runs signed nothing off. The cause is not found.
-  A rebuild of `36b227b` on one host of the same kind gave the recorded
-  figures of every stage through global route, at `THREADS=8` and at
-  `THREADS=4` alike. Its detailed routing at `THREADS=8` did not repeat the
-  rebuild of `3ef0394`: 31,204 markers after the first pass against
-  21,396, then 5,537 and 3,954, at 71 to 85 minutes a pass (peak 34.5 GB);
-  it had not ended after four hours, so the ECO stage was not reached there.
-  The ECO's steps were run on that build's global-route database, with
-  estimated parasitics in place of extraction, and none of them stopped:
-  with the setup margin raised to 40 ps, repair swapped 137 to 159 cells;
-  the hold guard, given 1,062 swaps forced onto cells of paths under a
-  30 ps guard (934 of them with bus-indexed names), restored every one,
-  and stopped with `FLW 113` on a cell whose recorded master could not be
-  restored; a second repair round left alone the cells that the guard
-  marks dont_touch. These runs say nothing of a routed layout, and the
-  guard's undo has not yet run on one.
+- A whole `make signoff` on a layout whose routing misses setup. A rebuild
+  of `36b227b` here gave the recorded figures of every stage through global
+  route; its detailed routing at `THREADS=8` did not repeat the rebuild of
+  `3ef0394` (21,639 markers after the first pass against 21,396, 17,971 s).
+  Extracted, that layout missed setup at SS (worst -40.843 ps with the 5 ps
+  margin, 7 endpoints), and the ECO stage of `36b227b` stopped with
+  `FLW-0082`, as `make signoff` did on two other hosts at `Makefile` line
+  164. With the closing pass skipped (`91e65cb`) the stage ended on that
+  layout with 23 repair swaps and 20 clock-pair swaps, setup +6.4 ps at SS
+  and hold +11.4 ps at FF ([Timing ECO stage](runs/eco_stage_1.2.rst)).
+  The recovery, final and sign-off stages have not run on it, and the
+  hold guard has not yet undone a swap on a routed layout. On the
+  global-route database, with estimated parasitics, the guard restored
+  all of 1,062 swaps forced onto paths under a 30 ps guard (934 with
+  bus-indexed names) and stopped with `FLW-0113` on a cell that could not
+  be restored.
 - Power: 143.01 mW against the goal of 142.66 mW. The clock tree draws
   9.38 mW, the registers 8.05 mW and the combinational logic 2.80 mW.
 - Starting utilization 52.68% against 51.5 to 52.5%, in release 1.0's
@@ -197,7 +198,9 @@ These weaknesses of 1.1 still apply:
 - Detailed routing takes 91 to 127 minutes at 8 threads; 1.2's earlier
   release build took 95 minutes (33.7 GB peak), with 30,383 markers after
   the first pass against 29,531 in 1.0's fifth release build, and the
-  rebuild of `3ef0394` took 108 minutes (34.4 GB peak), with 21,396.
+  rebuild of `3ef0394` took 108 minutes (34.4 GB peak), with 21,396. The
+  rebuild of `36b227b` here took 17,971 s (300 minutes, 35.2 GB peak) from
+  the same global-route figures.
 - The hand-off GDS has no metal fill, since the kit gives no density rules.
 - The 64x64 banks stand 0.032 um below the core's top edge so that their
   pins land on M4 tracks, and the floorplan check counts this as flush.
