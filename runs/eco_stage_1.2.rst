@@ -78,6 +78,14 @@ SS and +11.4 ps at FF, no negative slack, 83,786 cells, 12,334.0 um2,
 1,221 hold cells. The hold guard found no swapped cell on a path under its
 5 ps.
 
-Not run on this layout when this record was written: the recovery, final
-and sign-off stages, and a run of the stage with a larger margin that
-makes the guard undo swaps on a routed layout.
+The recovery stage then ran on it (``make recover THREADS=8``, 2,074 s):
+setup at SS +6.418 to +6.463 ps, hold at FF +11.393 ps, SLVT cells 12,287
+to 4,933 (SLVT area 12.7% to 6.2%), no slew or capacitance violation.
+
+The mended stage with a 40 ps setup margin and a 30 ps hold guard, as a
+probe on the same database (``make run-tcl``), made 282 repair swaps and
+ended at +28.5 ps at SS and +11.4 ps hold at FF; its guard found no
+swapped cell on a path under 30 ps, so it undid none.
+
+Not run on this layout when this record was written: the final and
+sign-off stages, and an undo of the hold guard on a routed layout.

@@ -24,7 +24,7 @@ stopped in the timing ECO stage on two other hosts, and on a rebuild here
 with `FLW-0082`, since `repair_timing`'s closing pass sized a cell up where
 the stage allows only flavour swaps. `91e65cb` skips that pass; the mended
 stage ran on the rebuild's routed layout, and the stages after it have not
-yet run on that layout (see Open).
+yet run on that layout past the recovery (see Open).
 
 The latest build of 1.2 ran `make signoff THREADS=8 SIGNOFF_RECORD=1` on a
 clean clone of `3ef0394` with an empty build folder. Later commits change
@@ -154,8 +154,9 @@ Release 1.2 is not signed off. Open are:
   164. With the closing pass skipped (`91e65cb`) the stage ended on that
   layout with 23 repair swaps and 20 clock-pair swaps, setup +6.4 ps at SS
   and hold +11.4 ps at FF ([Timing ECO stage](runs/eco_stage_1.2.rst)).
-  The recovery, final and sign-off stages have not run on it, and the
-  hold guard has not yet undone a swap on a routed layout. On the
+  The recovery then ended at +6.463 ps at SS with SLVT area 6.2%; the
+  final and sign-off stages have not run on it, and the hold guard has
+  not yet undone a swap on a routed layout. On the
   global-route database, with estimated parasitics, the guard restored
   all of 1,062 swaps forced onto paths under a 30 ps guard (934 with
   bus-indexed names) and stopped with `FLW-0113` on a cell that could not
